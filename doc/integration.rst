@@ -13,7 +13,7 @@ Outline
 - The box is 3,100 um x 2,060 um, with the core 10 um inside it, and the notch is 1,085 um x 824 um, from (2,015, 1,236) to the northeast corner. The specification derives these sizes from the latest synthesis. They follow the netlist until the RTL is frozen, so the chip should take the outline only then.
 - The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. TopMetal2 is left to the chip.
 
-The L shape must reach the chip floorplan as well as the bounding box, so that the notch is free for the intra predictor. How the abstract carries it is open until the abstract is written.
+The L shape must reach the chip floorplan as well as the bounding box, so that the notch is free for the intra predictor. The abstract carries it on the overlap layer and leaves the notch unobstructed, as described under Hand-off views.
 
 Pins
 ----
@@ -105,19 +105,104 @@ The order of the flops in each chain and each chain's length are written with th
 Hand-off views
 --------------
 
-======================== =====================================================================
-view                     contents
-======================== =====================================================================
-GDS                      the block with the SRAM macros merged in
-LEF                      abstract with pins, supply pins and obstructions
-Liberty                  timing views at the slow and fast corners
-netlist                  scan-inserted Verilog, with the chain order and the phase group of
-                         every chain
-SPEF                     parasitics at maximum and minimum RC
-SDC                      one constraint set per mode: func, shift and capture
-pin order                west and notch pin order
-reports                  timing in every mode at both corners, static IR drop in functional
-                         and in shift mode
-======================== =====================================================================
+``make handoff`` writes the views below into ``build/handoff`` from the final routed database, one layout session for each corner and each mode, and then opens every view again in a fresh session to check it. Every view is of one layout, so a chip must take them together and from the same run.
 
-The Makefile is to build these views from a clean checkout. It does not build them yet, none has been made, and the block is not signed off. The README's table of targets against measured results gives the state of each figure.
+================================ ================================================== ======================================== ===================
+file                             contents                                           made by                                  corner or mode
+================================ ================================================== ======================================== ===================
+``kiowa_dbf.gds``                the block with the SRAM macros merged in           copy of the flow's final GDS             all
+``kiowa_dbf.lef``                abstract with pins, supply pins, obstructions      ``write_abstract_lef`` on the L outline  all
+                                 and the L on the overlap layer
+``kiowa_dbf_slow.lib``           timing view                                        ``write_timing_model``                   slow, func
+``kiowa_dbf_typ.lib``            timing view                                        ``write_timing_model``                   typical, func
+``kiowa_dbf_fast.lib``           timing view                                        ``write_timing_model``                   fast, func
+``kiowa_dbf.v``                  flat routed netlist                                ``write_verilog`` without fill cells     all
+``kiowa_dbf_nominal.spef``       parasitics of every routed net                     extraction with the platform's rules     nominal RC
+``kiowa_dbf_func.sdc``           constraints of one mode, standing alone            ``write_sdc`` after the mode's own SDC   func
+``kiowa_dbf_shift.sdc``          as above                                           as above                                 shift
+``kiowa_dbf_capture.sdc``        as above                                           as above                                 capture
+``kiowa_dbf_scan_chains.txt``    order, length and phase group of every chain       copy of the layout's chain file          shift
+================================ ================================================== ======================================== ===================
+
+The corners are those of the platform's Liberty: slow at 1.08 V and 125 C, typical at 1.2 V and 25 C, and fast at 1.32 V, with the cells at -40 C and the SRAMs at -55 C. The pin-order file is written by ``make check-pins`` and the timing and IR reports by sign-off. Neither is copied into the hand-off folder.
+
+In run 31's GDS the notch holds no shape but the block's boundary rectangle (layer 189/4), which covers the whole bounding box. We read this once with KLayout, and ``make handoff`` does not check it.
+
+Abstract
+~~~~~~~~
+
+The abstract is a ``CLASS BLOCK`` macro of the die's bounding box, 3,100 um x 2,060 um. In the database the notch is blocked on every layer, TopMetal2 included, to keep our own placer and router out of it, and the tool's abstract would carry those blockages over. The abstract is therefore written with the notch blockages taken off and the L obstructed in their place:
+
+- Metal1 to TopMetal1 are obstructed over the whole L, so the chip routes nothing across the block on the layers it uses.
+- The L is also drawn on the ``OVERLAP`` layer, so that the chip's placer can place the intra predictor in the notch.
+- The notch has no obstruction and no pin shape on any layer, and TopMetal2 has none anywhere.
+
+The pins overlap the obstruction of their own layer, as in the tool's own abstracts. The ten supply pins are the TopMetal1 shapes of the Supply section, five for each rail, and the chip can join them from TopMetal2 with ``add_pdn_connect``. The notch pins lie on the notch's inner edges, inside the L.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view holds the block as one cell, timed in the functional mode on the routed netlist with the nominal parasitics. Its arcs are the setup and hold of each input, the clock-to-output of each output, the clock tree's insertion delay and the minimum period and pulse width of each clock.
+
+The views are written from ``flow/sdc/handoff.sdc``. It holds the clocks and case analysis of ``func.sdc`` and its port budgets and exceptions, but no driving cell, load, derate or uncertainty. A driving cell would be counted into every arc, and the chip applies its own drivers, derates and uncertainty to the views. Each corner is written in a session of its own, because with several corners loaded the fast view takes the slow corner's clock-to-output, which would hide hold misses at the top.
+
+The views leave out:
+
+- Shift and capture. ``test_mode`` and ``scan_en`` have no arcs and must be tied low in functional use. The test modes are timed flat, with the netlist, the SPEF and the shift and capture SDCs.
+- Register-to-register paths inside the block, which sign-off times.
+- The bounds of the clock crossing between ``core_clk`` and ``reg_clk``, which lie inside the block. The tool leaves out exceptions with ``-to``.
+- The reset inputs' bound. ``core_rst_n`` and ``reg_rst_n`` come out with a setup check against their clock, where the block bounds them by ``set_max_delay`` only. The chip should time them as asynchronous inputs.
+
+Netlist, parasitics and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist is flat and holds every logic cell, the clock tree, the repair buffers, the tie cells, the 27 antenna diodes and the twelve SRAMs, without fill cells or supply connections. It is the scan-inserted netlist, with the chains stitched.
+
+The platform's extraction rules hold a single model, so there is one SPEF, at nominal RC, and the timing views of all three corners are made with it. Sign-off extracts its own parasitics and does not read this file. One net in the file has no parasitics, the unread bit 63 of an SRAM output, because it has no wire.
+
+The mode SDCs in ``flow/sdc`` source their parts and the sign-off helper that places each port budget at the mean clock arrival. A hand-off SDC is therefore written out by ``write_sdc`` after the mode's file has been read on the routed database behind the built tree, with all three corners loaded. The helper's reference pins are written as they were resolved, and the files need nothing else. The comments that give each exception's reason stay in the mode files. Each hand-off SDC keeps the block's driving cells, loads, derates and uncertainty, so that it times the block as sign-off does.
+
+Checks
+~~~~~~
+
+Every view is opened again in a fresh session after it is written. A check fails on a missing view, a crash or a fault.
+
+===================== ===========================================================================================
+view                  check
+===================== ===========================================================================================
+LEF                   read alone with the technology LEF; the L obstructed on the overlap layer and on Metal1 to
+                      TopMetal1, no obstruction or pin in the notch, none on TopMetal2, five TopMetal1 shapes for
+                      each supply
+Liberty               the three views read as three corners, with one clock, one input and one output of the
+                      block; the clock-to-output of ``return_valid`` must be shortest at fast and longest at slow
+netlist and SPEF      the netlist linked from Liberty, the SPEF read onto it; every driver with a load must have
+                      parasitics
+SDC                   each mode's file read alone onto the netlist and SPEF; it must source nothing, and every
+                      port must have the setup and hold slack that the mode's own file gave on the database
+===================== ===========================================================================================
+
+``scripts/test_handoff_checks.sh`` puts one fault into a copy of the views for each check (an obstruction in the notch, one on TopMetal2, the slow view under the fast one's name, a net taken out of the SPEF, the reference pins taken out of the func SDC, and a ``source`` line), and each check must fail on it. All six were caught on run 31's views.
+
+On run 31's layout every check passed. The Liberty check read these arcs:
+
+========= ================================= ==============================
+corner    ``core_clk`` to ``return_valid``  ``pred_valid`` setup
+========= ================================= ==============================
+slow      3.060 ns                          1.353 ns
+typical   1.974 ns                          0.815 ns
+fast      1.330 ns                          0.532 ns
+========= ================================= ==============================
+
+The insertion delays in the views of run 31, at the smallest input slew, are these:
+
+========= ========================== ========================== ==========================
+corner    ``core_clk``, min to max   ``reg_clk``, min to max    ``test_clk``
+========= ========================== ========================== ==========================
+slow      1.306 to 2.306 ns          0.737 to 0.746 ns          2.204 ns
+typical   0.851 to 1.494 ns          0.469 to 0.473 ns          1.372 ns
+fast      0.589 to 1.029 ns          0.316 to 0.318 ns          0.932 ns
+========= ========================== ========================== ==========================
+
+In run 31, 32 nets at the scan ports are named with escaped brackets in the SPEF, which the netlist spells otherwise. Our timer finds them by their pins, but a timer that matches nets by name leaves them without parasitics. The layouts after run 31 name these nets without brackets.
+
+The block is not signed off, and the README's table of targets against measured results gives the state of each figure. The views have not yet been read by a chip flow.

@@ -1,0 +1,51 @@
+#!/bin/sh
+# Words: the layout's results folder, the hand-off folder.
+# LAYOUT_RUN is the layout tool's command line, as tools/tools.mk gives it.
+set -u
+layout=$1
+out=$2
+name=kiowa_dbf
+: "${LAYOUT_RUN:?LAYOUT_RUN must name the layout tool}"
+: "${FLOW_HOME:?FLOW_HOME must name the stock flow}"
+
+export DESIGN_NAME=$name
+export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/ihp-sg13g2}
+export HANDOFF_DATABASE=$layout/6_final.odb
+export HANDOFF_DIR=$out
+export HANDOFF_LOGS=$out/logs
+threads=${HANDOFF_THREADS:-4}
+
+mkdir -p "$HANDOFF_LOGS"
+rm -f "$out/$name".* "$out/${name}_"* "$HANDOFF_LOGS"/*
+
+session() {
+  log=$HANDOFF_LOGS/$1.log
+  shift
+  if ! $LAYOUT_RUN -threads "$threads" "$@" > "$log" 2>&1; then
+    tail -20 "$log"
+    echo "FAILED $(basename "$log" .log)"
+    return 1
+  fi
+  grep -E "^(func|shift|capture|slow|typ|fast|abstract|timing views|constraints of|parasitics|Netlist|L obstructed|FAULT)" "$log" || true
+}
+
+# VIEWS
+cp "$layout/6_final.gds" "$out/$name.gds" || exit 1
+cp "$layout/scan_chains.txt" "$out/${name}_scan_chains.txt" || exit 1
+session layout flow/scripts/handoff_layout.tcl || exit 1
+for corner in slow typ fast; do
+  HANDOFF_CORNER=$corner session timing_$corner flow/scripts/handoff_timing.tcl || exit 1
+done
+for mode in func shift capture; do
+  HANDOFF_MODE=$mode session sdc_$mode flow/scripts/handoff_sdc.tcl || exit 1
+done
+
+# CHECKS
+failed=0
+session check_lef flow/scripts/handoff_check_lef.tcl || failed=$((failed + 1))
+session check_timing flow/scripts/handoff_check_timing.tcl || failed=$((failed + 1))
+for mode in func shift capture; do
+  HANDOFF_MODE=$mode session check_$mode flow/scripts/handoff_check_netlist.tcl || failed=$((failed + 1))
+done
+echo "hand-off views in $out, $failed checks failed"
+test $failed -eq 0
