@@ -150,6 +150,7 @@ module dbf_filter
   logic [5:0][8:0]           above_address;
   logic [63:0]               above_data_in;
   logic [5:0]                above_read_needed;
+  logic                      above_conflict;
 
   // UNITS
   dbf_schedule #(.LANES(LANES)) u_schedule (
@@ -444,7 +445,16 @@ module dbf_filter
     end
   end
 
-  assign above_grant = !(above_write && above_read_needed[above_write_macro]);
+  always_comb begin
+    above_conflict = 1'b0;
+    for (int m = 0; m < 6; m++) begin
+      if (above_write && above_write_macro == 3'(m) && above_read_needed[m]) begin
+        above_conflict = 1'b1;
+      end
+    end
+  end
+
+  assign above_grant = !above_conflict;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -864,8 +864,10 @@ module dbf_schedule
     load_a_word = above_return_word[2];
     if (plane == 2'd0) begin
       load_a_data = above_read_data[3:0];
+    end else if (plane == 2'd1) begin
+      load_a_data = {192'd0, above_read_data[4]};
     end else begin
-      load_a_data = {192'd0, above_read_data[3 + int'(plane)]};
+      load_a_data = {192'd0, above_read_data[5]};
     end
   end
 

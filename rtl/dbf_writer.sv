@@ -82,6 +82,7 @@ module dbf_writer
   logic              buffer;
   logic [6:0]        pair_x;
   logic [5:0]        pair_y;
+  logic [7:0]        pair_y_padded;       // indexed by the setup count's low bits
   logic              last_row;
   logic              wait_writeback;
   logic [15:0]       stride;
@@ -148,10 +149,12 @@ module dbf_writer
   // The nine plane and copy bases start as copy base plus plane offset, taken with the record.
   // Setup then takes eight cycles: the pair-row product by shift and add, one bit of pair_y a
   // cycle, then one sum a cycle for the pair row and the pair column.
+  assign pair_y_padded = {2'b00, pair_y};
+
   always_ff @(posedge clk) begin
     if (handoff) begin
       pair_row_product <= '0;
-    end else if (setup && setup_count < 4'd6 && pair_y[setup_count[2:0]]) begin
+    end else if (setup && setup_count < 4'd6 && pair_y_padded[setup_count[2:0]]) begin
       pair_row_product <= pair_row_product + ({16'd0, stride} << setup_count[2:0]);
     end
     if (handoff) begin
@@ -361,8 +364,20 @@ module dbf_writer
     high_full  <= row_top(stage_1.row[6:4], stride);
     low_half   <= row_part(field_row[3:0], stride) | {28'd0, stage_1.half, 3'd0};
     high_half  <= row_top(field_row[6:4], stride);
-    frame_base_chosen <= base_frame[stage_1.plane];
-    field_base_chosen <= stage_1.row[0] ? base_bottom[stage_1.plane] : base_top[stage_1.plane];
+    case (stage_1.plane)
+      2'd1: begin
+        frame_base_chosen <= base_frame[1];
+        field_base_chosen <= stage_1.row[0] ? base_bottom[1] : base_top[1];
+      end
+      2'd2: begin
+        frame_base_chosen <= base_frame[2];
+        field_base_chosen <= stage_1.row[0] ? base_bottom[2] : base_top[2];
+      end
+      default: begin
+        frame_base_chosen <= base_frame[0];
+        field_base_chosen <= stage_1.row[0] ? base_bottom[0] : base_top[0];
+      end
+    endcase
   end
 
   function automatic logic signed [31:0] row_part(logic [3:0] bits, logic [15:0] value);
