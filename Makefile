@@ -9,9 +9,9 @@ STAMPS ?= $(BUILD)/stamps
 # build is a link into the machine's cache, which may not exist yet
 $(shell mkdir -p "$$(readlink -f $(BUILD))")
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := $(wildcard flow/sdc/*.sdc)
+SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
-.PHONY: all synth floorplan place cts route final signoff bench early equiv check-placed check-floorplan ci clean FORCE \
+.PHONY: all synth floorplan place cts route final signoff handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
 
@@ -44,7 +44,7 @@ synth: $(NETLIST)
 # The stock flow works in build/flow from the synthesized netlist and the layout constraints.
 FLOW_WORK ?= $(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/kiowa_dbf/base
-FLOW_SETTINGS := flow/config.mk $(wildcard flow/scripts/*.tcl flow/*.json) $(SDC) tools/tools.mk
+FLOW_SETTINGS := flow/config.mk $(filter-out flow/scripts/handoff_%.tcl,$(wildcard flow/scripts/*.tcl flow/*.json)) $(SDC) tools/tools.mk
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) SDC_FILE=$(CURDIR)/flow/sdc/layout.sdc \
   NUM_CORES=$(NUM_CORES) $(call FLOW_KEEP_NETLIST,$(RESULTS))
@@ -123,6 +123,13 @@ signoff: $(RESULTS)/6_final.def
 	status=0; signoff run signoff/kiowa_dbf.toml --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing views by corner, netlist, parasitics and the mode constraints for chip integration
+HANDOFF := $(BUILD)/handoff
+handoff: $(RESULTS)/6_final.odb $(SDC) flow/sdc/handoff.sdc $(wildcard flow/scripts/handoff_*.tcl) flow/scripts/outline.tcl scripts/handoff.sh
+	LAYOUT_RUN="$(LAYOUT_RUN)" sh scripts/handoff.sh $(RESULTS) $(HANDOFF)
+	LAYOUT_RUN="$(LAYOUT_RUN)" sh scripts/test_handoff_checks.sh $(HANDOFF) $(HANDOFF)/tests
 
 # PROJECT CHECKS
 # What sign-off does not measure, on the final layout, and each check's own test on its bad input.

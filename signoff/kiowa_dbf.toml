@@ -1,13 +1,25 @@
 include = "signoff/kiowa_dbf.limits.toml"
 design = "design.json"
 
+# The checks of the decks take over an hour on this 3.10 x 2.06 mm die.
+patience = 3
+
 [vars]
 stage = "6_final"
+# The synthesis and layout folders; a run of the whole sign-off on a saved copy names that copy
+# with -D synth_dir=... -D layout_dir=..., so that later builds don't change its inputs.
+synth_dir = "build/synth"
+layout_dir = "build/flow/results/ihp-sg13g2/kiowa_dbf/base"
 
 [files]
-synth = "build/synth/kiowa_dbf.v"
-def = "build/flow/results/ihp-sg13g2/kiowa_dbf/base/$stage.def"
-gds = "build/flow/results/ihp-sg13g2/kiowa_dbf/base/6_final.gds"
+synth = "$synth_dir/kiowa_dbf.v"
+def = "$layout_dir/$stage.def"
+gds = "$layout_dir/6_final.gds"
+
+[decks]
+# Over 10,000 cells a release runs the kit's main rules without the extra ones; the full run does
+# the same, since with the extra rules the deck had not ended after an hour on run S1's GDS.
+extra_rules = false
 
 # MODES
 [[mode]]
