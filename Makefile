@@ -177,7 +177,7 @@ CI_STEPS = bench check-reset test-checks place check-placed equiv early check-fl
 
 # Mutants run from the first testbench that passed on the RTL
 bench:
-	signoff run signoff/kiowa_dbf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/kiowa_dbf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 ci:
 	@passed=0; failed=0; \
