@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 LANES ?= 2
-NUM_CORES ?= 8
+NUM_CORES ?= 4
 
 BUILD := build
 STAMPS ?= $(BUILD)/stamps
