@@ -81,12 +81,38 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.hash
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(FLOW) route
 
-$(STAMPS)/final.hash: $(RESULTS)/5_route.odb FORCE
-	$(call content_stamp,$(RESULTS)/5_route.odb $(FLOW_SETTINGS),)
+# TIMING ECO
+# Rounds on the routed design, each at one mode and corner: hold pads in shift, capture and func at
+# the fast and typical corners, then setup repair in func at the slow corner.
+ECO_ROUNDS = shift/fast/hold capture/fast/hold shift/typ/hold capture/typ/hold func/fast/hold func/slow/setup
+ECO_MARGINS = ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.03 ECO_INPUT_HOLD_MARGIN=0.15
+
+$(STAMPS)/eco.hash: $(RESULTS)/5_route.odb FORCE
+	$(call content_stamp,$(RESULTS)/5_route.odb $(FLOW_SETTINGS),$(ECO_ROUNDS) $(ECO_MARGINS))
+
+# A round that stops writes no database, which ends the loop.
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash
+	rm -f $(RESULTS)/5_4_* $(RESULTS)/6_*
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_input.odb
+	for round in $(ECO_ROUNDS); do \
+	  set -- $$(echo $$round | tr / ' '); \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_$$1_$$2 \
+	    ECO_INPUT=$(CURDIR)/$(RESULTS)/5_4_eco_input.odb ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_4_eco_output.odb \
+	    ECO_WORK=$(CURDIR)/$(FLOW_WORK)/objects/eco ECO_MODE=$$1 ECO_CORNER=$$2 ECO_REPAIR=$$3 $(ECO_MARGINS) \
+	    > /dev/null; \
+	  mv $(RESULTS)/5_4_eco_output.odb $(RESULTS)/5_4_eco_input.odb || exit 1; \
+	done
+	mv $(RESULTS)/5_4_eco_input.odb $@
+
+# The finish step reads the ECO's database in place of its own fill step, which only copies here.
+$(STAMPS)/final.hash: $(RESULTS)/5_4_eco.odb FORCE
+	$(call content_stamp,$(RESULTS)/5_4_eco.odb $(FLOW_SETTINGS),)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.hash
 	rm -f $(RESULTS)/6_*
-	$(FLOW) finish
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(FLOW) do-6_final.sdc do-6_report do-gds
 
 # Sign-off reads DEF and Verilog
 %.def %.v: %.odb
