@@ -79,3 +79,126 @@ Not done
 
 - Each setting was placed with one seed, so the table shows the effect of each setting on this netlist only.
 - The luma column's upper channel and the corridor under the notch still overflow. Moving the transposes' write side nearer the luma mouth, or a third mouth for that channel, was not tried.
+
+Runs on the netlist of commit f6b9ea1
+-------------------------------------
+
+Run 32 is the committed flow on the synthesis of commit f6b9ea1. Its global route ends with 1,344 tracks of overflow, all of it over the adjusted capacity and none over the free tracks, so DR-11 is still open. Runs 34 to 49 start from the same netlist and constraints and stop at global route. Each changes its own copy of the flow's settings. None of these settings is in the committed flow. The router's layer adjustments are the committed ones in every run, so the overflow compares with run 32's track for track.
+
+Cause
+~~~~~
+
+Most of the overflow sits in a strip about 100 um wide between the northeast corner of the west column (x 1965 um, y 1077 um) and the notch's west edge (x 2015 um). Every wire from the street to the north turns there. It either runs west over the west column's top, where 159 um of horizontal tracks are free, or north past the notch through a gap 50 um wide. Run 32's tightest gcell is at that corner:
+
+.. code-block:: text
+
+   [INFO GRT-9011] Tightest area (1958.4, 1080.0) (1987.2, 1108.8) um: 119% of what
+   detailed routing can fill; 0.5% of the die is above 100%.
+
+The street's north end under the notch (x 1985 to 2265 um, y 1077 to 1236 um) is the only area near the corner without a density cap. Cells cover 62% to 85% of its 100 um tiles, against the placer's target of 53%. The legalizer put those cells there. It takes the 30% caps on the street and on the corridor's dead end for full blockages and empties both areas. The post-placement hook already takes the strip channels' caps off for this reason, but not these two:
+
+============================ ======================= =================
+area                         after global placement  at global route
+============================ ======================= =================
+street below the columns'    1,081                   0
+tops
+corridor's dead end          492                     0
+street's north end under     1,386                   2,091
+the notch
+============================ ======================= =================
+
+In run 43 we followed the 446 cells that global placement had put in the dead end. 401 of them moved more than 50 um in the detailed placement step, and none in the steps before it.
+
+We gave each unnamed gate the unit of most of its neighbours. Of the 2,091 cells at the street's north end, 1,668 then belong to the transpose, 282 of them above-row flops (``u_filter.u_transpose.above_rows``, 1,024 flops in all), and by the same rule 363 more are gates of the luma strips' read data. The above rows are loaded from the four luma strips' capture rows and read by the gather and above-data multiplexers of the rest of the transpose, so their wires run both to the street and to the north. By the router's guides, 1,081 nets pass the box x 1960 to 2020 um, y 1080 to 1230 um. Of these, 560 have an end inside it and 593 run from transpose to transpose.
+
+The east column's upper channel overflows at its mouth for the same reason. Between the post-placement hook and global route, 346 cells were moved into the channel, 156 of them out of the street. Among them are 121 AND gates on the luma read data and 29 above-row flops. At global route 454 nets passed the mouth, where the router counts about 539 tracks (GRT-1285 in run 34).
+
+The placer saw none of this. Its own routes ended with the top 1% of gcells at its target (1.0), but they hold no clock tree, scan chain or repair buffer, and they carry 5.86 m of wire against 8.62 m at global route.
+
+Runs
+~~~~
+
+Overflow in tracks, from the router's congestion report, split by ``scripts/route_regions.py``. "Elsewhere" includes the upright channels. Runs 34 and 35 stopped at global route (GRT-0116), and run 35's report lists only 20,000 gcell edges, so it is not split.
+
+===== ========================================= ======= ====== ============== ====================== =========
+run   change                                    total   street corridors      channels               elsewhere
+                                                               under, beside  W0, W1, E0, E1
+===== ========================================= ======= ====== ============== ====================== =========
+32    committed flow                            1,344   110    696, 24        0, 0, 0, 235           279
+34    street's north end held to 30%, x 1900    4,750   1,202  148, 228       44, 992, 0, 1,041      1,095
+      to 2265 um up to the notch                stopped
+35    above-row flops in a region in the        126,905 -      -              -                      -
+      corridor, its cap taken off               stopped
+36    upper luma strip turned to face the       5,885   604    1,046, 16      0, 1, 0, 1,484         2,734
+      corridor
+37    layer adjustments for placement only of   1,726   143    772, 31        1, 3, 0, 476           300
+      0.75, 0.5, 0.3 and 0.3 (Metal2 to 5)
+38    corner held to 50%, x 1925 to 2050 um     2,066   145    620, 136       0, 21, 0, 843          301
+39    placer's routability target 0.85          610     29     354, 24        0, 0, 0, 74            129
+40    routability target 0.75                   449     25     211, 2         0, 0, 0, 143           68
+41    as 40, above-row flops held over the      7,464   631    2,274, 533     428, 376, 0, 815       2,407
+      west column, west of x 1925 um
+42    routability target 0.65                   1,422   307    317, 12        142, 330, 0, 61        253
+43    as 40, placement ends at 5% density       445     25     200, 4         0, 0, 0, 138           78
+      overflow
+44    as 40 with the placer's seed 2            247     14     95, 0          0, 0, 0, 127           11
+45    street's and dead end's caps taken off    941     62     554, 26        0, 0, 0, 0             299
+      after global placement
+46    as 45 with routability target 0.75        442     27     204, 8         0, 0, 0, 0             203
+47    as 46 with the placer's seed 2            70      5      47, 0          0, 0, 0, 0             18
+48    committed flow with the placer's seed 2   1,157   72     554, 15        1, 0, 0, 346           169
+49    as 46 with the placer's seed 3            91      15     59, 2          0, 0, 0, 0             15
+===== ========================================= ======= ====== ============== ====================== =========
+
+Every change made at the corner itself moved the problem. A cap on the street's north end (run 34) sent its cells into the mouths of both upper channels, and a milder one (run 38) packed them just east of it. The above rows belong beside the rest of the transpose. Held in the corridor (run 35), 1,892 nets had to enter it across 565 tracks, and held west of the corner (run 41) they left 7,464 tracks. Turning the upper luma strip to face the corridor (run 36) left 1,484 tracks at its channel's mouth and added 1,046 in the corridor.
+
+Two changes address the causes above and help. With a routability target below 1.0 (global placement's ``-routability_target_rc_metric``, given in ``GLOBAL_PLACEMENT_ARGS``) the placer swells cells where its routes pass that share of the tracks, which leaves room for the wires that come after it. At 0.85 and 0.75 the overflow fell to 610 and 449 tracks, and at 0.65 it rose again to 1,422 with a setup miss at global route. Taking the street's and the dead end's caps off after global placement (run 45) kept 1,175 cells in the street and 426 in the dead end and cleared the east upper channel. It cut the street's north end to 1,587 cells but left 554 tracks at the corner. Together they gave 442, 70 and 91 tracks with three seeds (runs 46, 47 and 49), none of them in the strip channels. Run 47's tightest gcell is still the west column's corner, now at 98%:
+
+.. code-block:: text
+
+   [INFO GRT-9011] Tightest area (1958.4, 1080.0) (1987.2, 1108.8) um: 98% of what
+   detailed routing can fill; 0.0% of the die is above 100%.
+
+The placer's seed alone moved run 40's 449 tracks to 247 (run 44) and run 46's 442 to 70 (run 47), so differences of a few hundred tracks between these runs are within what one seed shows. The committed flow itself gave 1,157 tracks with seed 2 (run 48). With either seed the two changes took most of the overflow away, from 1,344 to 449 and 442 tracks with the default seed and from 1,157 to 247 and 70 with seed 2.
+
+Timing
+~~~~~~
+
+Worst setup slack and total negative slack at the slow corner from the flow's own reports: after detailed placement with ideal clocks, before timing repair (``3_detailed_place.rpt``), and at global route after its repairs (``5_global_route.rpt``).
+
+===== ======================= =======================
+run   placed                  global route
+===== ======================= =======================
+32    -6.25 ns (-366.2 ns)    0.64 ns (0.0)
+34    -4.99 ns (-360.1 ns)    stopped
+35    -5.53 ns (-553.2 ns)    stopped
+36    -5.05 ns (-309.9 ns)    -0.62 ns (-1.85 ns)
+37    -6.29 ns (-628.0 ns)    0.32 ns (0.0)
+38    -5.43 ns (-388.4 ns)    0.62 ns (0.0)
+39    -5.99 ns (-357.8 ns)    0.63 ns (0.0)
+40    -5.78 ns (-307.6 ns)    0.64 ns (0.0)
+41    -8.17 ns (-741.7 ns)    -1.18 ns (-17.74 ns)
+42    -6.01 ns (-777.3 ns)    -0.84 ns (-7.20 ns)
+43    -5.42 ns (-296.9 ns)    0.57 ns (0.0)
+44    -5.89 ns (-356.7 ns)    0.68 ns (0.0)
+45    -5.80 ns (-366.1 ns)    0.52 ns (0.0)
+46    -5.76 ns (-334.8 ns)    0.53 ns (0.0)
+47    -5.91 ns (-368.7 ns)    0.53 ns (0.0)
+48    -5.22 ns (-184.4 ns)    0.44 ns (0.0)
+49    -5.60 ns (-790.7 ns)    0.49 ns (0.0)
+===== ======================= =======================
+
+The runs that lowered the overflow kept setup at global route within 0.12 ns of run 32's. Runs 36, 41 and 42 missed it.
+
+No run reached zero overflow, so DR-11 is still open. What is left in runs 46 and 47 lies at the west column's northeast corner, and in run 44 also at the east upper channel's mouth.
+
+Not done
+~~~~~~~~
+
+- No run was detail-routed, so it is not known whether 70 to 449 tracks over the adjusted capacity still route without violations, as run 32's 1,344 did.
+- Most settings were placed with one seed. The routability target of 0.75 and the committed flow had two seeds each, and run 46's settings three. A difference of a few hundred tracks between two single runs may come from the seed alone.
+- Layer adjustments that differ between placement and global route were tried in one direction only, heavier for the placer (run 37).
+- The cells still packed at the corner were not named run by run after run 39.
+- Hold slack, the scan chains' order after the changed placement and the sign-off checks were not looked at.
+- The Metal5 straps over the corner were left in place. Taking them out, as over the strip channels, would give the corner horizontal tracks but was not tried, because its effect on the IR drop would need a new analysis.
+- A third mouth for the east upper channel, the top's pins near the notch and a change of the outline, which would widen the gap beside the notch, were not tried.
