@@ -54,9 +54,9 @@ It does not apply the 5% derate, which mixes early and late arrivals and is left
 Hold buffers
 ~~~~~~~~~~~~
 
-The layout tool's hold repair names each buffer it inserts ``hold`` and a number. The script counts the instances whose whole name has that form and sums their area from the cell LEF. Cell area is every standard cell except fill, decap and antenna cells, without the macros. The report lists the masters found. A database without any such instance fails, because a final database always has some, and none found means that the naming has changed.
+The layout tool's hold repair names each buffer it inserts ``hold`` and a number, and the timing ECO its delay cells ``eco_hold`` and a number. The script counts the instances whose whole name has either form and sums their area from the cell LEF. Cell area is every standard cell except fill, decap and antenna cells, without the macros. The report lists the masters found. A database without any such instance fails, because a final database always has some, and none found means that the naming has changed.
 
-Bad inputs: ``tests/cases/hold_area_bad/layout.def``, where two of eight cells are hold buffers (34% of cell area), and ``tests/cases/hold_area_none/layout.def``, which has none.
+Bad inputs: ``tests/cases/hold_area_bad/layout.def``, where two of eight cells are hold buffers (34% of cell area), one named by the flow's repair and one by the timing ECO, and ``tests/cases/hold_area_none/layout.def``, which has none.
 
 It does not find hold buffers that a later resize or a hand edit renamed, and it does not count buffers that setup repair inserted on hold-critical paths.
 
@@ -126,3 +126,23 @@ pin order      A tree, B final         204 west, 65 notch, 98 south, 122 north, 
 ============== ======================= ============================================================= =======
 
 In both runs the shift-skew failure is the register domain. In run B the 85 late flops of group 3 are the register-domain flops of ``u_regs``, its acknowledge synchronizer and ``u_reg_reset_sync``, which arrive 1.8 ns after the earliest core flop of the group at the slow corner. The IR figures of run A and run B differ by a factor of six with the same source pins, which we have not traced. Run A's grid and parasitics were both different, and we did not repeat run A with extraction.
+
+Final layout
+~~~~~~~~~~~~
+
+``make signoff`` ran every check on run 33 (run S4 at commit eb0d11a, the same layout as the whole sign-off), with extraction for the skew and IR checks.
+
+============== ============================================================================= =======
+check          figures                                                                       result
+============== ============================================================================= =======
+reset          no control output unknown after reset, on the RTL                             pass
+scan flush     16 chains of 798 to 799 flops, 895 shifts each, every bit back                pass
+clock edges    5 group and register clocks and 16 chain ends through shift, capture, shift,  pass
+               capture
+shift skew     slow 0.216 to 0.272 ns, fast 0.094 to 0.114 ns over the four groups           pass
+hold buffers   1,853 buffers, 21,903 um2, 1.50% of 1.461 mm2                                 pass
+shift IR       42.5 mW; VDD 3.85 mV and VSS 4.10 mV at 1.25 times                            pass
+pin order      204 west, 65 notch, 98 south, 122 north, all on their sides                   pass
+============== ============================================================================= =======
+
+In run S4 itself the hold-buffer check read only names of the form ``hold`` and a number, which the flow's repair gives, and found 1,725 buffers (1.37%). The timing ECO names its 128 delay cells ``eco_hold`` and a number, so the check now counts both forms, and the figures above are from that version on the same database. The bad input ``tests/cases/hold_area_bad`` holds one buffer of each form, so a check that misses either one no longer reports its 34.21%, which was seen once with the old pattern. The register flops now arrive with the core flops of group 3, since the tree stage aims their branch (runs/routed_layout.rst), so the group 3 failures of runs A and B do not recur. The shift IR drop is about half of run B's, on a grid that changed after run B. We did not trace the difference.

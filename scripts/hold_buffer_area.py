@@ -4,8 +4,9 @@ import re
 import sys
 from collections import Counter
 
-# Hold repair names each buffer it inserts hold<N>; the masters are listed in the report.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# Hold repair names each buffer it inserts hold<N>, and the timing ECO its delay cells eco_hold<N>.
+# The masters are listed in the report.
+HOLD_NAME = re.compile(r"^(eco_)?hold\d+$")
 NOT_CELL_AREA = re.compile(r"^sg13g2_(fill|decap|antenna)")
 LIMIT_PCT = 8.0
 
@@ -92,12 +93,12 @@ def main():
 
     # A final database always has some; none found means the naming has changed, not that hold is free
     if not hold_masters:
-        print("HOLD BUFFER AREA FAIL: no instance named hold<N>, so hold buffers cannot be told apart")
+        print("HOLD BUFFER AREA FAIL: no instance named hold<N> or eco_hold<N>, so hold buffers cannot be told apart")
         return 1
 
     share = 100.0 * hold_area / cell_area
     masters = ", ".join(f"{count} {master}" for master, count in hold_masters.most_common()) or "none"
-    print(f"hold buffers (named hold<N>): {sum(hold_masters.values())}, {hold_area:.1f} um2 ({masters})")
+    print(f"hold buffers (named hold<N> or eco_hold<N>): {sum(hold_masters.values())}, {hold_area:.1f} um2 ({masters})")
     print(f"cell area without fill, decap and antenna cells: {cell_area:.1f} um2")
     verdict = "PASS" if share < LIMIT_PCT else "FAIL"
     print(f"HOLD BUFFER AREA {verdict}: {share:.2f}% of cell area, limit {LIMIT_PCT:.0f}%")

@@ -11,7 +11,7 @@ COMPONENTS 9 ;
     - u_core/sum_3 sg13g2_nand2_1 + PLACED ( 7680 3780 ) N ;
     - u_core/carry_0 sg13g2_a21oi_1 + PLACED ( 9600 3780 ) N ;
     - hold1 sg13g2_dlygate4sd3_1 + PLACED ( 1920 7560 ) FS ;
-    - hold2 sg13g2_buf_1 + PLACED ( 9600 7560 ) FS ;
+    - eco_hold2 sg13g2_buf_1 + PLACED ( 9600 7560 ) FS ;
     - hold_like_name sg13g2_buf_1 + PLACED ( 13440 7560 ) FS ;
     - FILLER_0_0 sg13g2_fill_2 + PLACED ( 15360 7560 ) FS ;
 END COMPONENTS
