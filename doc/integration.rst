@@ -10,7 +10,7 @@ Outline
 
 - The die is the bounding box of the L. The notch is the northeast corner, 35% of the box width by 40% of its height.
 - The block has no row, cell, wire, pin shape or fill in the notch, on any layer, so the intra predictor can be placed there.
-- The box is 3,100 um x 2,060 um, with the core 10 um inside it, and the notch is 1,085 um x 824 um, from (2,015, 1,236) to the northeast corner. The specification derives these sizes from the latest synthesis. They follow the netlist until the RTL is frozen, so the chip should take the outline only then.
+- The box is 3,100 um x 2,060 um, with the core 10 um inside it, and the notch is 1,085 um x 824 um, from (2,015, 1,236) to the northeast corner. The specification derives these sizes from the synthesis. The RTL was frozen at commit f6b9ea1 with this outline, and the final layout (run 33) keeps it.
 - The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. TopMetal2 is left to the chip.
 
 The L shape must reach the chip floorplan as well as the bounding box, so that the notch is free for the intra predictor. The abstract carries it on the overlap layer and leaves the notch unobstructed, as described under Hand-off views.

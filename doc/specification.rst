@@ -342,7 +342,7 @@ The height must also hold the strip column under the notch (below). With 120 um 
 
 We take a box of 3,100 um x 2,060 um (6.39 mm2), with the core 10 um inside it. The notch is then 1,085 um x 824 um and starts at (2,015, 1,236). The floorplan check measured 54.0% over an L core of 5.408 mm2 (run 9 of runs/floorplan_global_route.rst). Under the notch there are 1,226 um of core for the 1,205 um of column and corridor.
 
-The outline follows the netlist until the RTL is frozen, and chip integration should take it only then.
+The RTL was frozen at commit f6b9ea1 with this outline, at 55.0% utilization over the L after placement (run 32).
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -396,7 +396,7 @@ A 512x64 macro has about 145 signal nets (64 data in, 64 captured data out, 9 ad
 - The street runs north to south on Metal2 and Metal4 (0.48 um pitch), (0.35 + 0.85) / 0.48 = 2.5 usable tracks per um. The luma column sends about 580 nets north through it to the lanes, which at 200 um is 500 tracks and 116%. The street needs about 290 um for the luma nets alone at 80%, and about 435 um if the chroma pair's nets also run north through its top.
 - The 20 um halos leave all but 40 um of a channel for cells. The two capture rows need four rows of scan flops (2 x 64 flops of 18.24 um in rows of 784 um), about 15 um.
 
-The 80 um channels and 200 um street planned first are therefore minimums. The trial runs of runs/floorplan_global_route.rst widened the street to 320 um and the strip channels to 120 um, and held the street and the corridor over the luma column to 30% cells, because the placer otherwise filled the new room with cells that needed the same tracks. The capture rows stand beside their DOUT pins, 22 um out from the pin edge. In run 9 the global route still overflowed by 2,305 tracks, 1,636 of them at the east mouth of the chroma channel, 306 in the street and 211 in the luma column's upper channel, so the arrangement does not yet route (DR-11).
+The 80 um channels and 200 um street planned first are therefore minimums. The trial runs of runs/floorplan_global_route.rst widened the street to 320 um and the strip channels to 120 um, and held the street and the corridor over the luma column to 30% cells, because the placer otherwise filled the new room with cells that needed the same tracks. The capture rows stand beside their DOUT pins, 22 um out from the pin edge. In run 9 the global route still overflowed by 2,305 tracks, 1,636 of them at the east mouth of the chroma channel, 306 in the street and 211 in the luma column's upper channel. Detailed routing has ended clean since run 22, but the global route still overflows, now mostly in the corridor under the notch (DR-11, runs/channel_overflow.rst).
 
 Pins
 ~~~~
@@ -480,8 +480,5 @@ Open points
 -----------
 
 - The Makefile builds with ``LANES`` 2, which the rule above gives, since two lanes already have more than twice the planned cells. No four-lane synthesis is recorded in runs/.
-- The strip arrangement does not route yet: the chroma channel's east mouth, the street and the luma column's upper channel overflow in the last trial global route (DR-11).
-- The SRAM read into the capture rows is the worst path at global route, against a margin derived from the libraries.
-- The register domain breaks the 0.6 ns shift-skew limit in group 3.
-- Hold into the SRAMs at the fast corner, the functional power and the functional IR drop wait for the first routed run and its sign-off run.
-- The workload run gives 438 cycles per pair but fails on two register reset values, and no passing run of the full testbench is recorded.
+- The strip arrangement routes with no detailed-routing violation, and the GDS of run 33 passes DRC and LVS (run S4), but the committed flow's global route still overflows by 1,344 tracks, 696 of them in the corridor under the notch (run 32, DR-11). Trial placements with a lower routability target and the street caps released after global placement came to 70 to 442 tracks (runs/channel_overflow.rst) and are not in the committed flow.
+- The worst setup path at sign-off is the schedule's ``flush_plane`` into the staging data, at +0.250 ns after the timing ECO (run S4).
