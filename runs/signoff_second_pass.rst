@@ -125,3 +125,22 @@ wire length, vias                       6.90 m, 668,078
 ======================================= ================================================================
 
 The rtl check proved all 197 outputs, the clocks and edges of all 12,777 registers and the next state of 12,769 of the RTL's 12,825 registers, and passed. The DRC ran 590 rules of the kit's deck and found no marker. The project's own checks then passed on the same layout (doc/signoff_checks.rst). The DRC ran the kit's main rules without the extra ones, as a release of over 10,000 cells does (``[decks] extra_rules = false`` in ``signoff/kiowa_dbf.toml``).
+
+Run S5
+------
+
+``signoff run signoff/kiowa_dbf.toml --record`` at commit bece86d, whose design, constraints and layout are those of run S4 (the commits after eb0d11a touched only run records until then). Every check that applies passed, the figures were written to ``runs/signoff.csv``, and the verdict was:
+
+.. code-block:: text
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_pair=438 synth_cells=67032 die_area_um2=6.386e+06 core_area_um2=6.2746e+06
+            cell_area_um2=1.4609e+06 wire_length_um=6.8993e+06 power_mw=92.894 period_ns=8.333 ...
+   SIGNOFF PASS kiowa_dbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures equal run S4's (setup +0.249693 ns, hold +0.048388 ns, 92.894 mW). The project's own checks were not run again in S5, since the layout is the same. DR-11 and the size are the project's own rows in ``signoff/pending`` and stay open.
+
+Trial placement 47 routed
+-------------------------
+
+Run 47 of runs/channel_overflow.rst (routability target 0.75, the street caps released after global placement, seed 2) was taken through detailed routing and the finish step in its own folder, to see whether the trial settings route. The flow ran again from the floorplan, and its global route this time ended at 82 tracks of overflow (77 before the last repair round), not the 70 of the recorded run 47. We have not found why the two runs differ. Detailed routing ended with no violation and the antenna check found none. Neither the timing ECO nor any sign-off check was run on it, so these settings are still not known to close timing, and they are not in the committed flow.
