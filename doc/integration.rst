@@ -205,4 +205,4 @@ fast      0.589 to 1.029 ns          0.316 to 0.318 ns          0.932 ns
 
 In run 31, 32 nets at the scan ports are named with escaped brackets in the SPEF, which the netlist spells otherwise. Our timer finds them by their pins, but a timer that matches nets by name leaves them without parasitics. The layouts after run 31 name these nets without brackets.
 
-``make handoff`` ran again on run 33, the signed-off layout, and every check passed, each of the six faults was caught, and the SPEF had no net without parasitics but one unloaded SRAM output bit. Its Liberty check read ``core_clk`` to ``return_valid`` as 3.095, 1.992 and 1.346 ns and ``pred_valid`` setup as 0.897, 0.535 and 0.311 ns (slow, typical, fast). The ECO's input pads explain most of the smaller setup times. The views have not yet been read by a chip flow.
+``make handoff`` ran again on run 33, the signed-off layout, and every check passed, each of the six faults was caught, and the SPEF had no net without parasitics but one unloaded SRAM output bit. Its Liberty check read ``core_clk`` to ``return_valid`` as 3.095, 1.992 and 1.346 ns and ``pred_valid`` setup as 0.897, 0.535 and 0.311 ns (slow, typical, fast). We have not traced why the setup times are smaller than run 31's. The views have not yet been read by a chip flow.
