@@ -1,7 +1,7 @@
 Sign-off-side checks
 ====================
 
-Kiowa-DBF is signed off by the machine's sign-off command on the final DEF and netlist. It does not trace scan chains, count test clock edges, measure skew within a scan group, count hold buffers, compute the drop in shift mode or hand off the pin order, so we keep six short checks of our own for these. Each prints one line that starts with its name and ends in PASS or FAIL, and exits with 1 on a failure. A check that cannot read a file, meets a line it does not understand, or times out also fails.
+Kiowa-DBF is signed off by the machine's sign-off command on the final DEF and netlist. It does not trace scan chains, count test clock edges, measure skew within a scan group, count hold buffers, compute the drop in shift mode or hand off the pin order, so we keep six short checks of our own for these. The design is one level, so sign-off's own timing is already flat and there is no flat-timing script. Each prints one line that starts with its name and ends in PASS or FAIL, and exits with 1 on a failure. A check that cannot read a file, meets a line it does not understand, or times out also fails.
 
 Every check has a bad input in ``tests/cases`` that it must reject, and ``scripts/test_checks.sh`` runs them all. Without arguments it runs the four checks that need no layout. Given a netlist with chains, its chain file and its DEF, it also makes three faulty copies of that layout under ``build/checks/cases`` and runs the scan benches and the skew check on them. Results go to ``build/checks``.
 
