@@ -10,7 +10,7 @@ The picture is the routed layout of run 33 (runs/signoff_second_pass.rst): the L
 
 ## Targets and results
 
-Figures name the run that made them. S4 is `make signoff` on run 33 at commit eb0d11a (every check passed but the record, which had no figures yet), and S5 the same sign-off with `--record` on the same layout and inputs, which gave SIGNOFF PASS and equal figures (runs/signoff_second_pass.rst). Run 32 is the same layout before the timing ECO. CI is the test command run from a clean checkout at commit cbf34d6 (8 of 8 steps in 20 minutes).
+Figures name the run that made them. S4 is `make signoff` on run 33 at commit eb0d11a (every check passed but the record, which had no figures yet), and S5 the same sign-off with `--record` on the same layout and inputs, which gave SIGNOFF PASS and equal figures (runs/signoff_second_pass.rst). Run 32 is the same layout before the timing ECO. CI is the test command run from a clean checkout at commit 4107b09 (8 of 8 steps in 19 minutes 41 seconds).
 
 | target | limit | measured | run |
 |---|---|---|---|
