@@ -160,7 +160,7 @@ The netlist is flat and holds every logic cell, the clock tree, the repair buffe
 
 The platform's extraction rules hold a single model, so there is one SPEF, at nominal RC, and the timing views of all three corners are made with it. Sign-off extracts its own parasitics and does not read this file. One net in the file has no parasitics, the unread bit 63 of an SRAM output, because it has no wire.
 
-The mode SDCs in ``flow/sdc`` source their parts and the sign-off helper that places each port budget at the mean clock arrival. A hand-off SDC is therefore written out by ``write_sdc`` after the mode's file has been read on the routed database behind the built tree, with all three corners loaded. The helper's reference pins are written as they were resolved, and the files need nothing else. The comments that give each exception's reason stay in the mode files. Each hand-off SDC keeps the block's driving cells, loads, derates and uncertainty, so that it times the block as sign-off does.
+The mode SDCs in ``flow/sdc`` source their parts and the sign-off procedure that places each port budget at the mean clock arrival. A hand-off SDC is therefore written out by ``write_sdc`` after the mode's file has been read on the routed database behind the built tree, with all three corners loaded. The procedure's reference pins are written as they were resolved, and the files need nothing else. The comments that give each exception's reason stay in the mode files. Each hand-off SDC keeps the block's driving cells, loads, derates and uncertainty, so that it times the block as sign-off does.
 
 Checks
 ~~~~~~

@@ -5,7 +5,7 @@ set name $::env(DESIGN_NAME)
 read_db $::env(HANDOFF_DATABASE)
 
 # Every corner is loaded so that each port budget counts from the register nearest the mean
-# clock arrival at all three, as sign-off's helper picks it.
+# clock arrival at all three, as sign-off's SDC procedure picks it.
 set corners {slow typ fast}
 define_corners {*}$corners
 foreach corner $corners {
@@ -14,8 +14,8 @@ foreach corner $corners {
 read_spef $::env(HANDOFF_DIR)/${name}_nominal.spef
 
 # MODE CONSTRAINTS
-# The mode's file is read behind the built tree and written out flat, with the helper's reference
-# pins resolved, so that the written file needs neither the helper nor the files it sources.
+# The mode's file is read behind the built tree and written out flat, with the procedure's reference
+# pins resolved, so that the written file needs neither the procedure nor the files it sources.
 set ::clock_tree_built 1
 read_sdc flow/sdc/$mode.sdc
 write_sdc -digits 4 $::env(HANDOFF_DIR)/${name}_$mode.sdc
