@@ -70,3 +70,8 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_cycles_per_pair"
 max = 480
+
+# Outline at RTL freeze: 3,100 x 2,060 um, the L core at 54% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 6386000
