@@ -23,33 +23,58 @@ The boundary strength of a pair is derived while its decision words arrive, and 
 Units
 -----
 
-The units meet at the pair buffers, the edge table and the pair record, which doc/units.rst defines.
+The units meet at the pair buffers, the edge table and the pair record, which doc/units.rst defines. ``dbf_filter`` holds the filter cluster's units and its ten SRAMs, and its own logic arbitrates and registers the cluster's SRAM ports.
 
-====================== ================================================================== ========= ========
-unit                   function and storage                                               flops     cells
-====================== ================================================================== ========= ========
-``dbf_recon``          prediction plus residual, clipped to 0..255, eight samples a       560       1,800
-                       cycle, with the return output register at the notch pins
-``dbf_decision``       decision words, header check, above-decision SRAM access,          1,500     3,500
-                       the decision frontier
-``dbf_strength``       bS of one 4-line segment a cycle, mixed edges included,            900       3,500
-                       double-buffered edge table
-``dbf_schedule``       edge order, window moves and SRAM requests                         300       2,500
-``dbf_transpose``      block-row sample window, read by row or by column                  256/lane  900/lane
-``dbf_left_column``    left pair's right columns: 4 luma columns of 32 rows,              1,536     2,500
-                       2 chroma columns of 16 rows per plane
-``dbf_lane``           one line a cycle: luma normal and strong, chroma                   150/lane  2,000/lane
-``dbf_writer``         frame and field copies from one-row staging words, above-row       250       1,500
-                       writes
-``dbf_regs``           register file and the request and acknowledge crossing             700       1,500
-``dbf_test_clock``     slot counter, phase gates and group clock muxes                    2         30
-wrappers               SRAMs with their read capture rows, clock gates, muxes,            768       1,000
-                       synchronizers
-====================== ================================================================== ========= ========
+==================== ============================================ ========= =========== ========= =========== ======= =========
+unit                 function and storage                         flops     flops       cells     cells       logic   area
+                                                                  estimated synthesized estimated synthesized cells   um2
+==================== ============================================ ========= =========== ========= =========== ======= =========
+``dbf_recon``        prediction plus residual, clipped to 0..255, 560       361         1,800     900         877     22,590
+                     eight samples a cycle, with the return
+                     output register at the notch pins
+``dbf_decision``     decision words, header check, above-decision 1,500     2,463       3,500     10,064      9,090   186,914
+                     SRAM access, the decision frontier
+``dbf_strength``     bS of one 4-line segment a cycle, mixed      900       1,284       3,500     5,719       5,324   101,561
+                     edges included, double-buffered edge table
+                     and pair record
+``dbf_schedule``     edge order, window moves and SRAM requests   300       227         2,500     1,422       1,368   21,661
+``dbf_transpose``    block-row sample window, read by row or by   512       3,456       1,800     20,868      18,475  326,222
+                     column
+``dbf_left_column``  left pair's right columns: 4 luma columns of 1,536     1,536       2,500     5,664       5,003   109,615
+                     32 rows, 2 chroma columns of 16 rows per
+                     plane
+``dbf_lane`` x 2     one line a cycle: luma normal and strong,    300       502         4,000     4,668       4,514   64,239
+                     chroma
+``dbf_writer``       frame and field copies from one-row staging  250       1,381       1,500     10,341      9,698   151,539
+                     words, above-row writes
+``dbf_regs``         register file and the request and            700       290         1,500     1,131       1,029   21,452
+                     acknowledge crossing
+``dbf_test_clock``   slot counter, phase gates and group clock    2         2           30        21          21      389
+                     muxes
+``dbf_filter``       the cluster's SRAM requests and their        none      490         none      2,996       2,635   48,470
+                     arbitration
+wrappers             SRAMs with their read capture rows,          768       787         1,000     3,238       2,954   58,899
+                     functional clock gates, synchronizers
+total                                                             7,328     12,779      23,630    67,032      60,988  1,113,551
+==================== ============================================ ========= =========== ========= =========== ======= =========
 
-``dbf_filter`` holds the filter cluster's units and its ten SRAMs. The flop and cell counts are the planning estimates, not synthesis results. With two lanes they add up to about 7,300 flops and 23,000 cells, with four lanes to about 7,700 flops and 29,000 cells. The sample window as built holds 3,328 bits (four block rows of 16 x 4 samples, eight above rows and two left tiles), far more than the planned 256 flops per lane, so the first synthesis, not this table, sizes the floorplan.
+The synthesized columns are the netlist of commit f6b9ea1 (build/synth/kiowa_dbf.v), which run 33 was laid out from and sign-off run S5 passed, counted by tools/unit_cells.py. They are the block's size from the RTL freeze on and replace the first estimate, which the estimated columns keep for comparison with its per-lane figures counted for two lanes. Cells are standard cells with the twelve macros left out, logic cells leave out buffers and ties as well, and area is the synthesized cell area before the flops are swapped for scan flops. The total row holds the netlist's own counts, 67,032 cells (67,044 instances with the macros), 60,988 logic cells, 12,779 flops and 1,113,551 um2. With the macros' 1,573,541 um2 that is the synthesis report's 2,687,093 um2.
 
-``LANES`` is 2 or 4. A segment has four lines, so a third lane would idle one cycle in four. The value is chosen at the first synthesis as the one whose placed size comes nearest 30,000 cells, and is recorded in runs/.
+Flops are counted by name and are exact. The netlist is flat, so only its flops, macros and kept cells carry a unit's name, and every other cell is counted with the nearest of those that it feeds. A flop's hold multiplexer therefore counts in the flop's unit, and a store's read multiplexer in the unit that registers what it reads (the left column's read in ``dbf_transpose``). A report synthesis of the same RTL that keeps every module apart (build/size/keep, 68,888 cells) gave the same flops, and cell counts within 25% of these for every unit except ``dbf_schedule`` (2,004) and ``dbf_filter`` (1,844).
+
+The units that came out more than 1.5 times their estimate:
+
+- ``dbf_transpose``, 11.6 times the estimated cells and 6.8 times the flops. The window holds 3,328 bits (four block rows of 16 x 4 samples, the pair above's eight bottom rows and two left tiles) where the estimate had 256 flops per lane, and the lanes' gather registers add 128. Every window bit can be loaded, moved at an advance or written back by either lane at several edge positions, and each lane reads its p and q samples out of the current, previous and above rows and the left tile, which comes to about five logic cells per bit.
+- ``dbf_writer``, 6.9 times the cells and 5.5 times the flops. It forms 32-bit reference addresses from nine plane and copy bases (288 flops), partial row offsets for both copies (128), the chosen bases and both addresses (128), and keeps a queue of four entries of two addresses and a data word (516) ahead of the port register (96). The adders, the queue's select and the hold multiplexers of these registers make up its logic.
+- ``dbf_decision``, 2.9 times the cells and 1.6 times the flops. The frontier keeps twenty blocks of 60 bits (1,200 flops), and the unit also holds the eight above-decision words (496), the picture settings (189), the SRAM write data (128) and the two-word input buffer (118). These registers load under enables, and the kit's flops have no enable, so each bit carries a hold multiplexer (2,839 AND-OR-invert cells and 2,406 inverters in the unit). A segment's p block is chosen among 24 stored blocks.
+- ``dbf_left_column``, 2.3 times the cells with the estimated 1,536 flops. Its store is written a row at a time through flops without an enable, so each stored bit needs a write multiplexer (1,551 AND-OR-invert cells and 1,607 inverters), and the row selects and write data take 661 buffers.
+- wrappers, 3.2 times the cells with 787 flops against 768. Each capture row loads only when a read returns, so its 64 flops carry hold multiplexers, about 180 logic cells per SRAM besides the flops.
+- ``dbf_lane``, 1.7 times the flops with 1.2 times the cells. The first stage registers the candidate results of the strong and the weak filter, the unfiltered samples, five sample differences and three deltas (202 flops with alpha, beta and tc0), so that the second stage only tests, clips and selects, and the output register adds 49.
+- ``dbf_strength``, 1.6 times the cells and 1.4 times the flops. Besides the edge table (552 flops in both banks) it keeps the two pair records that go with the banks (662 flops). Both load under decoded enables and carry hold multiplexers, and the table is read through one wide select.
+
+``dbf_filter``'s own logic had no row in the estimate. It registers the staging data and masks (256 flops), the pair-buffer and above-row data (128) and the SRAM addresses and enables, and chooses between the writes and reads of each port.
+
+``LANES`` is 2 or 4. A segment has four lines, so a third lane would idle one cycle in four. The block is built with 2, the smaller value, since two lanes already come to more than twice the 30,000 instances that the requirements estimated and keep the rate (Throughput).
 
 Pipeline
 --------
@@ -336,13 +361,13 @@ Utilization is standard cells plus macros over the L-shaped core, 54% at the flo
 - 256x64: 4 x 784.48 x 118.78 um2 = 372,722 um2
 - macros in all: 1.574 mm2
 
-The planned 0.70 mm2 of cells would have given an L of (1.574 + 0.70) / 0.54 = 4.21 mm2. The first synthesis of the whole top (76,979 cells, 13,541 registers) measured 1.49 mm2 of cells with scan flops at the floorplan, and a later synthesis (66,909 cells, 12,810 registers) 1.35 mm2, as runs/floorplan_global_route.rst records. With 1.35 mm2 the L must be (1.574 + 1.348) / 0.54 = 5.41 mm2, and since the notch takes 0.35 x 0.40 = 14% of the box, the box is 5.41 / 0.86 = 6.29 mm2.
+The first estimate's 0.70 mm2 of cells would have given an L of (1.574 + 0.70) / 0.54 = 4.21 mm2. The first synthesis of the whole top (76,979 cells, 13,541 registers) measured 1.49 mm2 of cells with scan flops at the floorplan, and a later synthesis (66,909 cells, 12,810 registers) 1.35 mm2, as runs/floorplan_global_route.rst records. With 1.35 mm2 the L must be (1.574 + 1.348) / 0.54 = 5.41 mm2, and since the notch takes 0.35 x 0.40 = 14% of the box, the box is 5.41 / 0.86 = 6.29 mm2.
 
 The height must also hold the strip column under the notch (below). With 120 um channels that column and the corridor above it need 1,205 um, which must fit in 60% of the height, so the box is at least 2,009 um high.
 
 We take a box of 3,100 um x 2,060 um (6.39 mm2), with the core 10 um inside it. The notch is then 1,085 um x 824 um and starts at (2,015, 1,236). The floorplan check measured 54.0% over an L core of 5.408 mm2 (run 9 of runs/floorplan_global_route.rst). Under the notch there are 1,226 um of core for the 1,205 um of column and corridor.
 
-The RTL was frozen at commit f6b9ea1 with this outline, at 55.0% utilization over the L after placement (run 32).
+The RTL was frozen at commit f6b9ea1 with this outline, at 55.0% utilization over the L after placement (run 32). Its netlist has 67,032 cells and 1.114 mm2 of cell area before the scan swap (Units), close to the 66,909 cells that the box was sized for.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -431,7 +456,7 @@ flop clock pins, ungated            26 fJ per flop and cycle (internal energy an
                                     120 MHz                                                                   1,000
 =================================== ========================================================================= ========
 
-At the planned 7,300 flops the flop clock pins alone would take 22.8 mW before gating, and at the first synthesis's 12,901 registers 40 mW. The first estimate of 50 mW is therefore low. Functional clock gating lowers that figure, and the clock tree, the logic and leakage add to it. The SRAM part grows with the rate, to 10.5 mW at 371 cycles per pair. The sign-off power run on the workload's activity replaces this estimate.
+At the 12,779 flops of the frozen netlist (Units) the flop clock pins alone take 39.6 mW before gating, against 22.8 mW for the 7,300 flops of the first unit estimate. The first estimate of 50 mW is therefore low. Functional clock gating lowers that figure, and the clock tree, the logic and leakage add to it. The SRAM part grows with the rate, to 10.5 mW at 371 cycles per pair. The sign-off power run on the workload's activity replaces this estimate.
 
 Shift power comes from our own chain simulation with random fill. On a final layout of our own it was 45.3 mW at the typical corner, with the functional clocks running during the flush (doc/signoff_checks.rst, Results, run B). The sign-off power run on the workload has not been made yet.
 
@@ -479,6 +504,6 @@ The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes 
 Open points
 -----------
 
-- The Makefile builds with ``LANES`` 2, which the rule above gives, since two lanes already have more than twice the planned cells. No four-lane synthesis is recorded in runs/.
+- The Makefile builds with ``LANES`` 2, as Units gives. No four-lane synthesis is recorded in runs/.
 - The strip arrangement routes with no detailed-routing violation, and the GDS of run 33 passes DRC and LVS (run S4), but the committed flow's global route still overflows by 1,344 tracks, 696 of them in the corridor under the notch (run 32, DR-11). Trial placements with a lower routability target and the street caps released after global placement came to 70 to 442 tracks (runs/channel_overflow.rst) and are not in the committed flow.
 - The worst setup path at sign-off is the schedule's ``flush_plane`` into the staging data, at +0.250 ns after the timing ECO (run S4).

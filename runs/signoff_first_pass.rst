@@ -1,7 +1,7 @@
 First whole sign-off (run S1)
 =============================
 
-Run S1 is ``make signoff`` on the main build at commit 57b0846: synthesis of the RTL at 19:52 UTC, the flow with the settings of routed run 29 to a routed GDS, and then the whole sign-off run in every mode at the slow, typical and fast corners. It is the first run whose GDS went through the kit's DRC and LVS decks. The netlist was written at 19:52 and the GDS at 19:57. The sign-off command read the working tree while it ran, and the testbench was being extended at the time, so its bench, mutant and gate-level checks read the testbench of commit 2b1d5ae or a draft of it (the mutant counts match that commit). The gate-level check was run again with the committed testbench on the same netlists and passed all 24 items (build/lead/so_gate2).
+Run S1 is ``make signoff`` on the main build at commit 57b0846: synthesis of the RTL at 19:52 UTC, the flow with the settings of routed run 29 to a routed GDS, and then the whole sign-off run in every mode at the slow, typical and fast corners. It is the first run whose GDS went through the kit's DRC and LVS decks. The netlist was written at 19:52 and the GDS at 19:57. The sign-off command read the working tree while it ran, and the testbench was being extended at the time, so its bench, mutant and gate-level checks read the testbench of commit 2b1d5ae or a draft of it (the mutant counts match that commit). The gate-level check was run again with the committed testbench on the same netlists and passed all 24 items (build/signoff/gatesim_rerun).
 
 Results
 -------
@@ -26,7 +26,7 @@ Results
 Misses, causes and what followed
 --------------------------------
 
-- **crossings.** Chain 12 of group 3 ends on a register-domain flop (``u_regs.held_data``), and the entry for the held words took the crossing to ``scan_out[12]`` before the entry written for scan outputs could. The scan-output entry now comes first. ``signoff run --only crossings`` on the same layout then passed (build/lead/so_cross).
+- **crossings.** Chain 12 of group 3 ends on a register-domain flop (``u_regs.held_data``), and the entry for the held words took the crossing to ``scan_out[12]`` before the entry written for scan outputs could. The scan-output entry now comes first. ``signoff run --only crossings`` on the same layout then passed (build/signoff/crossings_rerun).
 - **parasitics, power, ir.** The scan port buffers were named after their ports, brackets included, and the parasitics spelled those names otherwise, so 64 nets had no parasitics and the power run stopped (``instance scan_in\[0\]_buffer:A not found``). The buffers are named ``scan_in_N_buffer`` from commit a7d5060 on. Power and IR drop have not been measured on a routed layout yet.
 - **slack.** Setup at the slow corner misses by 0.426 ns at 33 endpoints, all in the writer's address bases (``pair_x`` to ``base_frame``). Hold misses are on paths that the layout constraints do not time, so the flow's hold repair never saw them. Routed run 30 repairs setup with a margin of 0.3 ns and reads -0.119 ns at two endpoints on the same placement (routed_layout.rst). The test-mode hold paths need the tester interface and the capture view of the register crossing in the layout constraints.
 
