@@ -1,55 +1,92 @@
 Kiowa-DBF integration notes
 ===========================
 
-Kiowa-DBF is a hard block with an L-shaped outline. Its northeast notch belongs to the intra predictor, which takes the unfiltered return from pins on the notch's inner edges. The block is fed from the west by the encoder's prediction, residual and decision streams, writes reference memory from the south, and has its register port, clocks, resets and scan pins on the north. There is one per chip. Ports and registers are specified in doc/interface.rst, and the design in doc/specification.rst.
+Kiowa-DBF is a hard block with an L-shaped outline, one per chip. Its northeast notch belongs to the intra predictor, which takes the unfiltered return from pins on the notch's inner edges. The block is fed from the west by the encoder's prediction, residual and decision streams, writes reference memory from the south, and has its register port, clocks, resets and scan pins on the north. Ports and registers are specified in doc/interface.rst, the design in doc/specification.rst and the constraints in doc/constraints.rst.
 
-These notes give what chip integration needs to place, supply, clock, reset and test the block. Figures marked as derived come from the specification's estimates and will be replaced by the hand-off run's figures.
+These notes give what chip integration needs to place, supply, clock, reset and test the block. Every figure names the run that made it. Run 33 is the signed-off layout and S5 its whole sign-off (runs/signoff_second_pass.rst). The hand-off views in ``build/handoff`` were written from run 33, and the project's own checks ran on it with ``make signoff`` (doc/signoff_checks.rst). Each topic keeps its figures in one table.
 
 Outline
 -------
 
-- The die is the bounding box of the L. The notch is the northeast corner, 35% of the box width by 40% of its height.
-- The block has no row, cell, wire, pin shape or fill in the notch, on any layer, so the intra predictor can be placed there.
-- The box is 3,100 um x 2,060 um, with the core 10 um inside it, and the notch is 1,085 um x 824 um, from (2,015, 1,236) to the northeast corner. The specification derives these sizes from the synthesis. The RTL was frozen at commit f6b9ea1 with this outline, and the final layout (run 33) keeps it.
-- The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. TopMetal2 is left to the chip.
+The die is the bounding box of the L. The notch is its northeast corner, 35% of the box width by 40% of its height, as ``flow/scripts/outline.tcl`` gives the shares. The block has no row, cell, wire, pin shape or fill in the notch, on any layer, so the intra predictor can be placed there. The RTL was frozen at commit f6b9ea1 with this outline, and run 33 keeps it.
 
-The L shape must reach the chip floorplan as well as the bounding box, so that the notch is free for the intra predictor. The abstract carries it on the overlap layer and leaves the notch unobstructed, as described under Hand-off views.
+=================== ================================================================ ==================================
+item                value                                                            from
+=================== ================================================================ ==================================
+die                 (0, 0) to (3,100, 2,060) um, 6.386 mm2                           ``DIE_AREA``, DEF of run 33
+notch               (2,015, 1,236) to (3,100, 2,060) um, 1,085 um x 824 um           abstract of run 33
+L outline           (0, 0), (3,100, 0), (3,100, 1,236), (2,015, 1,236),              derived from the rows above
+                    (2,015, 2,060), (0, 2,060)
+L area              5.492 mm2                                                        derived
+core                10 um inside the die, L shaped                                   ``CORE_AREA`` in flow/config.mk
+=================== ================================================================ ==================================
+
+Signals are routed on Metal2 to Metal5, with pins on Metal2 and Metal3. The block's grid uses Metal1, Metal5 and TopMetal1. TopMetal2 is left to the chip, and S5 found no signal wire above Metal5 and no supply wire above TopMetal1.
+
+The L must reach the chip floorplan as well as the bounding box, so that the notch stays free for the intra predictor. The abstract carries it on the overlap layer and leaves the notch unobstructed (see Abstract).
 
 Pins
 ----
 
-============================ ===================================================================== ======
-side                         ports                                                                 pins
-============================ ===================================================================== ======
-west                         ``pred_*`` (138), then ``decision_*`` (66) to the north               204
-notch inner edges            ``return_valid``, ``return_data`` (65)                                65
-south                        ``ref_*`` (98)                                                        98
-north                        register port (83), clocks and resets (4), test (35)                  122
-============================ ===================================================================== ======
+The block has 489 signal pins. ``flow/scripts/pins.tcl`` spreads each group of ports evenly over its own stretch of one edge, in bit order, and puts every pin on a routing track. West runs from south to north, the notch's west edge northward from its inner corner, its south edge eastward from that corner, and the south and north edges from west to east. The positions below are pin centres from the DEF of run 33, in um.
 
-Along each side the ports of one interface are kept together, in this order:
+============ ======================================================== ====== ======== =======================================
+edge         ports, in order                                          pins   layer    pin centres (run 33)
+============ ======================================================== ====== ======== =======================================
+west         ``pred_valid``, ``pred_ready``, ``pred_data[0]`` to      138    Metal3   x 0.5, y 83.58 to 996.66
+             ``[63]``, ``pred_residual[0]`` to ``[71]``
+west         ``decision_valid``, ``decision_ready``,                  66     Metal3   x 0.5, y 1,086.54 to 1,973.16
+             ``decision_data[0]`` to ``[63]``
+notch west   ``return_valid``, ``return_data[0]`` to ``[31]``         33     Metal3   x 2,014.2, y 1,258.74 to 1,420.02
+notch south  ``return_data[32]`` to ``[63]``                          32     Metal2   y 1,235.2, x 2,037.60 to 2,193.60
+south        ``ref_valid``, ``ref_ready``, ``ref_addr[0]`` to         98     Metal2   y 0.5, x 64.32 to 855.84
+             ``[31]``, ``ref_data[0]`` to ``[63]``
+north        ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,   83     Metal2   y 2,059.5, x 44.16 to 715.68
+             ``reg_wdata``, ``reg_rdata``
+north        ``reg_clk``, ``reg_rst_n``, ``core_clk``, ``core_rst_n`` 4      Metal2   y 2,059.5, x 769.92 to 829.92
+north        ``test_clk``, ``test_mode``, ``scan_en``, then           35     Metal2   y 2,059.5, x 914.40 to 1,900.32
+             ``scan_in[k]`` beside ``scan_out[k]`` for k = 0 to 15
+============ ======================================================== ====== ======== =======================================
 
-- West, from south to north: ``pred_valid``, ``pred_ready``, ``pred_data[0]`` to ``[63]``, ``pred_residual[0]`` to ``[71]``, then a gap, then ``decision_valid``, ``decision_ready``, ``decision_data[0]`` to ``[63]``.
-- Notch: ``return_valid`` and the low half of ``return_data`` on the notch's west edge, going north from its inner corner, and the high half on its south edge, going east from the corner.
-- South, from west to east: ``ref_valid``, ``ref_ready``, ``ref_addr``, ``ref_data``, each in bit order.
-- North, from west to east: the register port, then ``reg_clk``, ``reg_rst_n``, ``core_clk``, ``core_rst_n``, then ``test_clk``, ``test_mode``, ``scan_en`` and each chain's ``scan_in[k]`` beside its ``scan_out[k]``.
+The Metal3 pins are 1.0 um x 0.3 um and the Metal2 pins 0.3 um x 1.0 um. West, south and north pins touch the die edge. The notch pins stop 0.3 um short of the notch edge, because a pin that touched the notch's obstruction was counted as a short by the router's check. Between ``pred_residual[71]`` and ``decision_valid`` the west edge has a gap of about 90 um. Our pin-order check found all 489 ports on their sides in run 33.
 
-The exact positions and layers are in the pin-order file of the hand-off, which is written from the placed design and is authoritative. The west and notch orders above are the ones the encoder and the intra predictor should route to.
+The hand-off file ``kiowa_dbf_pins.csv`` lists every signal pin, edge by edge in the order above, with its side, layer and position. The encoder, the intra predictor and the chip floorplan should route to that file, and the table above only summarizes it.
 
 Supply
 ------
 
-The block has one supply, VDD and VSS at 1.2 V. The chip grid on TopMetal2 feeds each rail through five taps, two on the west side, two on the south side and one at the notch corner.
+The block has one supply, VDD and VSS at 1.2 V. The chip grid on TopMetal2 feeds each rail through five taps: two on the west side, two on the south side and one at the notch corner. Our supply pins are TopMetal1 shapes under those taps, 10 um wide and 20 um long, and the chip places its TopMetal2 and TopVia2 over them. They are the only sources of the block's IR analysis.
 
-Our supply pins are TopMetal1 shapes, 20 um long on a 10 um grid strap of their net, under those taps. They are the only sources the block's IR analysis uses, and the chip places its TopMetal2 and TopVia2 over them. The floorplan script puts them:
+``flow/scripts/supply_pins.tcl`` aims each tap at a point and puts each rail's pin on the TopMetal1 strap of that rail nearest to the point. The straps are 10 um wide at a 50 um pitch (``flow/scripts/power_grid.tcl``), so the VDD and VSS pins of one tap lie on neighbouring straps, 25 um apart. The aim points are 40 um in from the west edge at 30% and 75% of the height, 60 um in from the south edge at 25% and 55% of the width, and 40 um west and 40 um south of the notch corner.
 
-- On the west side, 40 um in from the edge, at 30% and 75% of the height.
-- On the south side, 60 um in from the edge, at 25% and 55% of the width.
-- At the notch corner, 40 um west and 40 um south of it.
+========= ================= ==================== ==================== ========== ==========
+tap       aim point         VDD pin centre       VSS pin centre       VDD (S5)   VSS (S5)
+========= ================= ==================== ==================== ========== ==========
+west 1    (40, 618)         (20.08, 618.00)      (45.08, 618.00)      16.0 mA    16.9 mA
+west 2    (40, 1,545)       (20.08, 1,545.00)    (45.08, 1,545.00)    14.8 mA    15.7 mA
+south 1   (775, 60)         (770.08, 60.00)      (795.08, 60.00)      11.4 mA    9.4 mA
+south 2   (1,705, 60)       (1,720.08, 60.00)    (1,695.08, 60.00)    17.3 mA    18.0 mA
+notch     (1,975, 1,196)    (1,970.08, 1,196.00) (1,995.08, 1,196.00) 17.9 mA    17.3 mA
+========= ================= ==================== ==================== ========== ==========
 
-Each pin lies on the nearest strap of its net, so the VDD and VSS pins of one tap are on neighbouring straps. The LEF of the hand-off gives their exact shapes.
+Positions are in um, from the DEF and the abstract of run 33, and every pin is a TopMetal1 rectangle of 10 um x 20 um. The currents are those of S5 at the measured functional power (92.89 mW, 77.4 mA a rail). Each is the sum of the branch currents that leave the pin in S5's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``, and the five add up to the rail's whole current.
 
-The block's limit is a static drop of 2% of the typical supply (24 mV) at 1.25 times its power, measured from its supply pins. The drop in the chip grid down to the taps adds to it and must be budgeted by the chip, out of the chip's own share. The first estimate of functional power was 50 mW, about 42 mA per rail. The block has grown since, and the functional figure waits for the sign-off power run. Shift power on a final layout of our own was 45.3 mW.
+IR drop
+~~~~~~~
+
+The limit is a static drop of 24 mV (2% of 1.2 V) per rail at 1.25 times each mode's power. Sign-off checks it as 1.6% at the measured power, with the five pins of each rail as ideal sources, at the typical corner. The drop in the chip grid down to the taps adds to ours, so the chip's share is what is left of 24 mV at 1.25 times the block's power.
+
+======= ====== ================= ============== ============== ================ ======================
+mode    rail   power             drop           drop at 1.25   left for chip,   run
+                                                times power    rounded down
+======= ====== ================= ============== ============== ================ ======================
+func    VDD    92.89 mW          8.18 mV        10.2 mV        13.7 mV          S5
+func    VSS    92.89 mW          9.15 mV        11.4 mV        12.5 mV          S5
+shift   VDD    42.5 mW           3.08 mV        3.85 mV        20.1 mV          run 33, own check
+shift   VSS    42.5 mW           3.28 mV        4.10 mV        19.9 mV          run 33, own check
+======= ====== ================= ============== ============== ================ ======================
+
+Functional power comes from the testbench's all-intra workload run, and shift power from our own scan flush with random data. The functional mode binds, so the chip grid may drop at most 12.5 mV on VSS and 13.7 mV on VDD down to the taps while the block draws 1.25 times 92.89 mW. Our analysis holds all five taps of a rail at one voltage. Where the chip grid gives them different voltages, current moves between the taps, and the chip's own analysis should take the block's current at each tap from the table above.
 
 Clocks
 ------
@@ -62,9 +99,24 @@ reg_clk      50 MHz     asynchronous to core_clk, register port      north
 test_clk     100 MHz    shift and capture only, divided inside       north
 ============ ========== ============================================ ==============
 
-The block has no clock output and needs no relation between core_clk and reg_clk. Every output leaves a register. Port budgets count from the mean arrival of the clock at the block's port registers, not from the clock pin, so the chip's tree must balance to those registers. The insertion delay of each clock is in the hand-off timing views.
+The block has no clock output and needs no relation between core_clk and reg_clk. Every output leaves a register. Every input, clocks included, was timed with a ``sg13g2_buf_4`` driver, every output with a 20 fF load, every clock with 0.25 ns of setup and 0.05 ns of hold uncertainty, and cells and nets with a 5% derate.
 
-doc/constraints.rst lists every port budget, with the input drivers and output loads that the block was timed with.
+Port budgets count from the mean arrival of the clock at the block's port registers, not from the clock pin. The chip's tree must therefore be balanced to those registers, and the chip's skew between its own interface registers and that mean has to fit in the chip's side of each budget. Sign-off holds the port registers near the mean (within 0.5 ns for core_clk, 0.6 ns for reg_clk and 1.2 ns for the test phases). The table gives the mean arrival after the clock pin and the spread of the port registers about it.
+
+=============== ========================== ========================== ========
+clock           mean arrival (S5), ns      port-register skew (S5),   limit,
+                slow, typical, fast        ns, slow, typical, fast    ns
+=============== ========================== ========================== ========
+core_clk        2.347, 1.503, 1.017        0.274, 0.160, 0.094        0.5
+reg_clk         0.812, 0.505, 0.333        0.004, 0.003, 0.003        0.6
+test_clk        2.357, 1.468, 0.990
+test_phase0     2.539, 1.632, 1.104        0.186, 0.098, 0.047        1.2
+test_phase1     2.356, 1.479, 0.985        0.082, 0.054, 0.041        1.2
+test_phase2     2.427, 1.560, 1.063        0.105, 0.065, 0.045        1.2
+test_phase3     2.433, 1.566, 1.061        0.505, 0.370, 0.265        1.2
+=============== ========================== ========================== ========
+
+The test phases are those of shift, and capture gave the same figures. The timing views carry each clock's insertion delay as well, at nominal parasitics (see Timing views).
 
 Resets
 ------
@@ -76,7 +128,64 @@ Resets
 - The register master should be reset together with ``reg_rst_n``, or drop ``reg_req`` before the reset ends. A request still high when the reset ends starts a new access.
 - Either domain can be reset while the other runs. An access that meets a core reset waits and completes after it.
 
-In test modes the resets bypass their synchronizers and act directly from their pins.
+In functional mode each reset pin reaches only the first stage of its synchronizer, under a bound of 4.0 ns with no hold check. In shift and capture the resets bypass their synchronizers and act directly from their pins, and the tester drives them on test_clk with the 4.0 ns test budget.
+
+======================================================= ============ =====================
+check                                                   slack        mode and corner (S5)
+======================================================= ============ =====================
+reset pins to their synchronizers, 4.0 ns bound         +3.306 ns    func, slow
+recovery, synchronized resets                           +3.956 ns    func, slow
+removal, synchronized resets                            +0.336 ns    func, fast
+recovery, reset pins in test modes                      +2.130 ns    shift and capture, slow
+removal, reset pins in test modes                       +0.177 ns    shift and capture, fast
+======================================================= ============ =====================
+
+Port budgets
+------------
+
+A budget is the time given to the logic outside the block, counted from the mean clock arrival above. The minimum delay of every port is 0, so hold is checked against an outside register that changes right after the edge. The data and register port budgets are the specification's, and the others are derived in doc/constraints.rst. All of them stand in ``signoff/kiowa_dbf.limits.toml`` and ``signoff/kiowa_dbf.toml``. The last two columns give the slack that S5 left inside the block at each group's worst port.
+
+======================================================== ============= ======= ======= ============= ============ ============
+ports                                                    clock         input   output  source        setup, slow  hold, fast
+                                                                       (ns)    (ns)                  (S5)         (S5)
+======================================================== ============= ======= ======= ============= ============ ============
+``pred_valid``, ``pred_data``, ``pred_residual``         core_clk      3.75            specification +0.756 ns    +0.122 ns
+``decision_valid``, ``decision_data``                    core_clk      3.3             specification +1.435 ns    +0.130 ns
+``return_valid``, ``return_data``                        core_clk              3.0     specification +3.460 ns    +0.247 ns
+``ref_valid``, ``ref_addr``, ``ref_data``                core_clk              4.2     specification +1.843 ns    +0.187 ns
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``  reg_clk       8.0             specification +9.354 ns    +0.149 ns
+``reg_ack``, ``reg_rdata``                               reg_clk               8.0     specification +10.455 ns   +0.311 ns
+``pred_ready``, ``decision_ready``                       core_clk              5.0     derived       +1.767 ns    +0.332 ns
+``ref_ready``                                            core_clk      4.2             derived       +0.640 ns    +0.257 ns
+``scan_in``, ``scan_out`` in func                        core_clk      4.0     4.0     derived       +0.938 ns    +0.153 ns
+functional ports in shift and capture                    test_clk      4.0     4.0     derived       +2.275 ns    +0.048 ns
+``scan_in``, ``scan_out`` in shift and capture           group phase   4.0     4.0     derived       +32.727 ns   +0.179 ns
+======================================================== ============= ======= ======= ============= ============ ============
+
+The slack columns are functional mode at the slow and fast corners, except for the last two rows, which are the worst of shift and capture. In those modes the scan ports of chains ``4g`` to ``4g+3`` count from group ``g``'s phase. The worst port hold of all is ``pred_residual[42]`` in shift and capture at the fast corner (+0.048 ns), which is also the block's worst hold in S5.
+
+``core_rst_n`` and ``reg_rst_n`` have no budget in functional mode, only the 4.0 ns bound of Resets. In shift and capture they get the same 4.0 ns against test_clk as the functional ports, and their slack is in Resets. The crossing between ``core_clk`` and ``reg_clk`` is bounded inside the block and needs nothing from the chip.
+
+Hold margin for flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip will time the block flat, from our netlist and parasitics. Hold inside a block has been seen to read 4 to 6 ps worse in flat timing at a top than in the block alone (``signoff help closing``). We therefore keep a margin above zero at every hold check inside the block, and the figures of S5 leave more than 70 ps beyond that effect.
+
+========================================================= ============ =============================================
+item                                                      value        where
+========================================================= ============ =============================================
+hold margin of the flow's own repair                      0.1 ns       ``HOLD_SLACK_MARGIN``, flow/config.mk
+hold margin of the timing ECO                             0.03 ns      ``ECO_MARGINS`` in the Makefile
+hold margin of the timing ECO on paths from input ports   0.15 ns      ``ECO_MARGINS`` in the Makefile
+setup margin of the timing ECO                            0.1 ns       ``ECO_MARGINS`` in the Makefile
+worst hold inside the block, func, fast                   +0.088 ns    S5, into an SRAM address pin
+worst hold inside the block, shift, fast                  +0.088 ns    S5
+worst hold inside the block, capture, fast                +0.078 ns    S5, ``u_recon.transport_data[45]``
+worst hold from an input port, shift and capture, fast    +0.048 ns    S5, ``pred_residual[42]``
+worst hold at an output port, shift and capture, fast     +0.130 ns    S5, ``reg_rdata[26]``
+========================================================= ============ =============================================
+
+Paths from input ports get the wider ECO margin because the ECO's session reads their hold about 0.1 ns better than sign-off does (``flow/scripts/eco_timing.tcl``). Hold at the ports also depends on the chip's own drivers and clock arrival, which the chip times itself.
 
 Modes
 -----
@@ -96,37 +205,88 @@ In functional use both pins are tied low and test_clk is held still.
 Scan
 ----
 
-The block has sixteen scan chains, ``scan_in[k]`` to ``scan_out[k]``, in four phase groups. Chains ``4g`` to ``4g+3`` belong to group ``g``. The block divides test_clk into four phases itself. After ``test_mode`` rises, group g shifts on the g-th of every four test_clk pulses (counting from 0), so each chain shifts at 25 MHz. In capture every group takes the pulse of phase 0. A chain's ``scan_in`` and ``scan_out`` are therefore sampled and changed only on its group's pulses, and their budgets count from that group's phase. The tester drives and strobes the other ports on test_clk. doc/constraints.rst gives the test-mode budgets.
+The block has sixteen scan chains, ``scan_in[k]`` to ``scan_out[k]``, in four phase groups. Chains ``4g`` to ``4g+3`` belong to group ``g``, and the register domain's flops are in group 3. The block divides test_clk into the four phases itself, so the tester drives one test_clk. A slot counter, cleared while ``test_mode`` is low, counts every test_clk pulse after ``test_mode`` rises. In shift, group ``g`` is clocked on the pulses where the count modulo four is ``g``, so each chain shifts at 25 MHz. In capture, every group and the register domain are clocked on the pulses where it is 0.
 
-The SRAMs are disabled in both test modes and are not tested through scan. Their BIST ports are tied off inside the block, so no memory test is offered at the block's pins.
+=================================================== =================================================
+item                                                run 33
+=================================================== =================================================
+chains of groups 0, 1, 2 and 3                      0 to 3, 4 to 7, 8 to 11, 12 to 15
+flops per chain                                     798 or 799, 12,777 in all
+test_clk pulses for a full load                     3,196 (four for each flop of the longest chain),
+                                                    31.96 us at 10 ns
+skew within a shift group, limit 0.6 ns             0.216 to 0.272 ns slow, 0.094 to 0.114 ns fast
+scan flush, our own bench                           every chain as long as the chain file says, every
+                                                    bit back after 895 shifts
+=================================================== =================================================
 
-The order of the flops in each chain and each chain's length are written with the scan-inserted netlist.
+The tester sequence, as our scan benches run it:
+
+#. Hold test_clk low, with ``test_mode`` and ``scan_en`` low and both resets high.
+#. Raise ``test_mode`` and ``scan_en`` with test_clk stopped. Our benches leave at least 20 ns on each side of a mode change.
+#. Shift with test_clk at up to 100 MHz. Pulse ``n`` (counted from 0) shifts group ``n mod 4``. The tester drives ``scan_in`` and strobes ``scan_out`` of group ``g``'s chains only around that group's pulses, with the 4.0 ns budgets of Port budgets counted from the group's phase.
+#. Stop test_clk low and drop ``scan_en``, keeping ``test_mode`` high.
+#. Give four capture pulses. Exactly one of them has a count that is a multiple of four, and every group captures on it, whatever the shift length. The tester must count pulses from the rise of ``test_mode`` to know which one it is, and drives and strobes the functional ports and resets on test_clk.
+#. Stop test_clk, raise ``scan_en`` and shift the result out while the next pattern goes in.
+#. To leave test, stop test_clk and drop ``test_mode`` and ``scan_en``.
+
+Both resets stay high through shift, because in test modes they act directly on the flops. The group muxes select the test phases while ``test_mode`` is high, and our flush bench keeps the functional clocks running through the shift to show that they do not reach the chains.
+
+The hand-off gives the chains in ``kiowa_dbf_scan_chains.txt``. Each chain has a header line with its number, group, length and ports, followed by its flops from ``scan_in`` to ``scan_out``. ``kiowa_dbf_scan.txt`` gives the tester the chains, their groups and the sequence above. The project generates no test patterns and has not measured fault coverage.
+
+SRAMs
+-----
+
+The twelve macros are the kit's single-port SRAMs, eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and four ``RM_IHPSG13_1P_256x64_c2_bm_bist``. The wrappers (``rtl/dbf_sram_256x64.sv``, ``rtl/dbf_sram_512x64.sv``) drive the functional port and tie the BIST port and the delay select to constants. Each tied pin has a tie cell of its own, which ``flow/scripts/pin_ties.tcl`` places beside the pin, 22 um out from the macro's pin edge, so that no tie net crosses a channel mouth.
+
+================================================ ======== ====================== ==============================
+pin                                              tied to  bits                   macros
+================================================ ======== ====================== ==============================
+``A_BIST_EN``, ``A_BIST_CLK``                    0        1 each                 all twelve
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``   0        1 each                 all twelve
+``A_BIST_ADDR``                                  0        8 (256x64), 9 (512x64) all twelve
+``A_BIST_DIN``, ``A_BIST_BM``                    0        64 each                all twelve
+``A_DLY``                                        1        1                      all twelve
+``A_BM``                                         1        64                     all but the two staging macros
+================================================ ======== ====================== ==============================
+
+The staging macros take the write mask of the left-edge write-backs on ``A_BM``. In run 33 the netlist holds 207 such tie cells at each 512x64 macro, 206 at each pair buffer and 142 at each staging macro, 2,352 in all, and the flow moved all 2,352 beside their pins.
+
+``A_MEN`` is the wrapper's enable with ``test_mode`` low, so every macro is disabled in shift and capture. Scan does not test the macros, and no memory test is offered at the block's pins.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff`` from the final routed database, one layout session for each corner and each mode, and then opens every view again in a fresh session to check it. Every view is of one layout, so a chip must take them together and from the same run.
+``make handoff`` writes the files below into ``build/handoff`` from the final routed database, one layout session for each corner and each mode, and then opens every view again in a fresh session to check it. Every file is of one layout, so a chip must take them together and from the same run.
 
-================================ ================================================== ======================================== ===================
-file                             contents                                           made by                                  corner or mode
-================================ ================================================== ======================================== ===================
-``kiowa_dbf.gds``                the block with the SRAM macros merged in           copy of the flow's final GDS             all
-``kiowa_dbf.lef``                abstract with pins, supply pins, obstructions      ``write_abstract_lef`` on the L outline  all
-                                 and the L on the overlap layer
-``kiowa_dbf_slow.lib``           timing view                                        ``write_timing_model``                   slow, func
-``kiowa_dbf_typ.lib``            timing view                                        ``write_timing_model``                   typical, func
-``kiowa_dbf_fast.lib``           timing view                                        ``write_timing_model``                   fast, func
-``kiowa_dbf.v``                  flat routed netlist                                ``write_verilog`` without fill cells     all
-``kiowa_dbf_nominal.spef``       parasitics of every routed net                     extraction with the platform's rules     nominal RC
-``kiowa_dbf_func.sdc``           constraints of one mode, standing alone            ``write_sdc`` after the mode's own SDC   func
-``kiowa_dbf_shift.sdc``          as above                                           as above                                 shift
-``kiowa_dbf_capture.sdc``        as above                                           as above                                 capture
-``kiowa_dbf_scan_chains.txt``    order, length and phase group of every chain       copy of the layout's chain file          shift
-================================ ================================================== ======================================== ===================
+================================ ========================================================== ===================
+file                             contents                                                   corner or mode
+================================ ========================================================== ===================
+``kiowa_dbf.gds``                the block with the SRAM macros merged in, a copy of the    all
+                                 flow's final GDS
+``kiowa_dbf.lef``                abstract with pins, supply pins, obstructions and the L    all
+                                 on the overlap layer
+``kiowa_dbf_slow.lib``           timing view                                                slow, func
+``kiowa_dbf_typ.lib``            timing view                                                typical, func
+``kiowa_dbf_fast.lib``           timing view                                                fast, func
+``kiowa_dbf.v``                  flat routed netlist without fill cells                     all
+``kiowa_dbf_nominal.spef``       parasitics of every routed net, at nominal RC              nominal RC
+``kiowa_dbf_func.sdc``           constraints of one mode, standing alone                    func
+``kiowa_dbf_shift.sdc``          as above                                                   shift
+``kiowa_dbf_capture.sdc``        as above                                                   capture
+``kiowa_dbf_pins.csv``           every signal pin, edge by edge in order, with side,        all
+                                 layer and position
+``kiowa_dbf_scan_chains.txt``    order, length and phase group of every chain, a copy of    shift
+                                 the layout's chain file
+``kiowa_dbf_scan.txt``           the chains, their groups and the tester sequence           shift and capture
+``timing/``                      sign-off's timing reports of the same layout, one folder   every mode and
+                                 for each mode and corner                                   corner
+``ir/``                          static drop per rail, functional from sign-off and shift   func, shift
+                                 from our own check
+================================ ========================================================== ===================
 
-The corners are those of the platform's Liberty: slow at 1.08 V and 125 C, typical at 1.2 V and 25 C, and fast at 1.32 V, with the cells at -40 C and the SRAMs at -55 C. The pin-order file is written by ``make check-pins`` and the timing and IR reports by sign-off. Neither is copied into the hand-off folder.
+``logs/`` holds the log of every session and the port slack lists that the checks compare. The corners are those of the platform's Liberty: slow at 1.08 V and 125 C, typical at 1.2 V and 25 C, and fast at 1.32 V, with the cells at -40 C and the SRAMs at -55 C.
 
-In run 31's GDS the notch holds no shape but the block's boundary rectangle (layer 189/4), which covers the whole bounding box. We read this once with KLayout, and ``make handoff`` does not check it.
+In run 33's GDS the notch holds no shape but the block's boundary rectangle (layer 189/4), which covers the whole bounding box. We read this once with KLayout, and ``make handoff`` does not check it.
 
 Abstract
 ~~~~~~~~
@@ -137,7 +297,7 @@ The abstract is a ``CLASS BLOCK`` macro of the die's bounding box, 3,100 um x 2,
 - The L is also drawn on the ``OVERLAP`` layer, so that the chip's placer can place the intra predictor in the notch.
 - The notch has no obstruction and no pin shape on any layer, and TopMetal2 has none anywhere.
 
-The pins overlap the obstruction of their own layer, as in the tool's own abstracts. The ten supply pins are the TopMetal1 shapes of the Supply section, five for each rail, and the chip can join them from TopMetal2 with ``add_pdn_connect``. The notch pins lie on the notch's inner edges, inside the L.
+The pins overlap the obstruction of their own layer, as in the tool's own abstracts. The ten supply pins are the TopMetal1 shapes of the Supply section, five for each rail, and the chip can join them from TopMetal2 with ``add_pdn_connect``. Every signal pin with a wire inside carries its antenna areas. The seven unread inputs (``decision_data[59]`` to ``[63]``, ``reg_addr[0]`` and ``[1]``) have none.
 
 Timing views
 ~~~~~~~~~~~~
@@ -146,17 +306,20 @@ Each Liberty view holds the block as one cell, timed in the functional mode on t
 
 The views are written from ``flow/sdc/handoff.sdc``. It holds the clocks and case analysis of ``func.sdc`` and its port budgets and exceptions, but no driving cell, load, derate or uncertainty. A driving cell would be counted into every arc, and the chip applies its own drivers, derates and uncertainty to the views. Each corner is written in a session of its own, because with several corners loaded the fast view takes the slow corner's clock-to-output, which would hide hold misses at the top.
 
-The views leave out:
+The insertion delays in the views of run 33, at the smallest input slew, are these:
 
-- Shift and capture. ``test_mode`` and ``scan_en`` have no arcs and must be tied low in functional use. The test modes are timed flat, with the netlist, the SPEF and the shift and capture SDCs.
-- Register-to-register paths inside the block, which sign-off times.
-- The bounds of the clock crossing between ``core_clk`` and ``reg_clk``, which lie inside the block. The tool leaves out exceptions with ``-to``.
-- The reset inputs' bound. ``core_rst_n`` and ``reg_rst_n`` come out with a setup check against their clock, where the block bounds them by ``set_max_delay`` only. The chip should time them as asynchronous inputs.
+========= ========================== ========================== ==========================
+corner    ``core_clk``, min to max   ``reg_clk``, min to max    ``test_clk``
+========= ========================== ========================== ==========================
+slow      1.357 to 2.403 ns          0.749 to 0.756 ns          2.225 ns
+typical   0.896 to 1.549 ns          0.472 to 0.476 ns          1.392 ns
+fast      0.634 to 1.046 ns          0.316 to 0.318 ns          0.946 ns
+========= ========================== ========================== ==========================
 
 Netlist, parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The netlist is flat and holds every logic cell, the clock tree, the repair buffers, the tie cells, the 27 antenna diodes and the twelve SRAMs, without fill cells or supply connections. It is the scan-inserted netlist, with the chains stitched.
+The netlist is flat and holds every logic cell, the clock tree, the repair buffers, the tie cells, the 35 antenna diodes of run 33 and the twelve SRAMs, without fill cells or supply connections. It is the scan-inserted netlist, with the chains stitched.
 
 The platform's extraction rules hold a single model, so there is one SPEF, at nominal RC, and the timing views of all three corners are made with it. Sign-off extracts its own parasitics and does not read this file. One net in the file has no parasitics, the unread bit 63 of an SRAM output, because it has no wire.
 
@@ -181,28 +344,46 @@ SDC                   each mode's file read alone onto the netlist and SPEF; it 
                       port must have the setup and hold slack that the mode's own file gave on the database
 ===================== ===========================================================================================
 
-``scripts/test_handoff_checks.sh`` puts one fault into a copy of the views for each check (an obstruction in the notch, one on TopMetal2, the slow view under the fast one's name, a net taken out of the SPEF, the reference pins taken out of the func SDC, and a ``source`` line), and each check must fail on it. All six were caught on run 31's views.
+``scripts/test_handoff_checks.sh`` puts one fault into a copy of the views for each check (an obstruction in the notch, one on TopMetal2, the slow view under the fast one's name, a net taken out of the SPEF, the reference pins taken out of the func SDC, and a ``source`` line), and each check must fail on it.
 
-On run 31's layout every check passed. The Liberty check read these arcs:
+On run 33's views every check passed and each of the six faults was caught. The Liberty check read these arcs:
 
 ========= ================================= ==============================
 corner    ``core_clk`` to ``return_valid``  ``pred_valid`` setup
 ========= ================================= ==============================
-slow      3.060 ns                          1.353 ns
-typical   1.974 ns                          0.815 ns
-fast      1.330 ns                          0.532 ns
+slow      3.095 ns                          0.897 ns
+typical   1.992 ns                          0.535 ns
+fast      1.346 ns                          0.311 ns
 ========= ================================= ==============================
 
-The insertion delays in the views of run 31, at the smallest input slew, are these:
+The SDC check times the hand-off netlist with the nominal SPEF at all three corners, where S5 used its own parasitics for each corner:
 
-========= ========================== ========================== ==========================
-corner    ``core_clk``, min to max   ``reg_clk``, min to max    ``test_clk``
-========= ========================== ========================== ==========================
-slow      1.306 to 2.306 ns          0.737 to 0.746 ns          2.204 ns
-typical   0.851 to 1.494 ns          0.469 to 0.473 ns          1.372 ns
-fast      0.589 to 1.029 ns          0.316 to 0.318 ns          0.932 ns
-========= ========================== ========================== ==========================
+========= ========= ================================ ================================
+mode      corner    hand-off views (run 33), worst   S5, worst setup and hold
+                    setup and hold
+========= ========= ================================ ================================
+func      slow      +0.625 and +0.207 ns             +0.250 and +0.235 ns
+func      typical   +1.928 and +0.131 ns             +1.895 and +0.162 ns
+func      fast      +2.519 and +0.087 ns             +2.591 and +0.088 ns
+shift     slow      +2.152 and +0.194 ns             +2.057 and +0.303 ns
+shift     typical   +3.513 and +0.110 ns             +3.509 and +0.111 ns
+shift     fast      +4.236 and +0.046 ns             +4.208 and +0.048 ns
+capture   slow      +2.152 and +0.194 ns             +2.130 and +0.247 ns
+capture   typical   +3.513 and +0.110 ns             +3.509 and +0.111 ns
+capture   fast      +4.236 and +0.046 ns             +4.208 and +0.048 ns
+========= ========= ================================ ================================
 
-In run 31, 32 nets at the scan ports are named with escaped brackets in the SPEF, which the netlist spells otherwise. Our timer finds them by their pins, but a timer that matches nets by name leaves them without parasitics. The layouts after run 31 name these nets without brackets.
+We have not traced these differences. The views have not yet been read by a chip flow.
 
-``make handoff`` ran again on run 33, the signed-off layout, and every check passed, each of the six faults was caught, and the SPEF had no net without parasitics but one unloaded SRAM output bit. Its Liberty check read ``core_clk`` to ``return_valid`` as 3.095, 1.992 and 1.346 ns and ``pred_valid`` setup as 0.897, 0.535 and 0.311 ns (slow, typical, fast). We have not traced why the setup times are smaller than run 31's. The views have not yet been read by a chip flow.
+What the views leave out
+------------------------
+
+- Shift and capture have no Liberty view. ``test_mode`` and ``scan_en`` have no arcs and must be tied low in functional use. The test modes are timed flat, with the netlist, the SPEF and the shift and capture SDCs.
+- There is no SPEF for the slow or fast corner. Sign-off scales the capacitance of the one extraction model by 1.12 at slow and 0.88 at fast, and the views and the hand-off SPEF stay at nominal RC. At the slow corner the hand-off netlist and SPEF read func setup 0.375 ns better than S5 did (Checks).
+- The Liberty views leave out register-to-register paths inside the block, which sign-off times, and the bounds of the clock crossing between ``core_clk`` and ``reg_clk``, because the tool leaves out exceptions with ``-to`` or ``-through``.
+- ``core_rst_n`` and ``reg_rst_n`` come out of the views with a setup check against their clock, where the block bounds them by ``set_max_delay`` only. The chip should time them as asynchronous inputs.
+- Every figure on an SRAM path rests on the kit's views of the macros: their Liberty at each corner (the fast one at -55 C where the cells are at -40 C), their LEF and their GDS. Sign-off's DRC and LVS treat the macros as black boxes. The worst functional hold inside the block (+0.088 ns, fast) ends at an SRAM address pin, and the SRAM reads into their capture rows are timed from the kit's clock-to-output tables.
+- DRC ran the kit's main rules without the extra ones, and density was not checked (S5).
+- The IR figures are static, and S5 judged only the worst drop of each rail. Dynamic drop and decap are not analysed, and our shift analysis gives no toggles to nets that stay unknown in the flush, mainly the SRAM outputs and their cones.
+- The functional power of S5 comes from an activity run without cell delays, so glitch power is left out.
+- The abstract obstructs Metal1 to TopMetal1 over the whole L and carries no finer blockage, so the chip can route over the block only on TopMetal2.
