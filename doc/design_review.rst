@@ -32,7 +32,7 @@ The last column names the testbench run (``+test=NAME``, listed in doc/test_plan
    * - DR-4
      - high
      - Double-buffered pair decisions alone took 4,352 flops, and the named storage about 8,300 scan flops (0.53 mm2). The planned 0.5 mm2 of cells in the planned box gave 57 to 60% utilization against 54%.
-     - bS is derived as the decision words arrive and only the frontier is kept. The unit table was rebuilt from flop counts (about 7,300). The L is sized from the first synthesis.
+     - bS is derived as the decision words arrive and only the frontier is kept. The unit table was rebuilt from flop counts (about 7,300). It now holds the frozen netlist's figures, 12,779 flops and 67,032 cells (doc/specification.rst, Units). The L is sized from the first synthesis.
      - First synthesis of the whole top and the utilization check at the floorplan, in runs/floorplan_global_route.rst.
    * - DR-5
      - medium

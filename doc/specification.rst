@@ -137,7 +137,7 @@ The modes and their pin settings are listed in doc/interface.rst (Scan).
 
 Every flop except the two of the slot counter belongs to one of four scan groups, interleaved over the whole die so that each region draws a quarter of its shift current at each phase. In the RTL every core flop is clocked from group 0's mux. After placement the scan script moves three quarters of them to groups 1 to 3 by location, and gives a flop behind a functional clock gate a copy of the gate on its new group's clock. ``dbf_test_clock`` holds a two-bit slot counter on test_clk, cleared while ``test_mode`` is low. Group g's test clock is test_clk through a clock gate (sg13g2_slgcp_1) enabled by "slot equals g" in shift and "slot equals 0" in capture. The gate latches its enable while test_clk is low, so ``scan_en`` can change with test_clk stopped without making an extra edge. A plain mux per group, switched only by ``test_mode``, selects core_clk or the group's test clock. ``test_mode`` and ``scan_en`` change only while test_clk is stopped.
 
-The register domain belongs to group 3. Its mux selects reg_clk or test_phase3, which carries the slot 3 pulse in shift and the slot 0 pulse in capture. Its tree is padded at the root to the insertion delay of the core trees, because the 0.6 ns skew limit within a shift group covers the register flops too.
+The register domain belongs to group 3. Its mux selects reg_clk or test_phase3, which carries the slot 3 pulse in shift and the slot 0 pulse in capture. The tree stage aims its branch 0.55 ns before the middle of group 3's core flops (``REGISTER_BRANCH_BIAS``), because the 0.6 ns skew limit within a shift group covers the register flops too and routing made them later by about that much (runs/routed_layout.rst).
 
 Functional clock gates use the same cell behind ``dbf_clock_gate``, with the test enable on ``scan_en`` so that they are open in shift. They gate the transpose window, the left-column store and the register file on real enables.
 
@@ -159,7 +159,7 @@ left for wire, OCV and skew               2.34
 
 For the 256x64 macros the same sum leaves 3.61 ns. The branch costs the SRAM inputs 1.0 ns of setup, which they can spare: address and data have negative setup in the slow library, and enables need at most 0.85 ns. It also covers the macros' input hold at the slow corner (0.85 ns with sharp slews, about 1.0 ns with a 0.2 ns clock slew). At the fast corner the branch offset shrinks with the cell delays while the macro hold falls to about 0.34 ns. Hold into the macros there is left to the flow's hold repair, and the fast-corner timing run decides it. These figures are derived from the library tables and are not a timing run.
 
-In run 9 of runs/floorplan_global_route.rst the core trees reached 2.06 to 2.25 ns and the SRAM branch 0.93 to 1.10 ns behind its buffer. The worst setup path there at global route, with estimated parasitics, was still an SRAM read into its capture row, at -0.42 ns. The margin derived above is therefore not yet seen in the layout.
+In run 9 of runs/floorplan_global_route.rst the core trees reached 2.06 to 2.25 ns and the SRAM branch 0.93 to 1.10 ns behind its buffer. The worst setup path there at global route, with estimated parasitics, was still an SRAM read into its capture row, at -0.42 ns. On the routed layout of run 33 every setup path met at the slow corner in sign-off run S5, and the worst (+0.250 ns) is not an SRAM read, so every read into a capture row keeps at least that margin. Hold into the macros met at the fast corner too, and such a path is S5's worst func hold there, +0.088 ns from ``u_decision.sram_address[3]`` to ``A_ADDR[3]`` of an above-decision macro.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -345,7 +345,7 @@ one pair wide, 1 x 4                                              599          5
 
 These are cycles per pair between the filter's releases of consecutive pairs. Two lanes leave 52 cycles (11%) against 480 on the workload case. With the reference port ready 30% of the time the port itself needs 192 / 0.3 = 640 cycles, so the rate follows the port. A picture one pair wide must wait for the writer before it reads the rows above, which no broadcast format uses.
 
-The full testbench's workload run (``+test=workload``: all intra, the same checkerboard, every output checked) measures the whole block and prints ``FIGURE cycles_per_pair N``, which the sign-off goal holds to 480. Built with Verilator at commit bbbc5b4 outside the sign-off command, it printed ``FIGURE cycles_per_pair 438`` over 360 pairs (158,514 cycles). The same run failed, because PICTURE_SIZE and LUMA_STRIDE read 0 after reset instead of their reset values, so the figure is not yet from a passing run.
+The full testbench's workload run (``+test=workload``: all intra, the same checkerboard, every output checked) measures the whole block and prints ``FIGURE cycles_per_pair N``, which the sign-off goal holds to 480. In sign-off run S5 all twelve testbench runs passed, and the workload run gave 438 cycles per pair.
 
 Floorplan
 ---------
@@ -456,9 +456,11 @@ flop clock pins, ungated            26 fJ per flop and cycle (internal energy an
                                     120 MHz                                                                   1,000
 =================================== ========================================================================= ========
 
-At the 12,779 flops of the frozen netlist (Units) the flop clock pins alone take 39.6 mW before gating, against 22.8 mW for the 7,300 flops of the first unit estimate. The first estimate of 50 mW is therefore low. Functional clock gating lowers that figure, and the clock tree, the logic and leakage add to it. The SRAM part grows with the rate, to 10.5 mW at 371 cycles per pair. The sign-off power run on the workload's activity replaces this estimate.
+At the 12,779 flops of the frozen netlist (Units) the flop clock pins alone take 39.6 mW before gating, against 22.8 mW for the 7,300 flops of the first unit estimate. The first estimate of 50 mW is therefore low. Functional clock gating lowers that figure, and the clock tree, the logic and leakage add to it. The SRAM part grows with the rate, to 10.5 mW at 371 cycles per pair.
 
-Shift power comes from our own chain simulation with random fill. On a final layout of our own it was 45.3 mW at the typical corner, with the functional clocks running during the flush (doc/signoff_checks.rst, Results, run B). The sign-off power run on the workload has not been made yet.
+Sign-off run S5 measured 92.89 mW on run 33 with the workload's activity at the typical corner, of which 33.51 mW is clock power and 8.12 mW the macros, close to the SRAM part derived above. Its activity comes from a simulation without cell delays, so glitch power is left out.
+
+Shift power comes from our own chain simulation with random fill. On run 33 it was 42.5 mW at the typical corner, with the functional clocks running during the flush (doc/signoff_checks.rst, Final layout).
 
 Grid
 ~~~~
@@ -485,25 +487,36 @@ A hand estimate of the drop at 1.25 x 50 mW:
 - Each tap feeds about a fifth of the L, a half disc of radius 732 um drawing current evenly. The drop from a tap of radius r0 to the rim is (I x Rs / pi) x (ln(732 / r0) - 1/2), which is 6.6 mV for our 10 um x 20 um supply pins (about 8 um in radius). Points reached mainly east to west see about 1.3 mV more.
 - The followpins between straps and the via stacks add well under 1 mV.
 
-The estimate is about 8 mV against 24 mV. The drop grows in proportion to the power, so by this estimate the grid holds about 150 mW of measured power within the limit. The shift IR check on a final layout gave 7.5 mV on VDD and 8.2 mV on VSS at 1.25 times 45.3 mW, close to this estimate scaled to that power, while an earlier layout with estimated parasitics gave 47.8 mV and 72.4 mV, which is not yet explained (doc/signoff_checks.rst, Results). The functional drop has not been computed.
+The estimate is about 8 mV against 24 mV. The drop grows in proportion to the power, so by this estimate the grid holds about 150 mW of measured power within the limit.
+
+The drops measured on run 33 are well inside the limit:
+
+=========================== ========= ================ ================ ====================== ==========================
+mode                        power     VDD              VSS              limit                  run
+=========================== ========= ================ ================ ====================== ==========================
+func, workload              92.89 mW  0.68% (8.18 mV)  0.76% (9.15 mV)  1.6% at the power      S5
+shift, chain flush          42.5 mW   3.85 mV          4.10 mV          24 mV at 1.25 times    run 33, own check (S4)
+=========================== ========= ================ ================ ====================== ==========================
+
+Both are below the hand estimate scaled to the same power, about 12 mV at 92.89 mW and about 7 mV at 1.25 times 42.5 mW. An earlier layout with estimated parasitics (run A of doc/signoff_checks.rst, Results) gave a shift drop of 47.8 mV and 72.4 mV, which we have not traced.
 
 Scan
 ----
 
-There are sixteen chains from ``scan_in[k]`` to ``scan_out[k]`` on north pins, and chains ``4g`` to ``4g+3`` belong to group ``g``. Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement. Each chain stays in one group, and its length is within 5% of every other chain's. A chain holds a sixteenth of the flops. In run 9 of runs/floorplan_global_route.rst 12,808 flops went into 16 chains of 800 or 801, 85 of them in the register domain, so a load takes 801 x 40 ns = 32 us. A chain never ends on a synchronizer's first stage.
+There are sixteen chains from ``scan_in[k]`` to ``scan_out[k]`` on north pins, and chains ``4g`` to ``4g+3`` belong to group ``g``. Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement. Each chain stays in one group, and its length is within 5% of every other chain's. A chain holds a sixteenth of the flops. In run 33 the chains hold 798 or 799 flops (doc/signoff_checks.rst, Final layout), so a load takes 799 x 40 ns = 32 us. A chain never ends on a synchronizer's first stage.
 
 In both test modes the SRAMs are disabled and their read capture rows are ordinary scan flops. The resets bypass their synchronizers, functional clock gates are forced open by ``scan_en`` in shift, and the phase gates are never forced.
 
-Shift moves a quarter of the flops at each test_clk edge. The limit on skew within a group is 0.6 ns, measured by our own shift-skew check. On the layouts checked so far (doc/signoff_checks.rst, Results) groups 0 to 2 met it, and group 3 failed because its register-domain flops arrived 1.8 ns after its earliest core flop at the slow corner. Because each group has its own gate and mux, hold between groups in capture at the fast corner is the thin margin, and the capture timing run covers it.
+Shift moves a quarter of the flops at each test_clk edge. The limit on skew within a group is 0.6 ns, measured by our own shift-skew check. On run 33 every group meets it, at 0.216 to 0.272 ns at the slow corner and 0.094 to 0.114 ns at the fast corner (doc/signoff_checks.rst, Final layout). Group 3 had failed on the earlier layouts A and B of that note, because its register-domain flops arrived late (1.8 ns after its earliest core flop in run B), and the aimed register branch (Clocks and modes) removed that. Because each group has its own gate and mux, hold between groups in capture at the fast corner is the thin margin, and the capture timing run covers it. In sign-off run S5 the worst capture hold at the fast corner is +0.048 ns, on a path from an input port, so the paths between groups keep at least that.
 
 Sign-off
 --------
 
-The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains and pin sides. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
+The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S5 passed all 29 checks that apply on run 33 (SIGNOFF PASS, runs/signoff_second_pass.rst). Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges and pin sides. The checks of doc/signoff_checks.rst passed on run 33 (Final layout). doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
 
 Open points
 -----------
 
 - The Makefile builds with ``LANES`` 2, as Units gives. No four-lane synthesis is recorded in runs/.
-- The strip arrangement routes with no detailed-routing violation, and the GDS of run 33 passes DRC and LVS (run S4), but the committed flow's global route still overflows by 1,344 tracks, 696 of them in the corridor under the notch (run 32, DR-11). Trial placements with a lower routability target and the street caps released after global placement came to 70 to 442 tracks (runs/channel_overflow.rst) and are not in the committed flow.
-- The worst setup path at sign-off is the schedule's ``flush_plane`` into the staging data, at +0.250 ns after the timing ECO (run S4).
+- The strip arrangement routes with no detailed-routing violation, and the GDS of run 33 passes DRC and LVS (runs S4 and S5), but the committed flow's global route still overflows by 1,344 tracks, 696 of them in the corridor under the notch (run 32, DR-11). Trial placements with a lower routability target and the street caps released after global placement came to 70 to 442 tracks (runs/channel_overflow.rst) and are not in the committed flow.
+- The worst setup path at sign-off is the schedule's ``flush_plane`` into the staging data, at +0.250 ns after the timing ECO (runs S4 and S5).
