@@ -1,9 +1,12 @@
 #!/bin/sh
-# Words: the layout's results folder, the hand-off folder.
-# LAYOUT_RUN is the layout tool's command line, as tools/tools.mk gives it.
+# Words: the layout's results folder, the hand-off folder, the sign-off folder of the same layout.
+# LAYOUT_RUN is the layout tool's command line, as tools/tools.mk gives it, and HANDOFF_SHIFT_IR
+# the output folder of the shift IR check.
 set -u
 layout=$1
 out=$2
+signoff=$3
+shift_ir=${HANDOFF_SHIFT_IR:-build/checks/ir}
 name=kiowa_dbf
 : "${LAYOUT_RUN:?LAYOUT_RUN must name the layout tool}"
 : "${FLOW_HOME:?FLOW_HOME must name the stock flow}"
@@ -17,6 +20,7 @@ threads=${HANDOFF_THREADS:-4}
 
 mkdir -p "$HANDOFF_LOGS"
 rm -f "$out/$name".* "$out/${name}_"* "$HANDOFF_LOGS"/*
+rm -rf "$out/timing" "$out/ir"
 
 session() {
   log=$HANDOFF_LOGS/$1.log
@@ -26,7 +30,17 @@ session() {
     echo "FAILED $(basename "$log" .log)"
     return 1
   fi
-  grep -E "^(func|shift|capture|slow|typ|fast|abstract|timing views|constraints of|parasitics|Netlist|L obstructed|FAULT)" "$log" || true
+  grep -E "^(func|shift|capture|slow|typ|fast|abstract|timing views|constraints of|parasitics|Netlist|L obstructed|pins|FAULT)" "$log" || true
+}
+
+# Words: log name, script and its arguments
+own() {
+  log=$HANDOFF_LOGS/$1.log
+  shift
+  python3 "$@" > "$log" 2>&1
+  status=$?
+  cat "$log"
+  return $status
 }
 
 # VIEWS
@@ -39,11 +53,30 @@ done
 for mode in func shift capture; do
   HANDOFF_MODE=$mode session sdc_$mode flow/scripts/handoff_sdc.tcl || exit 1
 done
+own scan scripts/handoff_scan.py write --netlist "$out/$name.v" --chains "$layout/scan_chains.txt" \
+  --output "$out/${name}_scan.txt" || exit 1
+
+# SIGN-OFF REPORTS
+# Timing and IR come from the sign-off run of this layout and the shift IR check, never timed again here.
+own reports scripts/handoff_signoff.py --signoff "$signoff" --results "$layout" --shift-ir "$shift_ir" \
+  --taps "$HANDOFF_LOGS/supply_taps.txt" --out "$out" || exit 1
 
 # CHECKS
 failed=0
 session check_lef flow/scripts/handoff_check_lef.tcl || failed=$((failed + 1))
 session check_timing flow/scripts/handoff_check_timing.tcl || failed=$((failed + 1))
+for corner in slow typ fast; do
+  if HANDOFF_CORNER=$corner session flat_$corner flow/scripts/handoff_check_arcs.tcl; then
+    own check_arcs_$corner scripts/handoff_arcs.py --view "$out/${name}_$corner.lib" \
+      --flat "$HANDOFF_LOGS/arcs_$corner.txt" --corner $corner || failed=$((failed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+own check_pins scripts/handoff_pins.py --pins "$out/${name}_pins.csv" --lef "$out/$name.lef" \
+  --outline flow/scripts/outline.tcl || failed=$((failed + 1))
+own check_scan scripts/handoff_scan.py check --netlist "$out/$name.v" --description "$out/${name}_scan.txt" \
+  --handoff "$out" || failed=$((failed + 1))
 for mode in func shift capture; do
   HANDOFF_MODE=$mode session check_$mode flow/scripts/handoff_check_netlist.tcl || failed=$((failed + 1))
 done

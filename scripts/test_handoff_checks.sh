@@ -1,9 +1,13 @@
 #!/bin/sh
-# Words: a hand-off folder whose checks passed, a scratch folder.
+# Words: a hand-off folder whose checks passed, a scratch folder, and the layout's results folder, the
+# sign-off folder and the shift IR folder that it was made from.
 # Each check of the hand-off must fail on a copy of the views with one fault put in.
 set -u
 good=$(readlink -f "$1")
 scratch=$2
+results=$3
+signoff=$4
+shift_ir=$5
 name=kiowa_dbf
 : "${LAYOUT_RUN:?LAYOUT_RUN must name the layout tool}"
 : "${FLOW_HOME:?FLOW_HOME must name the stock flow}"
@@ -77,6 +81,109 @@ fresh sdc_source
 rm "$case_dir/${name}_func.sdc"
 { cat "$good/${name}_func.sdc"; echo "source flow/sdc/boundary.sdc"; } > "$case_dir/${name}_func.sdc"
 expect_fault sdc_source "sources another file" flow/scripts/handoff_check_netlist.tcl HANDOFF_MODE=func
+
+# Words: case name, expected text of its fault, then the script and its arguments
+expect_own_fault() {
+  label=$1
+  fault=$2
+  shift 2
+  log=$case_dir/check.log
+  if python3 "$@" > "$log" 2>&1; then
+    echo "MISSED $label: the check passed"
+    missed=$((missed + 1))
+  elif ! grep -q "$fault" "$log"; then
+    echo "MISSED $label: the check failed without '$fault'"
+    tail -5 "$log"
+    missed=$((missed + 1))
+  else
+    echo "caught $label: $(grep -m1 "$fault" "$log")"
+  fi
+}
+
+# TIMING VIEWS AGAINST THE NETLIST
+# pred_valid's setup at zero slew raised by 0.456 ns, as in a view of another layout (run 31's 1.353 ns
+# against run 33's 0.897 ns).
+fresh view_other_layout
+rm "$case_dir/${name}_slow.lib"
+python3 -c 'import re, sys
+text = open(sys.argv[1]).read()
+start = text.index("pin(\"pred_valid\")")
+start = text.index("setup_rising", start)
+start = text.index("values(\"", start) + len("values(\"")
+end = text.index(",", start)
+open(sys.argv[2], "w").write(text[:start] + "%.5f" % (float(text[start:end]) + 0.456) + text[end:])' \
+  "$good/${name}_slow.lib" "$case_dir/${name}_slow.lib"
+expect_own_fault view_other_layout "pred_valid setup: 1.353 ns in the view, 0.897 ns on the flat netlist" \
+  scripts/handoff_arcs.py --view "$case_dir/${name}_slow.lib" --flat "$case_dir/logs/arcs_slow.txt" --corner slow
+
+# PIN ORDER
+# Two neighbours on the west edge trade names, so each is listed at the other's place.
+fresh pins_swapped
+rm "$case_dir/${name}_pins.csv"
+awk -F, -v OFS=, '$1 == "pred_data[0]" {$1 = "pred_data[1]"; print; next} $1 == "pred_data[1]" {$1 = "pred_data[0]"} {print}' \
+  "$good/${name}_pins.csv" > "$case_dir/${name}_pins.csv"
+expect_own_fault pins_swapped "pred_data\[0\]: input Metal3 at" \
+  scripts/handoff_pins.py --pins "$case_dir/${name}_pins.csv" --lef "$good/$name.lef" --outline flow/scripts/outline.tcl
+
+fresh pins_dropped
+rm "$case_dir/${name}_pins.csv"
+grep -v "^return_data\[7\]," "$good/${name}_pins.csv" > "$case_dir/${name}_pins.csv"
+expect_own_fault pins_dropped "return_data\[7\]: a signal pin of the abstract that the file leaves out" \
+  scripts/handoff_pins.py --pins "$case_dir/${name}_pins.csv" --lef "$good/$name.lef" --outline flow/scripts/outline.tcl
+
+# SCAN DESCRIPTION
+# Flops 10 and 11 of chain 5 trade places, and chain 4 is given phase 0.
+fresh scan_order
+rm "$case_dir/${name}_scan.txt"
+python3 -c 'import sys
+lines = open(sys.argv[1]).read().split("\n")
+first = lines.index(next(line for line in lines if line.startswith("chain 5 "))) + 10
+lines[first], lines[first + 1] = lines[first].replace(" 10 ", " 11 ", 1), lines[first + 1].replace(" 11 ", " 10 ", 1)
+lines[first], lines[first + 1] = lines[first + 1], lines[first]
+open(sys.argv[2], "w").write("\n".join(lines))' "$good/${name}_scan.txt" "$case_dir/${name}_scan.txt"
+expect_own_fault scan_order "chain 5: shift order differs from the netlist at position 10" \
+  scripts/handoff_scan.py check --netlist "$good/$name.v" --description "$case_dir/${name}_scan.txt" --handoff "$good"
+
+fresh scan_phase
+rm "$case_dir/${name}_scan.txt"
+sed 's/^\(chain 4 group 1 phase \)test_phase1/\1test_phase0/' "$good/${name}_scan.txt" > "$case_dir/${name}_scan.txt"
+expect_own_fault scan_phase "chain 4: group 1 on test_phase0" \
+  scripts/handoff_scan.py check --netlist "$good/$name.v" --description "$case_dir/${name}_scan.txt" --handoff "$good"
+
+# SIGN-OFF REPORTS
+# A sign-off folder of links with one report taken out, and one whose report names another DEF.
+signoff_copy() {
+  copy=$case_dir/signoff
+  mkdir -p "$copy/timing"
+  ln -s "$(readlink -f "$signoff")/ir" "$copy/ir"
+  for mode in "$signoff"/timing/*; do
+    mkdir -p "$copy/timing/$(basename "$mode")"
+    for corner in "$mode"/*; do
+      cp -rs "$(readlink -f "$corner")" "$copy/timing/$(basename "$mode")/"
+    done
+  done
+}
+
+fresh signoff_missing
+signoff_copy
+ln -s "$(readlink -f "$signoff")/report.json" "$copy/report.json"
+rm "$copy"/timing/shift/fast_*/hold.rpt
+expect_own_fault signoff_missing "hold.rpt is missing" scripts/handoff_signoff.py --signoff "$copy" --results "$results" \
+  --shift-ir "$shift_ir" --taps "$case_dir/logs/supply_taps.txt" --out "$case_dir"
+
+fresh signoff_other_layout
+signoff_copy
+python3 -c 'import json, sys; report = json.load(open(sys.argv[1]))
+report["inputs"] = {path: ("0" * 64 if path.endswith("6_final.def") else digest) for path, digest in report["inputs"].items()}
+json.dump(report, open(sys.argv[2], "w"))' "$signoff/report.json" "$copy/report.json"
+expect_own_fault signoff_other_layout "6_final.def of .* is not the one that sign-off read" scripts/handoff_signoff.py \
+  --signoff "$copy" --results "$results" --shift-ir "$shift_ir" --taps "$case_dir/logs/supply_taps.txt" --out "$case_dir"
+
+# One VDD tap moved 10 um east in the list that feeds the IR reports
+fresh ir_tap
+awk '$1 == "VDD" && !moved {$3 += 10; $5 += 10; moved = 1} {print}' "$good/logs/supply_taps.txt" > "$case_dir/logs/supply_taps.txt"
+expect_own_fault ir_tap "the shift IR sources of VDD" scripts/handoff_signoff.py --signoff "$signoff" --results "$results" \
+  --shift-ir "$shift_ir" --taps "$case_dir/logs/supply_taps.txt" --out "$case_dir"
 
 echo "$missed faults missed"
 if [ $missed -ne 0 ]; then
