@@ -153,9 +153,14 @@ signoff: $(RESULTS)/6_final.def
 # HAND-OFF VIEWS
 # GDS, abstract, timing views by corner, netlist, parasitics and the mode constraints for chip integration
 HANDOFF := $(BUILD)/handoff
-handoff: $(RESULTS)/6_final.odb $(SDC) flow/sdc/handoff.sdc $(wildcard flow/scripts/handoff_*.tcl) flow/scripts/outline.tcl scripts/handoff.sh
-	LAYOUT_RUN="$(LAYOUT_RUN)" sh scripts/handoff.sh $(RESULTS) $(HANDOFF)
-	LAYOUT_RUN="$(LAYOUT_RUN)" sh scripts/test_handoff_checks.sh $(HANDOFF) $(HANDOFF)/tests
+# Timing and IR reports are copied from the sign-off run of the released layout and the shift IR check
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+HANDOFF_SHIFT_IR ?= $(BUILD)/checks/ir
+handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(SDC) flow/sdc/handoff.sdc $(wildcard flow/scripts/handoff_*.tcl) \
+  flow/scripts/outline.tcl scripts/handoff.sh $(wildcard scripts/handoff_*.py)
+	LAYOUT_RUN="$(LAYOUT_RUN)" HANDOFF_SHIFT_IR=$(HANDOFF_SHIFT_IR) sh scripts/handoff.sh $(RESULTS) $(HANDOFF) $(HANDOFF_SIGNOFF)
+	LAYOUT_RUN="$(LAYOUT_RUN)" sh scripts/test_handoff_checks.sh $(HANDOFF) $(HANDOFF)/tests $(RESULTS) $(HANDOFF_SIGNOFF) \
+	  $(HANDOFF_SHIFT_IR)
 
 # PROJECT CHECKS
 # What sign-off does not measure, on the final layout, and each check's own test on its bad input.
