@@ -114,7 +114,7 @@ A pair completion is counted each time the number of reference words taken reach
 Results
 -------
 
-The sign-off bench check (``signoff run signoff/kiowa_dbf.toml --only design,bench``) passes all twelve runs with the capture check on the RTL of commit 2379138 (build/verif/so_bench_3). It passed them before that check on the RTL of commit 5e2aa21, with ``bench_cycles_per_pair`` 438 and 6.8 s of simulation for all runs together. Every reference word of every run matched the model.
+The sign-off bench check (``signoff run signoff/kiowa_dbf.toml --only design,bench``) passes all twelve runs with the capture check on the RTL of commit 2379138. It passed them before that check on the RTL of commit 5e2aa21, with ``bench_cycles_per_pair`` 438 and 6.8 s of simulation for all runs together. Every reference word of every run matched the model.
 
 The same runs in our own Verilator 5.046 build of that RTL and bench commit 163b330, each alone from the project root with ``+period_ns=8.333``, all passing:
 
@@ -180,7 +180,7 @@ The RTL before commit 5e2aa21 failed every run at 420 ns and 580 ns: after the f
 Mutants and coverage
 --------------------
 
-We answered the survivors of the sign-off mutant run in build/debug/so_mut with the capture check and the STATUS.idle read of ``core_reset``. Unlike the rest of the bench, these checks and the listed misses below were written after reading the RTL around each survivor. The figures below come from ``signoff run signoff/kiowa_dbf.toml --only mutants`` and ``--only coverage`` on the bench of this commit, the "before" column from the runs named in it.
+Run S5 (the whole sign-off at commit bece86d) and our run of ``signoff run signoff/kiowa_dbf.toml --only bench,mutants,coverage`` in build/mut_h/run1 at commit d342765 both give the figures below. That run read the testbench of commit 2b1d5ae, which no later commit changes. Both draws are the same, mutant for mutant, with the same verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -188,38 +188,73 @@ We answered the survivors of the sign-off mutant run in build/debug/so_mut with 
 
    * - figure
      - bar
-     - before
-     - after
+     - run S5
+     - build/mut_h/run1
    * - mutants caught, main draw
      - 26 of 30
-     - 24 (build/debug/so_mut)
-     - 28 (build/verif/so_mut_2)
+     - 28 of 30
+     - 28 of 30
    * - mutants caught, control draw
      - 14 of 20
-     - 18 (build/debug/so_mut)
-     - 19 (build/verif/so_mut_2)
+     - 19 of 20
+     - 19 of 20
    * - lines reached
      - 90%
-     - 99.72% (build/verif/so_cov_1)
-     - 99.83% (build/verif/so_cov_2)
+     - 99.83%
+     - 99.83%
    * - branches reached
      - 90%
-     - 98.86% (build/verif/so_cov_1)
-     - 99.11% (build/verif/so_cov_2)
+     - 99.12%
+     - 99.12%
 
-Each new check was seen to fail on a mutant of that draw, in our own build of the mutated RTL with this bench (build/verif/mut, run ``core_reset``):
+No test was added for the three survivors below, so the figures do not move. The survivors are listed misses.
+
+Earlier checks
+~~~~~~~~~~~~~~
+
+The first mutant run to reach its draws (RTL of commit 2379138, testbench before commit 2b1d5ae) caught 24 of 30 and 18 of 20, and its coverage run reached 99.72% of lines and 98.86% of branches. We answered its survivors with the capture check and the STATUS.idle read of ``core_reset`` (commit 2b1d5ae), after which the same checks gave 28 of 30, 19 of 20, 99.83% and 99.11%. Unlike the rest of the bench, these checks were written after reading the RTL around each survivor. Each was seen to fail on a mutant of that draw, in our own build of the mutated RTL with the testbench of that commit (run ``core_reset``):
 
 - the beat timing in capture on mutant 13 (phase 0 gate enable stuck at 1, return after pulse 4), 16 (phase 0 enable inverted) and 17 (group 0 mux test input stuck at 1), both with no return at all;
 - the check that outputs move only after phase 0 pulses on mutant 104 (``slot == 2'd0`` of the group 3 enable inverted, ``reg_ack`` moved after pulse 16);
 - the STATUS.idle read on mutant 25 (the front's idle term stuck at 1, idle read as 1 with 40 beats in the front).
 
-Three survivors change no port behaviour, by our reading of the RTL. These are listed misses. Each also passed ``core_reset`` in the build above.
+Survivors
+~~~~~~~~~
 
-- Mutant 20 (dbf_transpose.sv line 111, bit 2 of the column index of p at ``i`` = 3) changes only p3 of an inner vertical edge. The lane reads p3 only in the strong luma filter, which needs bS 4, and bS 4 falls only on macroblock edges (ITU-T H.264, clause 8.7.2.1), whose p samples come from the left tile instead.
-- Mutant 31 (``slot_issue`` without reset) leaves a stale slot only until the next group 0 edge, because ``slot_issue`` loads the slot of the cycle at every edge, and that slot is empty while the schedule's state is reset. The core reset is held over at least three such edges, by the synchronizer in func and by the three-cycle rule in the test modes.
-- Mutant 92 (``left_count`` without reset) is read only while ``left_active`` is 1, and ``left_active`` rises only in the branch that loads ``left_count`` with 0.
+The sign-off reads the RTL with Yosys, adds every drawn change to that netlist behind one select bit each (``mutants/mutated.v``) and picks the mutant of a run with a plusarg. Three mutants survive in run S5 and in build/mut_h/run1. None of them can be shown at the ports by a stream that follows doc/interface.rst, so no test was written for them.
 
-What the coverage run in build/verif/so_cov_2 did not reach:
+- Mutant 20 (dbf_transpose.sv line 111) inverts bit 2 of ``{gather_edge, 2'b00} - 4'd1`` at the subtractor of lane 0 for ``i`` = 3. Lane 0 then gathers p3 of an inner vertical edge from the column four samples away (column 4 instead of 0 at edge 1, 0 instead of 4 at edge 2, 12 instead of 8 at edge 3). Lane 1, the other p samples, horizontal edges and left edges are unchanged. The lane reads p3 only for p2 of the strong luma filter (clause 8.7.2.4, bS 4 and not chroma). The bS 3 filter of clause 8.7.2.3 reads p2 but not p3, and the chroma filter reads only p0 and p1. In clause 8.7.2.1 every condition that gives bS 4 requires a macroblock edge, in frame, field and MBAFF pictures alike, including mixed edges and vertical edges of field macroblocks. An inner edge of an intra macroblock gets bS 3. The design agrees: the decision unit marks only ``block_x`` 0 as a macroblock edge on vertical segments, and only that mark gives 4. So no stream reaches the changed sample.
+- Mutant 31 (dbf_schedule.sv line 420) removes the reset of one field of ``slot_issue``, the ``macroblock`` bit that selects the QP set and the filter offsets of an issued slot. The CSV names the whole register. Without its reset the bit loads the slot of the cycle at every core_clk edge, also during a reset, and that slot has ``macroblock`` 0 while the schedule's state is reset. In func the core reset changes only at core_clk edges, so the bit is stale for at most the first cycle of a reset, while ``slot_issue.valid`` is 0. What it selects goes only into line registers whose valid bit is 0 then.
+- Mutant 92 (dbf_schedule.sv line 875) removes the reset of ``left_count``, which then keeps its value through a reset that falls while the left tile is loading. It is read as the left store's read row and as the window's left row, and the window takes that data only while ``left_active`` is 1. ``left_active`` is reset, and rises only in the branch that loads ``left_count`` with 0.
+
+We tried to prove each of the three equal to the design with the equivalence checker (``tools/mutant_equivalence.sh``, which tools/README.rst describes). Each copy of the sign-off's mutated netlist with one select bit fixed is compared with the copy that selects none, sequentially after four cycles of both resets, with the resets free afterwards and ``scan_en`` and ``test_mode`` held at 0. Mutant 0, which the sign-off proved equivalent, and mutant 1, which ``dropped_word`` catches, were run the same way for comparison. Each job had 2 threads and 600 s on a shared machine. None was proved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - mutant
+     - result
+     - what the checker reported
+   * - 20
+     - no answer at 600 s
+     - lane 0's gather register for p3 (8 flops) takes different data, and no run that the checker found reached a port with a difference
+   * - 31
+     - no answer at 600 s
+     - the mutated flop can hold a different value from the design's
+   * - 92
+     - no answer at 600 s
+     - the mutated flops can hold a different value from the design's, and the runs that the checker found to show it changed no port
+   * - 0 (equivalent in the sign-off)
+     - no answer at 600 s
+     - the flop that the mutant feeds was still undecided when the time ran out
+   * - 1 (caught by ``dropped_word``)
+     - no answer at 600 s
+     - no pairing of the flops was found, so this bad input fails the script as it should
+
+The checker pairs flops and proves that paired flops stay equal. Here the mutated flops do differ from the design's in reachable states, and only a relation of the form "they differ only while this valid bit is 0" would close the proof, which a pairing cannot express. A combinational proof with paired registers fails for the same reason. The three mutants therefore stay survivors. A proof that holds with ``test_mode`` at 1 was not tried.
+
+What the coverage runs of S5 and build/mut_h/run1 did not reach (the same list in both):
 
 - the ``scan_en`` arm of the group 1 to 3 enables and the idle branch of the left-column store, which only shift reaches, and shift is not run (see Checks at the ports);
 - the ``default`` arm of the schedule's state case, which no input reaches because the state holds only listed codes from reset;
@@ -228,7 +263,8 @@ What the coverage run in build/verif/so_cov_2 did not reach:
 Known weaknesses
 ----------------
 
-- The model and the bench were written by the same engineer, so a misreading of clause 8.7 would be shared by both. The model has not been compared with a reference decoder or conformance streams. The line that decoders are known to treat differently is the chroma bS at a left edge between a frame and a field pair, where we take luma line ``2k``.
+- The model and the testbench rest on one reading of ITU-T H.264 clause 8.7, so a misreading of the clause would be shared by both. No reference decoder or conformance stream was compared with the model. The line that decoders are known to treat differently is the chroma bS at a left edge between a frame and a field pair, where we take luma line ``2k``.
+- Mutants 20, 31 and 92 survive, and were not proved equal to the design (see Survivors).
 - After a core reset every word not yet written becomes optional, with its value still checked. The bench does not check which of them the block drops.
 - In the header-error runs, words that the failing pair or a later one could change are optional. Whether the block writes them is not checked, only their value if it does.
 - ``restart_pending`` is never seen at 1, because the restart is written only with the encoder stopped and takes effect at once.
