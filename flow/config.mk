@@ -48,6 +48,10 @@ export CHANNEL_DENSITY       = 10
 export PRE_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scripts/pre_global_place.tcl
 export GPL_TIMING_DRIVEN     = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer's routability passes aim at routes that fill 75% of the tracks,
+# not all of them, since its routes lack the clock trees, scan chains and
+# repair buffers (5.86 m of wire against 8.62 m at global route in run 32).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scripts/post_global_place.tcl
 
 # CLOCK TREE

@@ -57,8 +57,12 @@ proc place {inst x y orient} {
 # pin edge faces up into the channel, the upper one stands upright (R0).
 # The street is 320 um, over the 200 um minimum: at 220 um the global route
 # overflowed where the strip buses meet the lanes at its north end.
+# The east column starts at the notch's west edge so that the whole street
+# opens north. Flush with the east edge it left the street's north end under
+# the notch, and every wire from there to the north turned through a 50 um
+# gap at the notch corner (1,344 tracks of overflow in run 32).
 set street_width 320.0
-set east_x [kiowa_snap_down [expr {$core_x1 - $::kiowa_halo - $large_width}] 0.48]
+set east_x [kiowa_snap_up $notch_x0 0.48]
 set west_x [kiowa_snap_down [expr {$east_x - $street_width - $large_width}] 0.48]
 # A facing pair sends about 290 nets (data in, address, controls and both
 # capture rows) through one mouth. At 80 um the mouth holds 257 tracks on
@@ -92,7 +96,10 @@ place $chroma1 $west_x $y4 R0
 set pair_x [kiowa_snap_down [expr {$west_x - 230 - 2 * $small_width - $::kiowa_channel}] 0.48]
 set pair_right_x [kiowa_snap_up [expr {$pair_x + $small_width + $::kiowa_channel}] 0.48]
 set staging_y [kiowa_snap_up [expr {$core_y0 + 80}] 0.42]
-set buffer_y [kiowa_snap_up [expr {$staging_y + $small_height + 86}] 0.42]
+# The gap between staging and the pair buffers carries the west region's
+# wires east on Metal3. At 86 um it overflowed beside the strength table's
+# region.
+set buffer_y [kiowa_snap_up [expr {$staging_y + $small_height + 200}] 0.42]
 if {$buffer_y + $small_height + 100 > $core_y1} {
   error "pair buffers end at [expr {$buffer_y + $small_height}], too near the core top $core_y1"
 }
@@ -129,12 +136,26 @@ foreach lower_y [list $staging_y $buffer_y] {
 }
 puts "Macros placed: strip columns at x $west_x and $east_x, pairs at x $pair_x"
 
+# WEST COLUMN'S TOP CORNERS
+# The strip buses from the street turn west round the column's northeast corner.
+foreach corner_x [list [expr {$west_x - 60}] [expr {$west_x + $large_width}]] {
+  set blockage [odb::dbBlockage_create $block [kiowa_um $corner_x] [kiowa_um [expr {$y4 + $large_height}]] \
+    [kiowa_um [expr {$corner_x + 60}]] [kiowa_um [expr {$y4 + $large_height + 60}]]]
+  $blockage setSoft
+}
+
 # CORRIDOR DEAD END
 # The corridor over the east column ends at the die edge, so every wire of a
-# cell placed there leaves westward through the corridor. A density cap keeps
-# it mostly for wires.
+# cell placed there leaves westward past the notch corner, through gcells that
+# the notch cuts. No unit belongs there, since the luma strips' pins face their
+# channels, so it is kept free of cells.
 create_blockage -region [list [expr {$east_x - $::kiowa_halo}] [expr {$y4 + $large_height + $::kiowa_halo}] \
-  $core_x1 $notch_y0] -max_density 30
+  $core_x1 $notch_y0]
+
+# EAST STRIP
+# The strip between the east column and the die edge is a dead end too.
+create_blockage -region [list [expr {$east_x + $large_width + $::kiowa_halo}] $core_y0 \
+  $core_x1 [expr {$y4 + $large_height + $::kiowa_halo}]]
 
 # STREET
 # Every strip bus runs up the street to the lanes at its north end, so cells

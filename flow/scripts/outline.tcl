@@ -4,7 +4,7 @@
 set ::kiowa_notch_width_share  0.35
 set ::kiowa_notch_height_share 0.40
 set ::kiowa_halo     20.0
-set ::kiowa_channel  80.0
+set ::kiowa_channel  100.0
 set ::kiowa_street   200.0
 set ::kiowa_corridor 120.0
 

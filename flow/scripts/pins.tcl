@@ -36,7 +36,6 @@ proc spread_pins {names edge position from to} {
       south { place_pin -pin_name $name -layer Metal2 -location [list $along $position] -pin_size {0.3 1.0} -force_to_die_boundary }
       north { place_pin -pin_name $name -layer Metal2 -location [list $along $position] -pin_size {0.3 1.0} -force_to_die_boundary }
       notch_west  { place_pin -pin_name $name -layer Metal3 -location [list [expr {$position - 0.8}] [kiowa_snap $along 0.42]] -pin_size {1.0 0.3} }
-      notch_south { place_pin -pin_name $name -layer Metal2 -location [list $along [expr {$position - 0.8}]] -pin_size {0.3 1.0} }
     }
     incr index
   }
@@ -48,9 +47,10 @@ spread_pins [port_bits {decision_valid decision_ready decision_data*}] west $die
 
 # NOTCH EDGES: RETURN
 set return_ports [port_bits {return_valid return_data*}]
-set half [expr {[llength $return_ports] / 2}]
-spread_pins [lrange $return_ports 0 $half] notch_west $notch_x0 [expr {$notch_y0 + 20}] [expr {$notch_y0 + 20 + 5.04 * ($half + 1)}]
-spread_pins [lrange $return_ports [expr {$half + 1}] end] notch_south $notch_y0 [expr {$notch_x0 + 20}] [expr {$notch_x0 + 20 + 5.04 * $half}]
+# All on the notch's west edge, which faces the return path. Pins on its south
+# edge drew their wires through the gcell that the notch corner cuts, which
+# overflowed by one track.
+spread_pins $return_ports notch_west $notch_x0 [expr {$notch_y0 + 20}] [expr {$notch_y0 + 20 + 5.04 * [llength $return_ports]}]
 
 # SOUTH: REFERENCE WRITE
 spread_pins [port_bits {ref_valid ref_ready ref_addr* ref_data*}] south $die_y0 60 860

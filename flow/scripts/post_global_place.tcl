@@ -23,6 +23,20 @@ if {$released != 4} {
   error "expected 4 strip channel caps, found $released"
 }
 
+# STREET OPEN AGAIN
+# The legalizer takes a density cap for a full blockage. It emptied the street
+# (1,081 cells after global placement in run 32) into the street's north end.
+set opened 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
+}
+if {$opened != 1} {
+  error "expected the street's cap, found $opened"
+}
+
 source [file join [file dirname [info script]] capture_rows.tcl]
 source [file join [file dirname [info script]] pin_ties.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
