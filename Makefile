@@ -11,7 +11,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
-.PHONY: all synth floorplan place cts route final signoff handoff bench early equiv check-placed check-floorplan ci clean FORCE \
+.PHONY: all synth floorplan place cts route final signoff drc-extra handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
 
@@ -145,10 +145,20 @@ equiv: $(RESULTS)/3_place.v
 early: $(RESULTS)/3_place.def
 	signoff run signoff/kiowa_dbf.toml --early $< --out $(BUILD)/signoff/early
 
+# SIGNOFF_ARGS takes --release or --record for a release run
+SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/6_final.def
-	status=0; signoff run signoff/kiowa_dbf.toml --out $(BUILD)/signoff/full || status=$$?; \
+	status=0; signoff run signoff/kiowa_dbf.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# The kit's DRC with its extra rules on the final GDS, which the sign-off run leaves out at this size
+DRC_EXTRA := $(BUILD)/signoff/drc_extra
+drc-extra: $(RESULTS)/6_final.def
+	mkdir -p $(DRC_EXTRA)
+	grep -q '^extra_rules = false$$' signoff/kiowa_dbf.toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/kiowa_dbf.toml > $(BUILD)/signoff/kiowa_dbf_drc_extra.toml
+	signoff run $(BUILD)/signoff/kiowa_dbf_drc_extra.toml --only drc --out $(DRC_EXTRA)/run
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views by corner, netlist, parasitics and the mode constraints for chip integration
