@@ -22,6 +22,10 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 LARGE = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SMALL = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 FILL = re.compile(r"^sg13g2_(fill|decap)")
+RETURN_REACH = 60.0
+RETURN_DATA_BITS = 64
+# Synthesis names, once the DEF escapes are off (u_recon.return_data[5]$_DFFE_PP_)
+RETURN_FLOP = re.compile(r"u_recon[./]return_(valid|data)(?:_reg)?(?:\[(\d+)\])?(?:\$\S*)?")
 
 SIDES = {
     "west": [r"pred_valid", r"pred_ready", r"pred_data\[\d+\]", r"pred_residual\[\d+\]",
@@ -428,6 +432,47 @@ def check_macros(design, masters, notch, settings, manufacturing_grid, report):
                 report.fail("strips", f"{name} stands in the street")
 
 
+def check_return(design, masters, report):
+    ports = ["return_valid"] + [f"return_data[{bit}]" for bit in range(RETURN_DATA_BITS)]
+    flops = defaultdict(list)
+    for name, component in design["components"].items():
+        match = RETURN_FLOP.fullmatch(name)
+        if not match or "CLK" not in masters.get(component["master"], {}).get("pins", {}):
+            continue
+        kind, bit = match.groups()
+        if kind == "valid" and bit is None:
+            flops["return_valid"].append(name)
+        elif kind == "data" and bit is not None and int(bit) < RETURN_DATA_BITS:
+            flops[f"return_data[{bit}]"].append(name)
+
+    missing = [p for p in ports if not flops[p]]
+    if missing:
+        shown = ", ".join(missing[:4]) + (", ..." if len(missing) > 4 else "")
+        report.fail("return", f"{len(missing)} of {len(ports)} return register flops missing ({shown})")
+    worst = None
+    for port in ports:
+        if len(flops[port]) > 1:
+            report.fail("return", f"{port} has {len(flops[port])} register flops: {', '.join(sorted(flops[port]))}")
+        shapes = design["pins"].get(port, {}).get("shapes", [])
+        if flops[port] and not shapes:
+            report.fail("return", f"port {port} has no pin shape")
+            continue
+        for name in flops[port]:
+            component = design["components"][name]
+            if not component["placed"]:
+                report.fail("return", f"{name} is not placed")
+                continue
+            box = box_of(component, masters)
+            _, px0, py0, px1, py1 = shapes[0]
+            distance = abs((box[0] + box[2]) / 2 - (px0 + px1) / 2) + abs((box[1] + box[3]) / 2 - (py0 + py1) / 2)
+            if worst is None or distance > worst[0]:
+                worst = (distance, name, port)
+            if distance > RETURN_REACH:
+                report.fail("return", f"{name} stands {distance:.2f} um from pin {port}, over {RETURN_REACH:.0f}")
+    if worst is not None:
+        report.note(f"return register: worst {worst[0]:.2f} um, {worst[1]} to pin {worst[2]}")
+
+
 def check_layers(design, settings, report):
     for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
         if settings.get(key) not in SIGNAL_LAYERS:
@@ -601,6 +646,7 @@ def main():
         check_macros(design, masters, notch, settings, manufacturing_grid, report)
         check_layers(design, settings, report)
         if args.stage == "placed":
+            check_return(design, masters, report)
             if not args.chains:
                 report.fail("chains", "no chain file given")
             else:
