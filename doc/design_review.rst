@@ -1,7 +1,7 @@
 Kiowa-DBF design review
 =======================
 
-The plan was reviewed before any design work, against the requirements alone, from three sides: ordinary operation, limits and mode changes, and budgets. The review worked concrete cases through the plan, recomputed its budgets and kept only faults it could show with a failing case (DR-1 to DR-13). A second review of the corrected plan found four more cases (DR-14 to DR-17). Every fix below is in the specification or in doc/interface.rst.
+The plan was reviewed before any design work, against the requirements alone, from three sides: ordinary operation, limits and mode changes, and budgets. The review worked concrete cases through the plan, recomputed its budgets and kept only faults it could show with a failing case (DR-1 to DR-13). A second review of the corrected plan found four more cases (DR-14 to DR-17). Every fix below is in the specification or in doc/interface.rst. DR-18 is a later change to the floorplan, which was reviewed in the same way from its trial runs (Review of the street opened north, below).
 
 The last column names the testbench run (``+test=NAME``, listed in doc/test_plan.rst) or the flow run (kept in runs/) that must show the fix. Results are recorded there, not here.
 
@@ -99,3 +99,58 @@ The last column names the testbench run (``+test=NAME``, listed in doc/test_plan
      - A core reset alone, while ``reg_req`` is still high after an acknowledged write, let the core see the request as new and do the write again, after the reset had cleared the configuration.
      - The core side's request synchronizer and acknowledge register are left out of the core reset.
      - ``+test=reg_reset``
+   * - DR-18
+     - high
+     - With the luma column flush with the die's east edge, the street's north end lay under the notch, and every wire from there to the north turned through a 50 um gap at the notch corner. The committed flow's global route overflowed by 1,344 tracks, and by 1,401 after the flow's repairs (run 32).
+     - The luma column starts at the notch's west edge, so the whole 320 um street opens north beside the notch, and the west column and the upright pairs move west with it. The strip east of the luma column and the corridor over it are hard placement blockages. All 65 return pins stand on the notch's west edge, with a region for the return register beside them. The upright channels are 100 um, the gap between staging and the pair buffers 200 um, and the strength table's region ends at x 300 um. Soft blockages cover both top corners of the west column, the placer aims at 75% of the tracks, and the street's cap is taken off after global placement. The specification (Floorplan) gives the sizes.
+     - Global route with three placer seeds and overflow split by region, in runs/channel_overflow.rst (runs 65 to 67 are the committed settings). The street and channels must show no overflow, which is not met yet (R1).
+
+Review of the street opened north
+---------------------------------
+
+The change of DR-18 was reviewed against the requirements, the plan and this project's documents, from the flow scripts and the trial runs 59 to 64 (their DEFs, logs and congestion reports). No flow or timing run was made for the review. Its findings and what was done about them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 38 16
+
+   * - finding
+     - severity
+     - fault
+     - what was done
+     - run
+   * - R1
+     - high
+     - The street still overflows after the change, most at the west column's northeast corner (x 1,692 to 1,786 um, y 1,058 to 1,080 um in runs 59 and 62 to 64), where the strip buses from the street turn west. The transpose and lanes stand 400 to 600 um west of the notch corner instead of at the street's north end (runs 59 to 61).
+     - Not closed. Soft blockages over both top corners of the west column (runs 65 to 67) and the column's east edge on the router's gcell grid (runs 68 to 70) were tried. After repairs the street still overflows by 10 to 15 tracks (runs 65 to 67) and by 3 to 29 (runs 68 to 70). A placement region for the transpose at the street's north end was not tried. DR-11 stays open as the row ``channel_overflow`` of signoff/pending.
+     - runs 65 to 70
+   * - R2
+     - medium
+     - The trials first quoted for the change (runs 59 to 61) held the corridor over the luma column to 30% cells, where the committed flow blocks it. Runs 60 and 61, with cells in that corridor, overflowed by 2 and 7 tracks at the notch-corner turn that the change was meant to remove.
+     - The run record (runs/channel_overflow.rst) lists runs 59 to 61 as the capped-corridor variant and runs 62 to 67 as runs with the corridor blocked. The committed settings are those of runs 65 to 67.
+     - runs 62 to 67
+   * - R3
+     - medium
+     - The strength table's region (x 30 to 320 um) ended 2.7 um from the upright pairs' halo, and the tightest gcell lay between them, at 102 to 107% (runs 59, 60, 62 and 63). The region also stands 1,100 to 1,500 um from the lanes and schedule that read it.
+     - The region's east edge moved from 320 to 300 um. The tightest gcell is no longer there. It lies at the west column's northeast corner in runs 65 and 67 (92% and 95%) and in the pair buffers' channel in run 66 (102%). The region was not moved nearer its readers.
+     - runs 65 to 67
+   * - R4
+     - medium
+     - The return register's flops stood 0.9 to 1.26 mm from the return pins, by the transport register, so each port net was a long unbuffered wire outside the output register that the plan puts at the notch pins (runs 59 to 61). Run 33 has the same fault. Latency and setup were not broken.
+     - Fixed by a placement region for the 65 flops beside the notch's west edge (x 1,915 to 2,010 um, y 1,246 to 1,593.6 um). At global route all 65 stand in it. Their positions in the final layout will be read from run 71.
+     - runs 65 to 67, run 71
+   * - R5
+     - medium
+     - The hard blockages take about 0.45 mm2 of the L, but utilization was stated over the whole L only. ``PLACE_DENSITY`` (0.40) is replaced by the placer, and the comment on the routability target in flow/config.mk did not say what the option does.
+     - The comment on the routability target was rewritten. ``PLACE_DENSITY`` was left at 0.40, which the placer raises to 0.59. The specification (Outline) now gives the utilization over the placeable area, 58.9% of 4.963 mm2 against 54.0% of the whole L. The floorplan check still counts the whole L, and the target of 0.75 was not compared with the default on this arrangement.
+     - runs 65 to 67
+   * - R6
+     - low
+     - A 100 um upright channel has 250 usable tracks at each mouth, and 188 to 374 nets were counted per mouth (runs 59 to 61). The channels route because nets also leave sideways on Metal5 over the upright macros, so the width does not follow from the count.
+     - The width stays 100 um. With 80 um channels and the 86 um gap the worse upright channel overflowed by 2 to 33 tracks after repairs (runs 50 to 55), and with 100 um channels and the 200 um gap by none (runs 56 to 58). The two were changed together. The specification (Channels and street) now notes the nets that leave sideways on Metal5. The committed runs leave 1, 1 and 3 tracks in these channels.
+     - runs 50 to 58, 65 to 67
+   * - R7
+     - low
+     - The specification, the integration notes and this review did not describe the change: the street and corridor, the upright channel width, Metal3's share of tracks, and the return pins, which now all stand on the notch's west edge.
+     - The specification (Floorplan, Open points), the integration notes (Pins, Hand-off views) and this review were updated with the change. The pin-order comment of flow/scripts/handoff_layout.tcl and the pin-side note of doc/signoff_checks.rst still mention pins on the notch's south edge.
+     - runs 65 to 67

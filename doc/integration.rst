@@ -1,7 +1,7 @@
 Kiowa-DBF integration notes
 ===========================
 
-Kiowa-DBF is a hard block with an L-shaped outline, one per chip. Its northeast notch belongs to the intra predictor, which takes the unfiltered return from pins on the notch's inner edges. The block is fed from the west by the encoder's prediction, residual and decision streams, writes reference memory from the south, and has its register port, clocks, resets and scan pins on the north. Ports and registers are specified in doc/interface.rst, the design in doc/specification.rst and the constraints in doc/constraints.rst.
+Kiowa-DBF is a hard block with an L-shaped outline, one per chip. Its northeast notch belongs to the intra predictor, which takes the unfiltered return from pins on the notch's west edge. The block is fed from the west by the encoder's prediction, residual and decision streams, writes reference memory from the south, and has its register port, clocks, resets and scan pins on the north. Ports and registers are specified in doc/interface.rst, the design in doc/specification.rst and the constraints in doc/constraints.rst.
 
 These notes give what chip integration needs to place, supply, clock, reset and test the block. Every figure names the run that made it. Run 33 is the signed-off layout and S5 its whole sign-off (runs/signoff_second_pass.rst). The hand-off views in ``build/handoff`` were written from run 33, and the project's own checks ran on it with ``make signoff`` (doc/signoff_checks.rst). Each topic keeps its figures in one table.
 
@@ -28,17 +28,16 @@ The L must reach the chip floorplan as well as the bounding box, so that the not
 Pins
 ----
 
-The block has 489 signal pins. ``flow/scripts/pins.tcl`` spreads each group of ports evenly over its own stretch of one edge, in bit order, and puts every pin on a routing track. West runs from south to north, the notch's west edge northward from its inner corner, its south edge eastward from that corner, and the south and north edges from west to east. The positions below are pin centres from the DEF of run 33, in um.
+The block has 489 signal pins. ``flow/scripts/pins.tcl`` spreads each group of ports evenly over its own stretch of one edge, in bit order, and puts every pin on a routing track. West runs from south to north, the notch's west edge northward from the notch corner, and the south and north edges from west to east. The notch's south edge has no pins. The positions below are pin centres in um, from the DEF of run 33 except for the notch's west edge, which are from run 65.
 
 ============ ======================================================== ====== ======== =======================================
-edge         ports, in order                                          pins   layer    pin centres (run 33)
+edge         ports, in order                                          pins   layer    pin centres
 ============ ======================================================== ====== ======== =======================================
 west         ``pred_valid``, ``pred_ready``, ``pred_data[0]`` to      138    Metal3   x 0.5, y 83.58 to 996.66
              ``[63]``, ``pred_residual[0]`` to ``[71]``
 west         ``decision_valid``, ``decision_ready``,                  66     Metal3   x 0.5, y 1,086.54 to 1,973.16
              ``decision_data[0]`` to ``[63]``
-notch west   ``return_valid``, ``return_data[0]`` to ``[31]``         33     Metal3   x 2,014.2, y 1,258.74 to 1,420.02
-notch south  ``return_data[32]`` to ``[63]``                          32     Metal2   y 1,235.2, x 2,037.60 to 2,193.60
+notch west   ``return_valid``, ``return_data[0]`` to ``[63]``         65     Metal3   x 2,014.2, y 1,258.74 to 1,581.30
 south        ``ref_valid``, ``ref_ready``, ``ref_addr[0]`` to         98     Metal2   y 0.5, x 64.32 to 855.84
              ``[31]``, ``ref_data[0]`` to ``[63]``
 north        ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``,   83     Metal2   y 2,059.5, x 44.16 to 715.68
@@ -50,7 +49,9 @@ north        ``test_clk``, ``test_mode``, ``scan_en``, then           35     Met
 
 The Metal3 pins are 1.0 um x 0.3 um and the Metal2 pins 0.3 um x 1.0 um. West, south and north pins touch the die edge. The notch pins stop 0.3 um short of the notch edge, because a pin that touched the notch's obstruction was counted as a short by the router's check. Between ``pred_residual[71]`` and ``decision_valid`` the west edge has a gap of about 90 um. Our pin-order check found all 489 ports on their sides in run 33.
 
-The hand-off file ``kiowa_dbf_pins.csv`` lists every signal pin, edge by edge in the order above, with its side, layer and position. The encoder, the intra predictor and the chip floorplan should route to that file, and the table above only summarizes it.
+The return pins moved with the floorplan change of DR-18 (doc/design_review.rst). Run 33 and its hand-off have 33 of them on the notch's west edge (y 1,258.74 to 1,420.02) and 32 on its south edge (y 1,235.2, x 2,037.60 to 2,193.60, Metal2). Layouts from commit d6fc5d1 on put all 65 on the west edge, 5.04 um apart on average from y 1,256 um upward, and runs 65 to 67 placed them identically. The intra predictor and the chip floorplan must take the new order. The other edges are unchanged.
+
+The hand-off file ``kiowa_dbf_pins.csv`` lists every signal pin edge by edge, with its side, layer and position. It lists the notch's pins from the north down and the other edges in the order above. The encoder, the intra predictor and the chip floorplan should route to that file, and the table above only summarizes it.
 
 Supply
 ------
@@ -277,14 +278,20 @@ file                             contents                                       
                                  layer and position
 ``kiowa_dbf_scan_chains.txt``    order, length and phase group of every chain, a copy of    shift
                                  the layout's chain file
-``kiowa_dbf_scan.txt``           the chains, their groups and the tester sequence           shift and capture
-``timing/``                      sign-off's timing reports of the same layout, one folder   every mode and
-                                 for each mode and corner                                   corner
-``ir/``                          static drop per rail, functional from sign-off and shift   func, shift
-                                 from our own check
+``kiowa_dbf_scan.txt``           mode settings, phase pulses and the mode change order,     shift and capture
+                                 and each chain's group, phase, ports, length and flops
+                                 in shift order, traced through the hand-off netlist
+``timing/``                      sign-off's setup and hold reports of the same layout,      every mode and
+                                 copied, one pair of files for each mode and corner         corner
+                                 (``func_slow_1p08V_125C_setup.rpt`` and so on), and
+                                 ``summary.txt`` with the worst setup, hold, recovery and
+                                 removal slack of each mode and corner by clock
+``ir/``                          ``functional.txt``, sign-off's static drop per rail with   func, shift
+                                 its taps and worst nodes, and ``shift.txt``, the same
+                                 from our own shift IR check
 ================================ ========================================================== ===================
 
-``logs/`` holds the log of every session and the port slack lists that the checks compare. The corners are those of the platform's Liberty: slow at 1.08 V and 125 C, typical at 1.2 V and 25 C, and fast at 1.32 V, with the cells at -40 C and the SRAMs at -55 C.
+The timing and IR reports are not made again for the hand-off. They are copied from the sign-off run of the same layout and from our shift IR check, and the step fails on a missing report, on a sign-off that read another DEF or GDS, and on a shift IR check of another DEF or with sources away from the database's taps. ``logs/`` holds the log of every session and the port slack lists that the checks compare. The corners are those of the platform's Liberty: slow at 1.08 V and 125 C, typical at 1.2 V and 25 C, and fast at 1.32 V, with the cells at -40 C and the SRAMs at -55 C.
 
 In run 33's GDS the notch holds no shape but the block's boundary rectangle (layer 189/4), which covers the whole bounding box. We read this once with KLayout, and ``make handoff`` does not check it.
 
@@ -304,7 +311,7 @@ Timing views
 
 Each Liberty view holds the block as one cell, timed in the functional mode on the routed netlist with the nominal parasitics. Its arcs are the setup and hold of each input, the clock-to-output of each output, the clock tree's insertion delay and the minimum period and pulse width of each clock.
 
-The views are written from ``flow/sdc/handoff.sdc``. It holds the clocks and case analysis of ``func.sdc`` and its port budgets and exceptions, but no driving cell, load, derate or uncertainty. A driving cell would be counted into every arc, and the chip applies its own drivers, derates and uncertainty to the views. Each corner is written in a session of its own, because with several corners loaded the fast view takes the slow corner's clock-to-output, which would hide hold misses at the top.
+The views are written from ``flow/sdc/handoff.sdc``. It holds the clocks and case analysis of ``func.sdc`` and its port budgets and exceptions, but no driving cell, load, derate or uncertainty, which the chip applies to the views itself. A slow view of run 33 written with a driving cell in its constraints came out byte for byte the same as the one without. Each corner is written in a session of its own, because with several corners loaded the fast view takes the slow corner's clock-to-output, which would hide hold misses at the top.
 
 The insertion delays in the views of run 33, at the smallest input slew, are these:
 
@@ -342,11 +349,30 @@ netlist and SPEF      the netlist linked from Liberty, the SPEF read onto it; ev
                       parasitics
 SDC                   each mode's file read alone onto the netlist and SPEF; it must source nothing, and every
                       port must have the setup and hold slack that the mode's own file gave on the database
+Liberty arcs          each corner's view against the hand-off netlist and SPEF at that corner, timed from
+                      ``handoff.sdc``; every clocked input's setup and hold at zero slew, referred to the clock
+                      pin, must lie within 5 ps of the view's arc
+pin order file        every signal pin of the abstract in the file, on its side, in order and at its place
+scan description      the chains traced again through the hand-off netlist in shift order, and the mode
+                      settings and phases read again from the hand-off SDCs
+sign-off reports      the sign-off run read this layout's DEF and GDS and has setup and hold reports of every
+                      mode at the slow and fast corners; the shift IR check read this DEF, and its sources are
+                      the database's taps
 ===================== ===========================================================================================
 
-``scripts/test_handoff_checks.sh`` puts one fault into a copy of the views for each check (an obstruction in the notch, one on TopMetal2, the slow view under the fast one's name, a net taken out of the SPEF, the reference pins taken out of the func SDC, and a ``source`` line), and each check must fail on it.
+``scripts/test_handoff_checks.sh`` puts one fault into a copy of the views for each check, and each check must fail on it:
 
-On run 33's views every check passed and each of the six faults was caught. The Liberty check read these arcs:
+- an obstruction in the notch, and one on TopMetal2,
+- the slow view under the fast one's name,
+- a net taken out of the SPEF,
+- the reference pins taken out of the func SDC, and a ``source`` line added to it,
+- ``pred_valid``'s setup in the slow view raised by 0.456 ns, to the value of a view of run 31,
+- two neighbouring west pins swapped in the pin order file, and ``return_data[7]`` left out of it,
+- two flops of chain 5 swapped in the scan description, and chain 4 given the phase of group 0,
+- a sign-off folder with a report missing, and a sign-off of another DEF,
+- a VDD tap moved 10 um in the list that feeds the IR reports.
+
+On run 33's views every check passed and each of the 14 faults was caught. The Liberty check read these arcs:
 
 ========= ================================= ==============================
 corner    ``core_clk`` to ``return_valid``  ``pred_valid`` setup
@@ -355,6 +381,8 @@ slow      3.095 ns                          0.897 ns
 typical   1.992 ns                          0.535 ns
 fast      1.346 ns                          0.311 ns
 ========= ================================= ==============================
+
+A view written from run 31 gave ``pred_valid`` a setup of 1.353 ns at slow, against 0.897 ns in run 33's view. Both views are right, since the two figures come from two layouts. The arc check read the same 0.897, 0.535 and 0.311 ns on the flat netlist of run 33, and all 524 setup and hold arcs of each corner agreed within 5 ps, the largest difference 0.6, 1.7 and 1.3 ps at slow, typical and fast.
 
 The SDC check times the hand-off netlist with the nominal SPEF at all three corners, where S5 used its own parasitics for each corner:
 

@@ -369,6 +369,8 @@ We take a box of 3,100 um x 2,060 um (6.39 mm2), with the core 10 um inside it. 
 
 The RTL was frozen at commit f6b9ea1 with this outline, at 55.0% utilization over the L after placement (run 32). Its netlist has 67,032 cells and 1.114 mm2 of cell area before the scan swap (Units), close to the 66,909 cells that the box was sized for.
 
+Two hard placement blockages keep cells out of the dead ends beside the luma column (Macro placement). In the DEF of run 65 they are the strip east of the column, 270.24 um x 1,086.20 um (0.294 mm2), and the corridor over it, 1,094.72 um x 138.46 um (0.152 mm2). Cells can therefore be placed on 5.408 - 0.445 = 4.963 mm2 of the L. The floorplan of run 65 holds 2,922,054 um2 of macros and cells, which is 54.0% of the L and 58.9% of the placeable area. The floorplan check still counts the whole L. Global placement counts 58.0% of its free area in runs 65 to 67 and raises the flow's target density of 0.40 (``PLACE_DENSITY``) to 0.59, because the target lies below that share.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -377,24 +379,48 @@ Macros block Metal1 to Metal4, and Metal5 runs only east and west, so no signal 
 ::
 
            north pins: register port, scan, clocks
-   +---------------------------------------------+
-   |  regs   test clock   decision   strength    |
-   |                                             |         notch
-   | P|P    schedule   transpose   lanes         |   (intra predictor)
-   | P|P    left column                   return |-> return pins
-   |                   +------+  corridor  +-----+-------------------+
-   | recon   C strips  |      |  L strips, two facing pairs          |
-   | S|S     D strips  |street|  (column under the notch)            |
-   | S|S     two pairs |      |                                      |
-   | writer            |      |                                      |
-   +-------------------------------------------------------------+
+   +------------------------------------------------+
+   |  regs   test clock   decision   strength       |
+   |                                                |          notch
+   | P|P    schedule   transpose   lanes            |    (intra predictor)
+   | P|P    left column                     return  |-> return pins
+   |                                                +-----------------------+
+   |                 +----------+                   | corridor, blocked     |
+   | recon           | C strips |    street         +-------------+         |
+   | S|S             | D strips |                   | L strips,   | east    |
+   | S|S             | two pairs|                   | two facing  | strip,  |
+   | writer          |          |                   | pairs       | blocked |
+   +-----------------+----------+-------------------+-------------+---------+
            south pins: reference write
 
 - The eight 512x64 strips stand in two columns of four, the luma column under the notch and the chroma and decision column west of it. Each column is two facing pairs (one macro flipped) whose pin edges share a channel with both capture rows.
-- A street of at least 200 um separates the columns, and every channel opens into it. The west column's channels also open west.
-- The street runs from the south edge to a corridor of at least 120 um under the notch's south edge, which continues north along the notch's west edge. The lanes, transpose and schedule sit at the street's north end by the notch corner, next to the return pins and the notch-corner supply tap.
-- The pair buffers and staging stand upright in the west region as facing pairs (R90 and R270), so their channels run north and south and open to logic at both ends. Recon sits between them and the west pins, and the writer at the south end.
-- No facing pair stands behind another. Macros keep a 20 um halo, with soft blockages in the channel mouths, and lie on the manufacturing grid.
+- The luma column starts at the notch's west edge, and a street of 320 um separates it from the west column. The whole street therefore opens north beside the notch, and the strip buses run straight up it to the logic north of the columns. With the luma column flush with the die's east edge, the street's north end lay under the notch and every wire from there to the north turned through a 50 um gap at the notch corner (run 32).
+- Every strip channel opens into the street. The west column's channels also open west, and the luma column's channels open east into the strip beside the die edge, which carries wires only.
+- The strip east of the luma column and the corridor over it, up to the notch's south edge, are hard placement blockages. Both are dead ends, since a cell placed there sends every wire west past the notch corner, through gcells that the notch cuts. No unit belongs there, because the luma strips' pins face their channels.
+- The lanes, transpose and schedule are meant to sit at the street's north end by the notch corner, next to the return pins and the notch-corner supply tap. They have no placement region, and in runs 59 to 61 the placer put the transpose and lanes 400 to 600 um west of the notch corner.
+- The return register (the 65 flops of ``return_valid`` and ``return_data``) has a placement region beside the notch's west edge, by the return pins. Without it the placer left these flops by the transport register, 0.9 to 1.3 mm from their pins, and each port net was a long unbuffered wire.
+- The strength table's flops have a region by the decision logic, west of the upright pairs (runs/channel_overflow.rst). Its east edge stays 22.7 um clear of the pairs' halo.
+- The pair buffers and staging stand upright in the west region as facing pairs (R90 and R270), so their channels run north and south and open to logic at both ends. Staging stands 80 um above the core's south edge and the pair buffers 200 um above staging. Recon sits between them and the west pins, and the writer at the south end.
+- No facing pair stands behind another. Macros keep a 20 um halo and lie on the manufacturing grid. Soft blockages 40 um deep stand in the channel mouths, and 60 um square ones over both top corners of the west column, where the strip buses turn west.
+
+The placement in runs 65 to 67 (``flow/scripts/macro_place.tcl`` and ``pre_global_place.tcl``):
+
+=========================================== ======================================================
+item                                        x and y, um
+=========================================== ======================================================
+luma column                                 x 2,015.04 to 2,799.52, y 31.50 to 1,077.54
+west column (chroma and decisions)          x 910.56 to 1,695.04, y 31.50 to 1,077.54
+street                                      x 1,695.04 to 2,015.04
+staging, upright pair                       x 342.72 to 680.38, y 91.56 to 876.04
+pair buffers, upright pair                  x 342.72 to 680.38, y 1,076.04 to 1,860.52
+east strip, hard blockage                   x 2,819.52 to 3,089.76, y 11.34 to 1,097.54
+corridor over the luma column, hard         x 1,995.04 to 3,089.76, y 1,097.54 to 1,236
+blockage
+strength table region                       x 30 to 300, y 820 to 1,320
+return register region                      x 1,915 to 2,010, y 1,246 to 1,593.6
+=========================================== ======================================================
+
+Positions are macro and blockage boxes from the DEF of run 65 and the regions of the flow's hook. Runs 66 and 67 differ only in the placer's seed.
 
 Sizes
 ~~~~~
@@ -406,22 +432,51 @@ strip column width                           784.48 + 2 x 20 halo               
 strip column height                          4 x 191.34 + 2 x 120 channel + 20 + 2 x 20 + 20      1,085.4
 column and corridor under the notch          1,085.4 + 120                                        1,205.4
 box height, at least                         1,205.4 / 0.60                                       2,009
-upright facing pair, width                   2 x 118.78 + 80 channel + 2 x 20 halo                357.6
-two upright pairs stacked, height            2 x (784.48 + 2 x 20)                                1,649
+west column's west edge                      2,015.04 - 320 street - 784.48                       910.56
+strip east of the luma column                3,089.76 core edge - 2,799.52 - 20 halo              270.2
+upright facing pair, width                   2 x 118.78 + 100 channel + 2 x 20 halo               377.6
+two upright pairs stacked, height            2 x 784.48 + 200 gap + 2 x 20 halo                   1,809
+upright pairs' west edge                     910.56 - 230 - 2 x 118.78 - 100, on the 0.48 grid    342.72
 ============================================ ==================================================== ============
 
-Under the notch (1,085 um wide) the luma column leaves about 260 um, which the street may use. West of the notch (2,015 um) the upright pairs and the chroma and decision column take about 1,180 um, which leaves about 825 um of core for the rest of the street, recon and the west channel mouths. The two upright pairs stacked leave about 390 um of the core height for logic at their channel ends.
+West of the notch (2,005 um of core) the street, the west column, the 230 um between that column and the upright pairs and the pairs themselves take 1,672 um, which leaves about 333 um of core west of the pairs for recon and the west pins' logic. The two upright pairs stacked leave about 230 um of the core height for logic at their channel ends, 60 um south of staging and 170 um north of the pair buffers.
 
 Channels and street
 ~~~~~~~~~~~~~~~~~~~
 
-A 512x64 macro has about 145 signal nets (64 data in, 64 captured data out, 9 address and the enables), so a facing pair puts about 290 nets through its channel. The global router takes only part of each layer's tracks (Metal2 35%, Metal3 50%, Metal4 and Metal5 85%), so we count usable tracks:
+A 512x64 macro has about 145 signal nets (64 data in, 64 captured data out, 9 address and the enables), so a facing pair puts about 290 nets through its channel. The global router takes only part of each layer's tracks (Metal2 35%, Metal3 65%, Metal4 and Metal5 85%, ``flow/scripts/route_layers.tcl``), so we count usable tracks:
 
-- A channel runs east to west on Metal3 and Metal5 (0.42 um pitch), which gives (0.50 + 0.85) / 0.42 = 3.2 usable tracks per um. The luma column's channels open only into the street, so each mouth carries all 290 nets. At 80 um that is 257 tracks and 113%, and a channel needs about 113 um to stay under 80%. The west column's channels open at both ends and carry about half through each mouth.
-- The street runs north to south on Metal2 and Metal4 (0.48 um pitch), (0.35 + 0.85) / 0.48 = 2.5 usable tracks per um. The luma column sends about 580 nets north through it to the lanes, which at 200 um is 500 tracks and 116%. The street needs about 290 um for the luma nets alone at 80%, and about 435 um if the chroma pair's nets also run north through its top.
+- A strip channel runs east to west on Metal3 and Metal5 (0.42 um pitch), which gives (0.65 + 0.85) / 0.42 = 3.57 usable tracks per um. If all 290 nets leave through one mouth, 80 um (286 tracks) is full, and 120 um (429 tracks) is at 68%. Every strip channel opens at both ends (Macro placement).
+- The street runs north to south on Metal2 and Metal4 (0.48 um pitch), (0.35 + 0.85) / 0.48 = 2.5 usable tracks per um. The luma column sends about 580 nets north through it to the lanes, which at 200 um is 500 tracks and 116%. At 320 um the street has 800 tracks, 73% for the luma nets. In runs 59 to 61, 623 to 638 nets crossed the street's north end, 78 to 80% of its tracks.
+- An upright channel opens north and south on Metal2 and Metal4, 250 usable tracks per mouth at 100 um. In runs 59 to 61 its mouths carried 188 to 374 nets. The channels still route because nets also leave sideways on Metal5, which crosses the upright macros east to west.
 - The 20 um halos leave all but 40 um of a channel for cells. The two capture rows need four rows of scan flops (2 x 64 flops of 18.24 um in rows of 784 um), about 15 um.
 
-The 80 um channels and 200 um street planned first are therefore minimums. The trial runs of runs/floorplan_global_route.rst widened the street to 320 um and the strip channels to 120 um, and held the street and the corridor over the luma column to 30% cells, because the placer otherwise filled the new room with cells that needed the same tracks. The capture rows stand beside their DOUT pins, 22 um out from the pin edge. In run 9 the global route still overflowed by 2,305 tracks, 1,636 of them at the east mouth of the chroma channel, 306 in the street and 211 in the luma column's upper channel. Detailed routing has ended clean since run 22, but the global route still overflows, now mostly in the corridor under the notch (DR-11, runs/channel_overflow.rst).
+The 80 um channels and 200 um street planned first are therefore minimums. The trial runs of runs/floorplan_global_route.rst widened the street to 320 um and the strip channels to 120 um, and held the street to 30% cells during global placement, because the placer otherwise filled the new room with cells that needed the same tracks. The capture rows stand beside their DOUT pins, 22 um out from the pin edge. In run 9 the global route still overflowed by 2,305 tracks, 1,636 of them at the east mouth of the chroma channel, 306 in the street and 211 in the luma column's upper channel. Detailed routing has ended clean since run 22. With the luma column flush with the die's east edge, the committed flow's global route still overflowed by 1,344 tracks (run 32), 1,401 after the flow's repairs, most of it where the street's wires turned north at the notch corner.
+
+Trial runs 50 to 70 took variants of this arrangement to global route, each setting with three placer seeds (runs/channel_overflow.rst). Besides the columns' move and the two hard blockages, the committed flow keeps these settings:
+
+- The upright channels are 100 um and the gap between staging and the pair buffers 200 um. With 80 um channels and an 86 um gap the worse upright channel overflowed by 2 to 33 tracks after repairs (runs 50 to 55). With both changed, and the strength table's region narrowed, neither overflowed (runs 56 to 58), so the effect of the width alone is not known. In the committed runs 65 to 67 the upright channels overflow by 1, 1 and 3 tracks. The gap carries the west region's wires east on Metal3.
+- The strength table's region is x 30 to 300 um and y 820 to 1,320 um. At x 320 um its edge stood 2.7 um from the pairs' halo, and the tightest gcell lay there at 102 to 107% in runs 59, 60, 62 and 63. With the edge at x 300 um the tightest gcell lies at the west column's northeast corner in runs 65 and 67 (92% and 95%) and in the pair buffers' channel in run 66 (102%).
+- All 65 return pins stand on the notch's west edge, with the return register's region beside them (Pins). Pins on the notch's south edge drew wires through the gcell that the notch corner cuts.
+- The street's 30% cap is taken off after global placement. The legalizer takes a density cap for a full blockage, and in run 32 it emptied the street (1,081 cells after global placement) into the street's north end.
+- The placer's routability passes aim at routes that fill 75% of the tracks (``GLOBAL_PLACEMENT_ARGS``), because its routes lack the clock trees, scan chains and repair buffers (5.86 m of wire against 8.62 m at global route in run 32). This target was compared with the default only on the previous arrangement (runs 45 and 46, 941 and 442 tracks).
+
+Overflow in tracks after the flow's repairs at global route, split by ``scripts/route_regions.py``:
+
+====== ===================================== ====== ========== ========== ========== ========= =======
+run    arrangement                           street corridors  strip      upright    elsewhere total
+                                                    under,     channels   channels
+                                                    beside
+====== ===================================== ====== ========== ========== ========== ========= =======
+32     luma column flush with the east edge  -      -          -          -          -         1,401
+65     committed, seed 1                     10     0, 0       0          0, 1       1         12
+66     committed, seed 2                     15     1, 0       0          0, 1       19        36
+67     committed, seed 3                     10     0, 0       0          3, 0       0         13
+====== ===================================== ====== ========== ========== ========== ========= =======
+
+Run 32's figure after repairs is not split by region. Its first global route gave 1,344 tracks, 696 of them in the corridor under the notch.
+
+DR-11 is not closed. The street still overflows by 10 to 15 tracks, mostly on vertical edges at x 1,692 to 1,771 um and y 1,058 to 1,080 um, just east of the west column's northeast corner, where the strip buses from the street turn west to the transpose (runs 65 to 67). Worst setup at global route is +0.48, +0.48 and +0.35 ns.
 
 Pins
 ~~~~
@@ -430,7 +485,7 @@ Pins
 side                     ports                                                         pins
 ======================== ============================================================= ======
 west                     prediction and residual (138), decisions (66)                 204
-notch inner edges        return (65)                                                   65
+notch west edge          return (65)                                                   65
 south                    reference write (98)                                          98
 north                    register port (83), clocks and resets (4), test (35)          122
 total                                                                                  489
@@ -518,5 +573,5 @@ Open points
 -----------
 
 - The Makefile builds with ``LANES`` 2, as Units gives. No four-lane synthesis is recorded in runs/.
-- The strip arrangement routes with no detailed-routing violation, and the GDS of run 33 passes DRC and LVS (runs S4 and S5), but the committed flow's global route still overflows by 1,344 tracks, 696 of them in the corridor under the notch (run 32, DR-11). Trial placements with a lower routability target and the street caps released after global placement came to 70 to 442 tracks (runs/channel_overflow.rst) and are not in the committed flow.
+- The strip arrangement routes with no detailed-routing violation, and the GDS of run 33 passes DRC and LVS (runs S4 and S5). Its global route overflowed by 1,344 tracks (run 32). The committed flow now opens the street north beside the notch, and after the flow's repairs its global route overflows by 10 to 15 tracks in the street and 0 to 3 in the corridors and channels over three seeds (runs 65 to 67), so DR-11 stays open. A placement region for the transpose at the street's north end was not tried. No layout of this arrangement has been detail-routed or signed off yet.
 - The worst setup path at sign-off is the schedule's ``flush_plane`` into the staging data, at +0.250 ns after the timing ECO (runs S4 and S5).
