@@ -37,6 +37,7 @@ if {$opened != 1} {
   error "expected the street's cap, found $opened"
 }
 
+source [file join [file dirname [info script]] return_register.tcl]
 source [file join [file dirname [info script]] capture_rows.tcl]
 source [file join [file dirname [info script]] pin_ties.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
