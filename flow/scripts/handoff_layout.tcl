@@ -30,7 +30,8 @@ write_spef $folder/${name}_nominal.spef
 
 # PIN ORDER
 # Each signal pin goes to the edge that its shape touches. West runs from south to north, the notch
-# down its west edge from the north and then east along its south edge, south and north from west to east.
+# down its west edge from the north and then east along its south edge (no pins in this floorplan), south and
+# north from west to east.
 lassign [kiowa_die] die_x0 die_y0 die_x1 die_y1
 lassign [kiowa_notch] notch_x0 notch_y0
 set dbu [kiowa_dbu]

@@ -65,7 +65,7 @@ set street_width 320.0
 set east_x [kiowa_snap_up $notch_x0 0.48]
 set west_x [kiowa_snap_down [expr {$east_x - $street_width - $large_width}] 0.48]
 # A facing pair sends about 290 nets (data in, address, controls and both
-# capture rows) through one mouth. At 80 um the mouth holds 257 tracks on
+# capture rows) through one mouth. At 80 um the mouth holds 286 tracks on
 # Metal3 and Metal5 after the router's reductions, so channels are 120 um.
 set channel_width 120.0
 set y1 [kiowa_snap_up [expr {$core_y0 + $::kiowa_halo}] 0.42]
@@ -112,7 +112,7 @@ place $buffer1 $pair_right_x $buffer_y R270
 
 # SOFT BLOCKAGES IN CHANNEL MOUTHS
 set mouth 40.0
-# The east column's channels open only into the street.
+# East of the east column lies the cell-free strip, so its channels' cells face the street.
 foreach {column_x mouths} [list $west_x {west east} $east_x {west}] {
   foreach lower [list $y1 $y3] {
     set channel_y0 [expr {$lower + $large_height}]
