@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   }
   set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [[$inst getMaster] getHeight] / 2}]
-  set x [expr {round(($notch_x0 - 40) * $dbu) - [[$inst getMaster] getWidth]}]
+  set x [expr {round(($notch_x0 - 20) * $dbu) - [[$inst getMaster] getWidth]}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr moved
