@@ -202,3 +202,68 @@ Not done
 - Hold slack, the scan chains' order after the changed placement and the sign-off checks were not looked at.
 - The Metal5 straps over the corner were left in place. Taking them out, as over the strip channels, would give the corner horizontal tracks but was not tried, because its effect on the IR drop would need a new analysis.
 - A third mouth for the east upper channel, the top's pins near the notch and a change of the outline, which would widen the gap beside the notch, were not tried.
+
+Runs on the street opened north
+-------------------------------
+
+Runs 50 to 70 start from the netlist of commit f6b9ea1, as runs 34 to 49 did, and stop at global route. Each idea ran with three placer seeds (the default, 2 and 3). The committed flow of commit d6fc5d1 has the settings of runs 65 to 67.
+
+Repeatability
+~~~~~~~~~~~~~
+
+Run 47 read 70 tracks, and its rerun from the floorplan 82. Both figures come from the same global route. The router's log reports the overflow after the first route (70 in run 47, 1,344 in run 32) and again after each of the flow's repairs at global route, and the last figure (82 in run 47, 1,401 in run 32) is what detailed routing starts from. Run 47's settings, run twice more at four threads, gave the same databases at every stage, byte for byte, and 70 and 82 tracks again. The regions below are now split for both figures, and the text quotes the one after the repairs.
+
+Arrangement
+~~~~~~~~~~~
+
+Runs 34 to 49 put the overflow at the street's north end under the notch, where every wire from the street to the north turned through the 50 um gap beside the notch corner. The east column now starts at the notch's west edge instead of the die's east edge, and the west column and the upright pairs move west by the same 270 um, so that the whole street opens north beside the notch. The 270 um strip east of the east column and the corridor over it are dead ends: a cell there sends every wire west past the notch corner, through gcells that the notch cuts. They carry no cells (hard placement blockages). The notch corner's last gcell also overflowed on the return pins of the notch's south edge (runs 57 and 58, one track), so all 65 return pins stand on the notch's west edge.
+
+The west region lost 270 um of width. With 80 um upright channels and an 86 um gap between staging and pair buffers it overflowed there (runs 50 to 55, up to 33 tracks in an upright channel), and with 100 um and 200 um it did not (runs 56 to 58). The strength table's region had to move west of the pairs and stood against their halo (tightest gcell 102% to 107% in runs 59 to 64), so its east edge is at 300 um. The return register has a region beside its pins.
+
+Runs
+~~~~
+
+Overflow in tracks after the flow's repairs at global route, from the router's congestion report, split by ``scripts/route_regions.py``. "Corridors" is under and beside the notch. The first figure of each run, before the repairs, is within a few tracks of this one except in runs 51 to 53.
+
+===== =========================================== ======= ====== ========= ======================== ========= ==========
+run   change                                      total   street corridors channels W0, W1, E0,     elsewhere setup at
+                                                                           E1, upright 0, 1                   global
+                                                                                                              route
+===== =========================================== ======= ====== ========= ======================== ========= ==========
+32    committed flow before                       1,401   -      -         -                        -         0.64 ns
+47    run 46 with seed 2                          82      -      -         -                        -         0.53 ns
+50    street opened north, east strip blocked     27      8      3, 0      0, 0, 0, 0, 6, 4         6         0.53 ns
+51    as 50, seed 2                               60      7      1, 0      0, 0, 0, 0, 22, 16       14        0.65 ns
+52    as 50, seed 3                               67      2      5, 0      0, 0, 0, 0, 33, 13       14        0.51 ns
+53    table region 310 x 500 um                   41      2      1, 0      0, 0, 0, 0, 19, 10       9         0.58 ns
+54    as 53, seed 2                               16      0      0, 0      0, 0, 0, 0, 0, 2         14        0.43 ns
+55    as 53, seed 3                               67      0      8, 1      0, 0, 0, 0, 4, 10        44        0.48 ns
+56    upright channels 100 um, gap 200 um         24      11     1, 0      0, 0, 0, 0, 0, 0         12        0.51 ns
+57    as 56, seed 2                               7       0      1, 0      0, 0, 0, 0, 0, 0         6         0.50 ns
+58    as 56, seed 3                               7       0      1, 0      0, 0, 0, 0, 0, 0         6         0.38 ns
+59    return pins on the notch's west edge        8       4      0, 0      0, 0, 0, 0, 0, 0         4         0.59 ns
+60    as 59, seed 2                               12      0      2, 0      0, 0, 0, 0, 0, 0         10        0.59 ns
+61    as 59, seed 3                               21      0      7, 0      0, 0, 0, 0, 2, 0         12        0.37 ns
+62    corridor over the east column blocked       10      6      0, 0      0, 0, 0, 0, 0, 0         4         0.47 ns
+63    as 62, seed 2                               12      5      0, 0      0, 0, 0, 0, 0, 0         7         0.41 ns
+64    as 62, seed 3                               21      16     0, 0      0, 0, 0, 0, 1, 0         4         0.47 ns
+65    table region to 300 um, return register     12      10     0, 0      0, 0, 0, 0, 0, 1         1         0.48 ns
+      region, soft blockages at the west
+      column's top corners (committed)
+66    as 65, seed 2                               36      15     1, 0      0, 0, 0, 0, 0, 1         19        0.48 ns
+67    as 65, seed 3                               13      10     0, 0      0, 0, 0, 0, 3, 0         0         0.35 ns
+68    as 65 without the corner blockages, the     22      12     0, 0      0, 0, 0, 0, 7, 0         3         0.54 ns
+      west column's east edge on the router's
+      gcell grid
+69    as 68, seed 2                               57      29     6, 0      0, 0, 0, 0, 3, 0         19        0.38 ns
+70    as 68, seed 3                               10      3      0, 0      0, 0, 0, 0, 3, 0         4         0.54 ns
+===== =========================================== ======= ====== ========= ======================== ========= ==========
+
+Setup at detailed placement, before the repairs, was -2.2 to -6.5 ns in these runs against -6.25 ns in run 32, and every run met setup at global route.
+
+What is left
+~~~~~~~~~~~~
+
+The corner under the notch is clear in runs 62 to 70 but for runs 66 and 69 (1 and 6 tracks). What remains lies in the street at the west column's northeast corner (x 1,692 to 1,786 um, y 1,058 to 1,080 um), 3 to 29 tracks over the runs with the corridor blocked. The congestion report names transpose flops, clock nets and the chroma strips' read data there: the strip buses run up the street along the column's east edge and turn west over its top to the transpose, whose cells stand 400 to 600 um west of the notch corner. The gcell by the corner has 8 tracks where its neighbours have 15 to 17, since the column's edge cuts it. Soft blockages at the corner (runs 65 to 67) and the column's edge on the router's gcell grid (runs 68 to 70) did not clear it, so DR-11 stays open as the project's own row ``channel_overflow`` with 12 tracks (run 65).
+
+Not tried: a placement region that holds the transpose at the street's north end, so that the buses go straight north; a wider street at the cost of the west region.
