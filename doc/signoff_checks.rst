@@ -146,3 +146,11 @@ pin order      204 west, 65 notch, 98 south, 122 north, all on their sides      
 ============== ============================================================================= =======
 
 In run S4 itself the hold-buffer check read only names of the form ``hold`` and a number, which the flow's repair gives, and found 1,725 buffers (1.37%). The timing ECO names its 128 delay cells ``eco_hold`` and a number, so the check now counts both forms, and the figures above are from that version on the same database. The bad input ``tests/cases/hold_area_bad`` holds one buffer of each form, so a check that misses either one no longer reports its 34.21%, which was seen once with the old pattern. The register flops now arrive with the core flops of group 3, since the tree stage aims their branch (runs/routed_layout.rst), so the group 3 failures of runs A and B do not recur. The shift IR drop is about half of run B's, on a grid that changed after run B. We did not trace the difference.
+
+Kit decks
+~~~~~~~~~
+
+Sign-off runs the kit's DRC with its main rules. At over 10,000 cells a release leaves the extra rules out, and with them the deck had not ended after an hour on run S1's GDS, so ``signoff/kiowa_dbf.toml`` leaves them out too. ``make drc-extra`` runs the same sign-off DRC with ``extra_rules = true`` on the final GDS, in its own folder (``build/signoff/drc_extra``).
+
+The sign-off command's closing notes give a stricter copy of the kit's antenna deck for blocks whose abstracts carry no antenna values, since the kit's deck passes a gate that only a higher metal joins to its driver. Both SRAM LEFs carry antenna values on their pins (``ANTENNAGATEAREA`` and the area ratios on 285 and 283 pins, ``ANTENNADIFFAREA`` on the 64 outputs), and the design has no other abstract, so the flow's antenna repair and sign-off's antenna check already count the gate area behind every SRAM input. The stricter deck is therefore not needed here, and we have not run it.
+

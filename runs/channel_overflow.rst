@@ -257,6 +257,15 @@ run   change                                      total   street corridors chann
       gcell grid
 69    as 68, seed 2                               57      29     6, 0      0, 0, 0, 0, 3, 0         19        0.38 ns
 70    as 68, seed 3                               10      3      0, 0      0, 0, 0, 0, 3, 0         4         0.54 ns
+72    as 65 with each return flop set level with  17      14     1, 0      0, 0, 0, 0, 0, 0         2         0.55 ns
+      its pin after global placement, 20 um from
+      the notch (committed, commit 6be6235)
+73    as 72 at 40 um from the notch, seed 2       18      9      0, 0      0, 0, 0, 0, 0, 1         8         0.47 ns
+74    as 72 at 40 um from the notch, seed 3       28      14     1, 0      0, 0, 0, 0, 12, 0        1         0.64 ns
+75    as 72 with the 1,024 above-row flops in a   974     188    187, 7    0, 0, 0, 0, 17, 0        575       0.39 ns
+      region at the street's north end
+76    as 75, seed 2                               1,115   366    178, 24   0, 0, 0, 0, 49, 6        492       0.31 ns
+77    as 75, seed 3                               765     114    123, 3    0, 0, 1, 0, 29, 9        486       0.38 ns
 ===== =========================================== ======= ====== ========= ======================== ========= ==========
 
 Setup at detailed placement, before the repairs, was -2.2 to -6.5 ns in these runs against -6.25 ns in run 32, and every run met setup at global route.
@@ -264,6 +273,8 @@ Setup at detailed placement, before the repairs, was -2.2 to -6.5 ns in these ru
 What is left
 ~~~~~~~~~~~~
 
-The corner under the notch is clear in runs 62 to 70 but for runs 66 and 69 (1 and 6 tracks). What remains lies in the street at the west column's northeast corner (x 1,692 to 1,786 um, y 1,058 to 1,080 um), 3 to 29 tracks over the runs with the corridor blocked. The congestion report names transpose flops, clock nets and the chroma strips' read data there: the strip buses run up the street along the column's east edge and turn west over its top to the transpose, whose cells stand 400 to 600 um west of the notch corner. The gcell by the corner has 8 tracks where its neighbours have 15 to 17, since the column's edge cuts it. Soft blockages at the corner (runs 65 to 67) and the column's edge on the router's gcell grid (runs 68 to 70) did not clear it, so DR-11 stays open as the project's own row ``channel_overflow`` with 12 tracks (run 65).
+The corner under the notch is clear in runs 62 to 70 but for runs 66 and 69 (1 and 6 tracks). What remains lies in the street at the west column's northeast corner (x 1,692 to 1,786 um, y 1,058 to 1,080 um), 3 to 29 tracks over the runs with the corridor blocked. The congestion report names transpose flops, clock nets and the chroma strips' read data there: the strip buses run up the street along the column's east edge and turn west over its top to the transpose, whose cells stand 400 to 600 um west of the notch corner. The gcell by the corner has 8 tracks where its neighbours have 15 to 17, since the column's edge cuts it. Soft blockages at the corner (runs 65 to 67), the column's edge on the router's gcell grid (runs 68 to 70) and the transpose's above rows held at the street's north end (runs 75 to 77) did not clear it. The last made it far worse (765 to 1,115 tracks), since the above rows' reads then crossed the corner from the other side, to the gather logic north of the west column. DR-11 stays open as the project's own row ``channel_overflow`` with 17 tracks in run 72, the committed flow.
 
-Not tried: a placement region that holds the transpose at the street's north end, so that the buses go straight north; a wider street at the cost of the west region.
+Run 72 is the committed flow at commit 6be6235. Its global route is the first one of the committed settings to be taken further: detailed routing ended with no violation, as in run 71 (commit d6fc5d1, the return flops in their region only).
+
+Not tried: a wider street at the cost of the west region, and a transpose split so that its gather logic stands at the street's north end with the above rows.
