@@ -102,8 +102,8 @@ The last column names the testbench run (``+test=NAME``, listed in doc/test_plan
    * - DR-18
      - high
      - With the luma column flush with the die's east edge, the street's north end lay under the notch, and every wire from there to the north turned through a 50 um gap at the notch corner. The committed flow's global route overflowed by 1,344 tracks, and by 1,401 after the flow's repairs (run 32).
-     - The luma column starts at the notch's west edge, so the whole 320 um street opens north beside the notch, and the west column and the upright pairs move west with it. The strip east of the luma column and the corridor over it are hard placement blockages. All 65 return pins stand on the notch's west edge, with a region for the return register beside them. The upright channels are 100 um, the gap between staging and the pair buffers 200 um, and the strength table's region ends at x 300 um. Soft blockages cover both top corners of the west column, the placer aims at 75% of the tracks, and the street's cap is taken off after global placement. The specification (Floorplan) gives the sizes.
-     - Global route with three placer seeds and overflow split by region, in runs/channel_overflow.rst (runs 65 to 67 are the committed settings). The street and channels must show no overflow, which is not met yet (R1).
+     - The luma column starts at the notch's west edge, so the whole 320 um street opens north beside the notch, and the west column and the upright pairs move west with it. The strip east of the luma column and the corridor over it are hard placement blockages. All 65 return pins stand on the notch's west edge, with a region for the return register beside them, and each return flop is set level with its own pin after global placement. The upright channels are 100 um, the gap between staging and the pair buffers 200 um, and the strength table's region ends at x 300 um. Soft blockages cover both top corners of the west column, the placer aims at 75% of the tracks, and the street's cap is taken off after global placement. The specification (Floorplan) gives the sizes.
+     - Global route with overflow split by region, in runs/channel_overflow.rst. Runs 65 to 67 tried the settings with three placer seeds, and run 72 is the committed flow, which adds the return flops' step (R4). The street and channels must show no overflow, which is not met yet. Run 72 overflows by 17 tracks after the flow's repairs, 14 of them in the street (R1).
 
 Review of the street opened north
 ---------------------------------
@@ -122,12 +122,12 @@ The change of DR-18 was reviewed against the requirements, the plan and this pro
    * - R1
      - high
      - The street still overflows after the change, most at the west column's northeast corner (x 1,692 to 1,786 um, y 1,058 to 1,080 um in runs 59 and 62 to 64), where the strip buses from the street turn west. The transpose and lanes stand 400 to 600 um west of the notch corner instead of at the street's north end (runs 59 to 61).
-     - Not closed. Soft blockages over both top corners of the west column (runs 65 to 67) and the column's east edge on the router's gcell grid (runs 68 to 70) were tried. After repairs the street still overflows by 10 to 15 tracks (runs 65 to 67) and by 3 to 29 (runs 68 to 70). A placement region for the transpose at the street's north end was not tried. DR-11 stays open as the row ``channel_overflow`` of signoff/pending.
-     - runs 65 to 70
+     - Not closed. Soft blockages over both top corners of the west column (runs 65 to 67) and the column's east edge on the router's gcell grid (runs 68 to 70) were tried. After repairs the street still overflows by 10 to 15 tracks (runs 65 to 67) and by 3 to 29 (runs 68 to 70). The transpose's 1,024 above-row flops were then held in a region at the street's north end (x 1,600 to 1,905 um, y 1,100 to 1,600 um), which made it far worse, 974, 1,115 and 765 tracks after repairs (runs 75 to 77), because the above rows' reads then crossed the corner from the other side to the gather logic north of the west column. That region was not committed. The committed flow overflows by 17 tracks after repairs, 14 of them in the street at the corner (run 72), so DR-11 stays open as the row ``channel_overflow`` of signoff/pending.
+     - runs 65 to 70, 72, 75 to 77
    * - R2
      - medium
      - The trials first quoted for the change (runs 59 to 61) held the corridor over the luma column to 30% cells, where the committed flow blocks it. Runs 60 and 61, with cells in that corridor, overflowed by 2 and 7 tracks at the notch-corner turn that the change was meant to remove.
-     - The run record (runs/channel_overflow.rst) lists runs 59 to 61 as the capped-corridor variant and runs 62 to 67 as runs with the corridor blocked. The committed settings are those of runs 65 to 67.
+     - The run record (runs/channel_overflow.rst) lists runs 59 to 61 as the capped-corridor variant and runs 62 to 67 as runs with the corridor blocked. Runs 65 to 67 have the committed settings but for the return flops' step of run 72 (R4).
      - runs 62 to 67
    * - R3
      - medium
@@ -137,8 +137,8 @@ The change of DR-18 was reviewed against the requirements, the plan and this pro
    * - R4
      - medium
      - The return register's flops stood 0.9 to 1.26 mm from the return pins, by the transport register, so each port net was a long unbuffered wire outside the output register that the plan puts at the notch pins (runs 59 to 61). Run 33 has the same fault. Latency and setup were not broken.
-     - Fixed by a placement region for the 65 flops beside the notch's west edge (x 1,915 to 2,010 um, y 1,246 to 1,593.6 um). At global route all 65 stand in it. Their positions in the final layout will be read from run 71.
-     - runs 65 to 67, run 71
+     - Fixed. A placement region for the 65 flops beside the notch's west edge (x 1,915 to 2,010 um, y 1,246 to 1,593.6 um) kept them in it, but left them up to 204.63 um from their own pins (run 71). After global placement each flop is now set level with its own pin, 20 um from the notch's west edge (flow/scripts/return_register.tcl), and in run 72 all 65 stand within 44.43 um of their pins, the worst being ``return_valid``. The floorplan check has a new rule that every return register flop stands within 60 um of its pin. It fails on run 33 (all 65 over 60 um, 1.03 to 1.51 mm), on run 71 (43 over, worst 204.63 um) and on its bad input ``tests/cases/floorplan_bad``, and passes on run 72 (doc/signoff_checks.rst, Floorplan and scan).
+     - runs 33, 71, 72
    * - R5
      - medium
      - The hard blockages take about 0.45 mm2 of the L, but utilization was stated over the whole L only. ``PLACE_DENSITY`` (0.40) is replaced by the placer, and the comment on the routability target in flow/config.mk did not say what the option does.
@@ -147,10 +147,10 @@ The change of DR-18 was reviewed against the requirements, the plan and this pro
    * - R6
      - low
      - A 100 um upright channel has 250 usable tracks at each mouth, and 188 to 374 nets were counted per mouth (runs 59 to 61). The channels route because nets also leave sideways on Metal5 over the upright macros, so the width does not follow from the count.
-     - The width stays 100 um. With 80 um channels and the 86 um gap the worse upright channel overflowed by 2 to 33 tracks after repairs (runs 50 to 55), and with 100 um channels and the 200 um gap by none (runs 56 to 58). The two were changed together. The specification (Channels and street) now notes the nets that leave sideways on Metal5. The committed runs leave 1, 1 and 3 tracks in these channels.
-     - runs 50 to 58, 65 to 67
+     - The width stays 100 um. With 80 um channels and the 86 um gap the worse upright channel overflowed by 2 to 33 tracks after repairs (runs 50 to 55), and with 100 um channels and the 200 um gap by none (runs 56 to 58). The two were changed together. The specification (Channels and street) now notes the nets that leave sideways on Metal5. Runs 65 to 67 leave 1, 1 and 3 tracks in these channels, and run 72, the committed flow, none.
+     - runs 50 to 58, 65 to 67, 72
    * - R7
      - low
      - The specification, the integration notes and this review did not describe the change: the street and corridor, the upright channel width, Metal3's share of tracks, and the return pins, which now all stand on the notch's west edge.
-     - The specification (Floorplan, Open points), the integration notes (Pins, Hand-off views) and this review were updated with the change. The pin-order comment of flow/scripts/handoff_layout.tcl and the pin-side note of doc/signoff_checks.rst still mention pins on the notch's south edge.
+     - The specification (Floorplan, Open points), the integration notes (Pins, Hand-off views) and this review were updated with the change. The pin-order comment of flow/scripts/handoff_layout.tcl and the pin-order note of doc/signoff_checks.rst now say that the notch's south edge holds no pins in this floorplan.
      - runs 65 to 67

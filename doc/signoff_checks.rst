@@ -3,7 +3,7 @@ Sign-off-side checks
 
 Kiowa-DBF is signed off by the machine's sign-off command on the final DEF and netlist. It does not trace scan chains, count test clock edges, measure skew within a scan group, count hold buffers, compute the drop in shift mode or hand off the pin order, so we keep six short checks of our own for these. The design is one level, so sign-off's own timing is already flat and there is no flat-timing script. Each prints one line that starts with its name and ends in PASS or FAIL, and exits with 1 on a failure. A check that cannot read a file, meets a line it does not understand, or times out also fails.
 
-Every check has a bad input in ``tests/cases`` that it must reject, and ``scripts/test_checks.sh`` runs them all. Without arguments it runs the four checks that need no layout. Given a netlist with chains, its chain file and its DEF, it also makes three faulty copies of that layout under ``build/checks/cases`` and runs the scan benches and the skew check on them. Results go to ``build/checks``.
+Every check has a bad input in ``tests/cases`` that it must reject, and ``scripts/test_checks.sh`` runs them all. Without arguments it runs the four checks that need no layout. Given a netlist with chains, its chain file and its DEF, it also makes three faulty copies of that layout under ``build/checks/cases`` and runs the scan benches and the skew check on them. Results go to ``build/checks``. The floorplan and scan check of the placed design has its own test (Floorplan and scan).
 
 Checks
 ------
@@ -85,11 +85,46 @@ ports                                                    side
 ``reg_*``, ``scan_*``, ``test_*``, clocks, resets        north
 ======================================================== ===========================
 
-A port on the east edge, inside the notch, off every edge or without a group fails. The west and notch ports go to the hand-off file, one line each with port, side, x and y of the pin's centre in um and layer. West runs from south to north. The notch runs down its west edge from the north and then east along its south edge.
+A port on the east edge, inside the notch, off every edge or without a group fails. The west and notch ports go to the hand-off file, one line each with port, side, x and y of the pin's centre in um and layer. West runs from south to north. The notch runs down its west edge from the north and then east along its south edge, which holds no pins in this floorplan.
 
 Bad input: ``tests/cases/pin_order_bad/layout.def``, with a decision port on the north edge, a return port inside the notch, a reference port on the east edge and a port that belongs to no group. All four were reported.
 
 It does not check pin spacing, layer rules or the order within a side against the chip's floorplan.
+
+Floorplan and scan
+~~~~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` checks the placed design against the floorplan and scan targets of the specification. It reads the placed DEF, the kit's LEFs, ``flow/config.mk`` and the chain file. ``make check-floorplan`` first runs ``scripts/test_check_floorplan.sh``, which must see the check reject its bad layout, and then runs the check on the placed design. Continuous integration runs that target. The check prints its figures and one line per fault, and exits with 1 on any fault.
+
+============ ===============================================================================
+rule group   limit
+============ ===============================================================================
+notch        no row, cell, pin shape or wire in the notch, which a hard placement blockage
+             and a blockage on every metal cover
+utilization  54% +- 2 over the L, enforced only with ``--stage floorplan``
+pins         every port on its side (204 west, 65 notch, 98 south, 122 north), on Metal1 to
+             Metal5
+macros       eight strips and four upright macros on the manufacturing grid, halos of at least
+             20 um, no cell in a halo
+pairs        upright pairs R90 west of R270, channels of at least 80 um, mouths 40 um clear
+strips       two columns of four, facing in pairs, street at least 200 um, luma column under
+             the notch, corridor at least 120 um, channels of at least 80 um open to the
+             street, no macro in the street or along the notch's west edge
+layers       signal routing on Metal1 to Metal5 only
+return       each of the 65 return register flops placed, one per port, within 60 um of its
+             pin
+chains       16 whole chains between north pins, four per group, each on its group's clock,
+             lengths within 5%, none ending on a synchronizer's first stage, every scan flop
+             on a chain
+============ ===============================================================================
+
+The return rule finds the flops of ``return_valid`` and ``return_data[0]`` to ``[63]`` in ``u_recon`` by their synthesized names, with the DEF escapes taken off. It measures each one's distance to the pin it drives, from cell centre to pin centre along x plus y, against the 60 um of the specification (Reconstruction), and prints the worst. A missing, doubled or unplaced flop also fails.
+
+Bad input: ``tests/cases/floorplan_bad/layout.def``, whose 21 expected faults (``expected.txt``) cover every rule group but utilization. For the return rule it holds a ``return_valid`` flop 1,081.13 um from its pin and a ``return_data[7]`` flop with escaped brackets beside its pin, and no other return flop. The check reported 63 of 65 flops missing, so the escaped name was found, and the ``return_valid`` flop over 60 um, along with the other expected faults.
+
+On placed layouts the check failed on run 33, where all 65 return flops stand 1,031.83 to 1,505.07 um from their pins, and on run 71, where 43 stand over 60 um (worst 204.63 um, ``return_data[49]``). It passed on run 72, the committed flow, with the worst at 44.43 um (``return_valid``). Every other rule passed on all three.
+
+It does not check the placement regions, the soft blockages or the hard blockages beside the luma column, and it counts utilization over the whole L, not the placeable area.
 
 Running
 -------

@@ -84,6 +84,8 @@ Reconstruction
 
 ``dbf_recon`` has four register stages: the input register, the sum and clip register (which also writes the pair buffer), a transport register, and the output register placed at the notch pins. A beat taken at edge n is returned after edge n+3, which meets the 4-cycle limit with the ports registered on both sides.
 
+The output register is the return register, the 65 flops of ``return_valid`` and ``return_data``. Each flop must stand within 60 um of the return pin it drives, measured from cell centre to pin centre along x plus y, so that every return port is driven from a flop beside its pin. The flow keeps the return register in a region beside the notch's west edge and sets each flop level with its own pin (Macro placement). In run 72 the worst flop stands 44.43 um from its pin (``return_valid``).
+
 The prediction port has no skid buffer, because a beat that waits inside the block would return late. ``pred_ready`` is registered and computed one beat ahead: it is high only if the beat after the current one has a free place, which for the first beat of a pair means a free pair buffer. Recon therefore never stalls, whatever the decision and reference ports do. In discard it keeps taking and returning beats. It finishes writing the pair it has begun, so that a pair ahead of the failed header is still filtered, and then writes no pair buffer.
 
 Decisions and boundary strength
@@ -369,7 +371,7 @@ We take a box of 3,100 um x 2,060 um (6.39 mm2), with the core 10 um inside it. 
 
 The RTL was frozen at commit f6b9ea1 with this outline, at 55.0% utilization over the L after placement (run 32). Its netlist has 67,032 cells and 1.114 mm2 of cell area before the scan swap (Units), close to the 66,909 cells that the box was sized for.
 
-Two hard placement blockages keep cells out of the dead ends beside the luma column (Macro placement). In the DEF of run 65 they are the strip east of the column, 270.24 um x 1,086.20 um (0.294 mm2), and the corridor over it, 1,094.72 um x 138.46 um (0.152 mm2). Cells can therefore be placed on 5.408 - 0.445 = 4.963 mm2 of the L. The floorplan of run 65 holds 2,922,054 um2 of macros and cells, which is 54.0% of the L and 58.9% of the placeable area. The floorplan check still counts the whole L. Global placement counts 58.0% of its free area in runs 65 to 67 and raises the flow's target density of 0.40 (``PLACE_DENSITY``) to 0.59, because the target lies below that share.
+Two hard placement blockages keep cells out of the dead ends beside the luma column (Macro placement). In the DEF of run 65, whose floorplan database run 72 repeats byte for byte, they are the strip east of the column, 270.24 um x 1,086.20 um (0.294 mm2), and the corridor over it, 1,094.72 um x 138.46 um (0.152 mm2). Cells can therefore be placed on 5.408 - 0.445 = 4.963 mm2 of the L. The floorplan of run 65 holds 2,922,054 um2 of macros and cells, which is 54.0% of the L and 58.9% of the placeable area. The floorplan check still counts the whole L. Global placement counts 58.0% of its free area in runs 65 to 67 and 72 and raises the flow's target density of 0.40 (``PLACE_DENSITY``) to 0.59, because the target lies below that share.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -397,13 +399,13 @@ Macros block Metal1 to Metal4, and Metal5 runs only east and west, so no signal 
 - The luma column starts at the notch's west edge, and a street of 320 um separates it from the west column. The whole street therefore opens north beside the notch, and the strip buses run straight up it to the logic north of the columns. With the luma column flush with the die's east edge, the street's north end lay under the notch and every wire from there to the north turned through a 50 um gap at the notch corner (run 32).
 - Every strip channel opens into the street. The west column's channels also open west, and the luma column's channels open east into the strip beside the die edge, which carries wires only.
 - The strip east of the luma column and the corridor over it, up to the notch's south edge, are hard placement blockages. Both are dead ends, since a cell placed there sends every wire west past the notch corner, through gcells that the notch cuts. No unit belongs there, because the luma strips' pins face their channels.
-- The lanes, transpose and schedule are meant to sit at the street's north end by the notch corner, next to the return pins and the notch-corner supply tap. They have no placement region, and in runs 59 to 61 the placer put the transpose and lanes 400 to 600 um west of the notch corner.
-- The return register (the 65 flops of ``return_valid`` and ``return_data``) has a placement region beside the notch's west edge, by the return pins. Without it the placer left these flops by the transport register, 0.9 to 1.3 mm from their pins, and each port net was a long unbuffered wire.
+- The lanes, transpose and schedule are meant to sit at the street's north end by the notch corner, next to the return pins and the notch-corner supply tap. They have no placement region, and in runs 59 to 61 the placer put the transpose and lanes 400 to 600 um west of the notch corner. Holding the transpose's 1,024 above-row flops in a region at the street's north end (x 1,600 to 1,905 um, y 1,100 to 1,600 um) took the overflow after repairs to 765 to 1,115 tracks (runs 75 to 77), because the above rows' reads then crossed the corner from the other side, to the gather logic north of the west column, so the committed flow has no such region.
+- The return register (the 65 flops of ``return_valid`` and ``return_data``) has a placement region beside the notch's west edge, by the return pins. Without it the placer left these flops by the transport register, 0.9 to 1.3 mm from their pins, and each port net was a long unbuffered wire. The region alone still left them up to 204.63 um from their own pins (run 71). After global placement, and before the legalizer runs, ``flow/scripts/return_register.tcl`` therefore sets each flop level with its own pin, its east edge 20 um from the notch's west edge. In run 72 the 65 flops stand 13.89 to 44.43 um from their pins and within 5.7 um of their pins' height.
 - The strength table's flops have a region by the decision logic, west of the upright pairs (runs/channel_overflow.rst). Its east edge stays 22.7 um clear of the pairs' halo.
 - The pair buffers and staging stand upright in the west region as facing pairs (R90 and R270), so their channels run north and south and open to logic at both ends. Staging stands 80 um above the core's south edge and the pair buffers 200 um above staging. Recon sits between them and the west pins, and the writer at the south end.
 - No facing pair stands behind another. Macros keep a 20 um halo and lie on the manufacturing grid. Soft blockages 40 um deep stand in the channel mouths, and 60 um square ones over both top corners of the west column, where the strip buses turn west.
 
-The placement in runs 65 to 67 (``flow/scripts/macro_place.tcl`` and ``pre_global_place.tcl``):
+The placement of runs 65 to 67 and of the committed run 72 (``flow/scripts/macro_place.tcl`` and ``pre_global_place.tcl``):
 
 =========================================== ======================================================
 item                                        x and y, um
@@ -420,7 +422,7 @@ strength table region                       x 30 to 300, y 820 to 1,320
 return register region                      x 1,915 to 2,010, y 1,246 to 1,593.6
 =========================================== ======================================================
 
-Positions are macro and blockage boxes from the DEF of run 65 and the regions of the flow's hook. Runs 66 and 67 differ only in the placer's seed.
+Positions are macro and blockage boxes from the DEF of run 65 and the regions of the flow's hook. Runs 66 and 67 differ only in the placer's seed. Run 72 has the same floorplan and regions, and adds the return flops' step.
 
 Sizes
 ~~~~~
@@ -453,15 +455,15 @@ A 512x64 macro has about 145 signal nets (64 data in, 64 captured data out, 9 ad
 
 The 80 um channels and 200 um street planned first are therefore minimums. The trial runs of runs/floorplan_global_route.rst widened the street to 320 um and the strip channels to 120 um, and held the street to 30% cells during global placement, because the placer otherwise filled the new room with cells that needed the same tracks. The capture rows stand beside their DOUT pins, 22 um out from the pin edge. In run 9 the global route still overflowed by 2,305 tracks, 1,636 of them at the east mouth of the chroma channel, 306 in the street and 211 in the luma column's upper channel. Detailed routing has ended clean since run 22. With the luma column flush with the die's east edge, the committed flow's global route still overflowed by 1,344 tracks (run 32), 1,401 after the flow's repairs, most of it where the street's wires turned north at the notch corner.
 
-Trial runs 50 to 70 took variants of this arrangement to global route, each setting with three placer seeds (runs/channel_overflow.rst). Besides the columns' move and the two hard blockages, the committed flow keeps these settings:
+Trial runs 50 to 77 took variants of this arrangement to global route, most settings with three placer seeds, and runs/channel_overflow.rst records them all. Besides the columns' move and the two hard blockages, the committed flow (run 72) keeps these settings:
 
-- The upright channels are 100 um and the gap between staging and the pair buffers 200 um. With 80 um channels and an 86 um gap the worse upright channel overflowed by 2 to 33 tracks after repairs (runs 50 to 55). With both changed, and the strength table's region narrowed, neither overflowed (runs 56 to 58), so the effect of the width alone is not known. In the committed runs 65 to 67 the upright channels overflow by 1, 1 and 3 tracks. The gap carries the west region's wires east on Metal3.
+- The upright channels are 100 um and the gap between staging and the pair buffers 200 um. With 80 um channels and an 86 um gap the worse upright channel overflowed by 2 to 33 tracks after repairs (runs 50 to 55). With both changed, and the strength table's region narrowed, neither overflowed (runs 56 to 58), so the effect of the width alone is not known. In runs 65 to 67 the upright channels overflow by 1, 1 and 3 tracks, and in run 72 by none. The gap carries the west region's wires east on Metal3.
 - The strength table's region is x 30 to 300 um and y 820 to 1,320 um. At x 320 um its edge stood 2.7 um from the pairs' halo, and the tightest gcell lay there at 102 to 107% in runs 59, 60, 62 and 63. With the edge at x 300 um the tightest gcell lies at the west column's northeast corner in runs 65 and 67 (92% and 95%) and in the pair buffers' channel in run 66 (102%).
-- All 65 return pins stand on the notch's west edge, with the return register's region beside them (Pins). Pins on the notch's south edge drew wires through the gcell that the notch corner cuts.
+- All 65 return pins stand on the notch's west edge, with the return register's region beside them (Pins) and each return flop level with its pin (Macro placement). Pins on the notch's south edge drew wires through the gcell that the notch corner cuts.
 - The street's 30% cap is taken off after global placement. The legalizer takes a density cap for a full blockage, and in run 32 it emptied the street (1,081 cells after global placement) into the street's north end.
 - The placer's routability passes aim at routes that fill 75% of the tracks (``GLOBAL_PLACEMENT_ARGS``), because its routes lack the clock trees, scan chains and repair buffers (5.86 m of wire against 8.62 m at global route in run 32). This target was compared with the default only on the previous arrangement (runs 45 and 46, 941 and 442 tracks).
 
-Overflow in tracks after the flow's repairs at global route, split by ``scripts/route_regions.py``:
+Overflow in tracks after the flow's repairs at global route, split by ``scripts/route_regions.py``, before and after the change:
 
 ====== ===================================== ====== ========== ========== ========== ========= =======
 run    arrangement                           street corridors  strip      upright    elsewhere total
@@ -469,14 +471,12 @@ run    arrangement                           street corridors  strip      uprigh
                                                     beside
 ====== ===================================== ====== ========== ========== ========== ========= =======
 32     luma column flush with the east edge  -      -          -          -          -         1,401
-65     committed, seed 1                     10     0, 0       0          0, 1       1         12
-66     committed, seed 2                     15     1, 0       0          0, 1       19        36
-67     committed, seed 3                     10     0, 0       0          3, 0       0         13
+72     street opened north, committed        14     1, 0       0          0, 0       2         17
 ====== ===================================== ====== ========== ========== ========== ========= =======
 
-Run 32's figure after repairs is not split by region. Its first global route gave 1,344 tracks, 696 of them in the corridor under the notch.
+Run 32's figure after repairs is not split by region. Its first global route gave 1,344 tracks, 696 of them in the corridor under the notch. Run 72's first global route gave 18 tracks. The trial runs and their seeds are in runs/channel_overflow.rst.
 
-DR-11 is not closed. The street still overflows by 10 to 15 tracks, mostly on vertical edges at x 1,692 to 1,771 um and y 1,058 to 1,080 um, just east of the west column's northeast corner, where the strip buses from the street turn west to the transpose (runs 65 to 67). Worst setup at global route is +0.48, +0.48 and +0.35 ns.
+DR-11 is not closed. In run 72 the street overflows by 14 tracks, on vertical edges at x 1,692 to 1,757 um and y 1,058 to 1,080 um, just east of the west column's northeast corner, where the strip buses from the street turn west to the transpose. The worst edge there is 5 tracks over. Worst setup at global route is +0.55 ns, and detailed routing ended with no violation. The committed settings ran with the placer's default seed only. With the return flops 40 um from the notch instead of 20 um, seeds 2 and 3 gave 18 and 28 tracks (runs 73 and 74).
 
 Pins
 ~~~~
@@ -567,11 +567,11 @@ Shift moves a quarter of the flops at each test_clk edge. The limit on skew with
 Sign-off
 --------
 
-The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S5 passed all 29 checks that apply on run 33 (SIGNOFF PASS, runs/signoff_second_pass.rst). Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges and pin sides. The checks of doc/signoff_checks.rst passed on run 33 (Final layout). doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
+The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S5 passed all 29 checks that apply on run 33 (SIGNOFF PASS, runs/signoff_second_pass.rst). Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges, pin sides and the return register's distance from its pins. The checks of doc/signoff_checks.rst passed on run 33 (Final layout), except the floorplan check's return rule, which run 33 fails with every return flop over 1 mm from its pin. Run 72 passes that rule (Reconstruction) and has had no whole sign-off yet. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
 
 Open points
 -----------
 
 - The Makefile builds with ``LANES`` 2, as Units gives. No four-lane synthesis is recorded in runs/.
-- The strip arrangement routes with no detailed-routing violation, and the GDS of run 33 passes DRC and LVS (runs S4 and S5). Its global route overflowed by 1,344 tracks (run 32). The committed flow now opens the street north beside the notch, and after the flow's repairs its global route overflows by 10 to 15 tracks in the street and 0 to 3 in the corridors and channels over three seeds (runs 65 to 67), so DR-11 stays open. A placement region for the transpose at the street's north end was not tried. No layout of this arrangement has been detail-routed or signed off yet.
+- The strip arrangement routes with no detailed-routing violation, and the GDS of run 33 passes DRC and LVS (runs S4 and S5). Its global route overflowed by 1,344 tracks (run 32). The committed flow now opens the street north beside the notch, and after the flow's repairs its global route overflows by 17 tracks, 14 of them in the street (run 72), so DR-11 stays open. Holding the transpose's above rows at the street's north end made it far worse (runs 75 to 77). Runs 71 and 72 of this arrangement were detail-routed with no violation, but neither has been signed off.
 - The worst setup path at sign-off is the schedule's ``flush_plane`` into the staging data, at +0.250 ns after the timing ECO (runs S4 and S5).
