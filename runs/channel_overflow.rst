@@ -260,6 +260,9 @@ run   change                                      total   street corridors chann
 72    as 65 with each return flop set level with  17      14     1, 0      0, 0, 0, 0, 0, 0         2         0.55 ns
       its pin after global placement, 20 um from
       the notch (committed, commit 6be6235)
+78    as 72 at 40 um from the notch, default      7       6      0, 0      0, 0, 0, 0, 0, 0         1         0.64 ns
+      seed (quoted as run 72 in the message of
+      commit 18b4d0d)
 73    as 72 at 40 um from the notch, seed 2       18      9      0, 0      0, 0, 0, 0, 0, 1         8         0.47 ns
 74    as 72 at 40 um from the notch, seed 3       28      14     1, 0      0, 0, 0, 0, 12, 0        1         0.64 ns
 75    as 72 with the 1,024 above-row flops in a   974     188    187, 7    0, 0, 0, 0, 17, 0        575       0.39 ns
