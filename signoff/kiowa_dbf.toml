@@ -88,13 +88,6 @@ modes = ["func"]
 reason = "The four-phase register handshake: the request enters the core domain and the acknowledge the register domain through two-flop synchronizers."
 
 [[crossing]]
-scheme = "other"
-from = ["u_regs.*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "A scan chain of group 3 may end on a register-domain flop, and in func no receiver samples the scan outputs."
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_write", "u_regs.held_word", "u_regs.held_data", "u_regs.held_read_data"]
 modes = ["func"]
