@@ -263,7 +263,7 @@ What the coverage runs of S5 and build/mut_h/run1 did not reach (the same list i
 Known weaknesses
 ----------------
 
-- The model and the testbench rest on one reading of ITU-T H.264 clause 8.7, so a misreading of the clause would be shared by both. No reference decoder or conformance stream was compared with the model. The line that decoders are known to treat differently is the chroma bS at a left edge between a frame and a field pair, where we take luma line ``2k``.
+- The model and the testbench rest on one reading of ITU-T H.264 clause 8.7, so a misreading of the clause would be shared by both. No reference decoder or conformance stream was compared with the model. The line that decoders are known to treat differently is the chroma bS at a left edge between a frame and a field pair, where we take the luma line in the chroma line's own field, as given above.
 - Mutants 20, 31 and 92 survive, and were not proved equal to the design (see Survivors).
 - After a core reset every word not yet written becomes optional, with its value still checked. The bench does not check which of them the block drops.
 - In the header-error runs, words that the failing pair or a later one could change are optional. Whether the block writes them is not checked, only their value if it does.
