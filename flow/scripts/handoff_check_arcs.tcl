@@ -22,7 +22,8 @@ set_propagated_clock [all_clocks]
 # PIN-REFERRED CONSTRAINTS
 # With no input delay and no uncertainty, setup at the pin is the period less the port's setup
 # slack, and hold at the pin is the negated hold slack. Each input takes the clock that its
-# budget in the view's SDC names. The scan inputs have no budget there and take core_clk, as in func.
+# budget in the view's SDC names. The scan inputs have no timed path there, and take the clock of the
+# flop they feed, which is reg_clk where a chain begins in the register domain (chain 13 of run 72).
 set clock_of {}
 foreach port [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]] {
   set clocks {}
@@ -32,7 +33,16 @@ foreach port [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]] 
   if {[llength $clocks] == 1} {
     dict set clock_of $port [lindex $clocks 0]
   } elseif {[string match "scan_in*" $port]} {
-    dict set clock_of $port core_clk
+    set clocks {}
+    foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"] {
+        lappend clocks {*}[lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+      }
+    }
+    if {[llength [lsort -unique $clocks]] != 1} {
+      error "$port feeds flops on clocks {$clocks}, not on one clock"
+    }
+    dict set clock_of $port [lindex $clocks 0]
   }
 }
 dict for {port clock} $clock_of {
