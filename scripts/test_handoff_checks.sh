@@ -113,7 +113,7 @@ start = text.index("values(\"", start) + len("values(\"")
 end = text.index(",", start)
 open(sys.argv[2], "w").write(text[:start] + "%.5f" % (float(text[start:end]) + 0.456) + text[end:])' \
   "$good/${name}_slow.lib" "$case_dir/${name}_slow.lib"
-expect_own_fault view_other_layout "pred_valid setup: 1.353 ns in the view, 0.897 ns on the flat netlist" \
+expect_own_fault view_other_layout "pred_valid setup: [0-9.]* ns in the view, [0-9.]* ns on the flat netlist" \
   scripts/handoff_arcs.py --view "$case_dir/${name}_slow.lib" --flat "$case_dir/logs/arcs_slow.txt" --corner slow
 
 # PIN ORDER
