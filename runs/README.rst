@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the whole top. Runs 1 to 12 are recorded in floorplan_global_route.rst, runs 13 to 23 and 34 to 49 in channel_overflow.rst, runs 22 to 31 after routing in routed_layout.rst, the first whole sign-off in signoff_first_pass.rst, and runs 32, 33 and the whole sign-offs S2 to S5 in signoff_second_pass.rst. Setup and hold are at the slow and fast corners. Up to global route they come from the flow's own timer with estimated parasitics. After routing they come from the sign-off command with extracted parasitics in every mode. Overflow is the global router's, in tracks, after its repairs. The DRC column counts the router's closing check, and the kit's DRC deck where the whole sign-off ran.
+Each row is one run of the whole top. Runs 1 to 12 are recorded in floorplan_global_route.rst, runs 13 to 23 and 34 to 78 in channel_overflow.rst, runs 22 to 31 after routing in routed_layout.rst, the first whole sign-off in signoff_first_pass.rst, runs 32, 33 and the whole sign-offs S2 to S5 in signoff_second_pass.rst, and runs 71 and 72 with the whole sign-offs S6 to S8 of release 1.0 in release_1_0.rst. Setup and hold are at the slow and fast corners. Up to global route they come from the flow's own timer with estimated parasitics. After routing they come from the sign-off command with extracted parasitics in every mode. Overflow is the global router's, in tracks, after its repairs. The DRC column counts the router's closing check, and the kit's DRC deck where the whole sign-off ran.
 
 ===== ============= ============ =========== ========== ========= ============ =========== ==================
 run   netlist       stage        setup WNS   setup TNS  hold WNS  overflow     DRC         cell area
@@ -21,11 +21,15 @@ run   netlist       stage        setup WNS   setup TNS  hold WNS  overflow     D
 30    18:05 synth   final        -0.119 ns   -0.128 ns  -0.092 ns 930          0 (router)  1.452 mm2
 31    19:52 synth   final        -0.036 ns   -0.047 ns  -0.063 ns not read     not read    not read
 S1    19:52 synth   sign-off     -0.426 ns   -5.319 ns  -0.162 ns 432          unfinished  1.468 mm2
-32    f6b9ea1       final        0.061 ns    not read   -0.024 ns 1,344        0 (router)  not read
+32    f6b9ea1       final        0.061 ns    not read   -0.024 ns 1,401        0 (router)  not read
 40    f6b9ea1       global route 0.64 ns     not read   not read  449          not run     not read
-47    f6b9ea1       global route 0.53 ns     not read   not read  70           not run     not read
-33    f6b9ea1       timing ECO   see S4      see S4     see S4    1,344        0 (router)  1.461 mm2
-S4    f6b9ea1       sign-off     0.250 ns    0.000 ns   0.048 ns  1,344        0 (deck)    1.461 mm2
+47    f6b9ea1       global route 0.53 ns     not read   not read  82           not run     not read
+33    f6b9ea1       timing ECO   see S4      see S4     see S4    1,401        0 (router)  1.461 mm2
+S4    f6b9ea1       sign-off     0.250 ns    0.000 ns   0.048 ns  1,401        0 (deck)    1.461 mm2
+65    f6b9ea1       global route 0.48 ns     not read   not read  12           not run     not read
+71    f6b9ea1       timing ECO   not read    not read   not read  12           0 (router)  not read
+72    f6b9ea1       timing ECO   see S7      see S7     see S7    17           0 (router)  1.471 mm2
+S7    f6b9ea1       sign-off     0.364 ns    0.000 ns   0.058 ns  17           0 (deck)    1.471 mm2
 ===== ============= ============ =========== ========== ========= ============ =========== ==================
 
-The netlists are the synthesis of the RTL at the time given (UTC, on the day of the runs) or of the commit given. Runs 40 and 47 are trial placements that are not in the committed flow (channel_overflow.rst lists all of runs 34 to 49). Run 33 is run 32 after the timing ECO, and its overflow is run 32's, since the ECO routes only the nets it changes. "not read" marks a figure that the run's record does not give. Run S1 is ``make signoff`` on the main build at commit 57b0846, with the settings of run 29. Run S4 is ``make signoff`` at commit eb0d11a on run 33, whose GDS passed the kit's main DRC rules and LVS.
+The netlists are the synthesis of the RTL at the time given (UTC, on the day of the runs) or of the commit given. Runs 40, 47 and 65 are trial placements that are not in the committed flow (channel_overflow.rst lists all of runs 34 to 78). Run 32's overflow was first given as 1,344 tracks, the router's figure before its repairs; the column now holds the figure after them for every run from 32 on. Run 33 is run 32 after the timing ECO, and its overflow is run 32's, since the ECO routes only the nets it changes. "not read" marks a figure that the run's record does not give. Run S1 is ``make signoff`` on the main build at commit 57b0846, with the settings of run 29. Run S4 is ``make signoff`` at commit eb0d11a on run 33, whose GDS passed the kit's main DRC rules and LVS.
