@@ -3,32 +3,32 @@ Kiowa-DBF integration notes
 
 Kiowa-DBF is a hard block with an L-shaped outline, one per chip. Its northeast notch belongs to the intra predictor, which takes the unfiltered return from pins on the notch's west edge. The block is fed from the west by the encoder's prediction, residual and decision streams, writes reference memory from the south, and has its register port, clocks, resets and scan pins on the north. Ports and registers are specified in doc/interface.rst, the design in doc/specification.rst and the constraints in doc/constraints.rst.
 
-These notes give what chip integration needs to place, supply, clock, reset and test the block. Every figure names the run that made it. Run 33 is the signed-off layout and S5 its whole sign-off (runs/signoff_second_pass.rst). The hand-off views in ``build/handoff`` were written from run 33, and the project's own checks ran on it with ``make signoff`` (doc/signoff_checks.rst). Each topic keeps its figures in one table.
+These notes give what chip integration needs to place, supply, clock, reset and test the block. Every figure names the run that made it. Run 72 is the signed-off layout, made by the committed flow with the street opened north beside the notch (runs/channel_overflow.rst). S7 is its whole sign-off, run with ``make signoff SIGNOFF_ARGS=--record`` at commit 105cae5 in a fresh clone whose databases, final DEF and netlist are byte for byte those of run 72, and the same step ran the project's own checks (doc/signoff_checks.rst). The hand-off views in ``build/handoff`` were written from run 72 and S7 with ``make handoff`` in that clone at commit d5332e5, S8, the sign-off command's release run on the same layout, passed with every layout, timing and power figure equal to S7's (runs/release_1_0.rst), so the tables below name S7. Each topic keeps its figures in one table.
 
 Outline
 -------
 
-The die is the bounding box of the L. The notch is its northeast corner, 35% of the box width by 40% of its height, as ``flow/scripts/outline.tcl`` gives the shares. The block has no row, cell, wire, pin shape or fill in the notch, on any layer, so the intra predictor can be placed there. The RTL was frozen at commit f6b9ea1 with this outline, and run 33 keeps it.
+The die is the bounding box of the L. The notch is its northeast corner, 35% of the box width by 40% of its height, as ``flow/scripts/outline.tcl`` gives the shares. The block has no row, cell, wire, pin shape or fill in the notch, on any layer, so the intra predictor can be placed there. The RTL was frozen at commit f6b9ea1 with this outline, and run 72 keeps it.
 
 =================== ================================================================ ==================================
 item                value                                                            from
 =================== ================================================================ ==================================
-die                 (0, 0) to (3,100, 2,060) um, 6.386 mm2                           ``DIE_AREA``, DEF of run 33
-notch               (2,015, 1,236) to (3,100, 2,060) um, 1,085 um x 824 um           abstract of run 33
+die                 (0, 0) to (3,100, 2,060) um, 6.386 mm2                           ``DIE_AREA``, DEF of run 72
+notch               (2,015, 1,236) to (3,100, 2,060) um, 1,085 um x 824 um           abstract of run 72
 L outline           (0, 0), (3,100, 0), (3,100, 1,236), (2,015, 1,236),              derived from the rows above
                     (2,015, 2,060), (0, 2,060)
 L area              5.492 mm2                                                        derived
 core                10 um inside the die, L shaped                                   ``CORE_AREA`` in flow/config.mk
 =================== ================================================================ ==================================
 
-Signals are routed on Metal2 to Metal5, with pins on Metal2 and Metal3. The block's grid uses Metal1, Metal5 and TopMetal1. TopMetal2 is left to the chip, and S5 found no signal wire above Metal5 and no supply wire above TopMetal1.
+Signals are routed on Metal2 to Metal5, with pins on Metal2 and Metal3. The block's grid uses Metal1, Metal5 and TopMetal1. TopMetal2 is left to the chip, and S7 found no signal wire above Metal5 and no supply wire above TopMetal1.
 
 The L must reach the chip floorplan as well as the bounding box, so that the notch stays free for the intra predictor. The abstract carries it on the overlap layer and leaves the notch unobstructed (see Abstract).
 
 Pins
 ----
 
-The block has 489 signal pins. ``flow/scripts/pins.tcl`` spreads each group of ports evenly over its own stretch of one edge, in bit order, and puts every pin on a routing track. West runs from south to north, the notch's west edge northward from the notch corner, and the south and north edges from west to east. The notch's south edge has no pins. The positions below are pin centres in um, from the DEF of run 33 except for the notch's west edge, which are from run 65.
+The block has 489 signal pins. ``flow/scripts/pins.tcl`` spreads each group of ports evenly over its own stretch of one edge, in bit order, and puts every pin on a routing track. West runs from south to north, the notch's west edge northward from the notch corner, and the south and north edges from west to east. The notch's south edge has no pins. The positions below are pin centres in um, from ``kiowa_dbf_pins.csv`` of run 72's hand-off.
 
 ============ ======================================================== ====== ======== =======================================
 edge         ports, in order                                          pins   layer    pin centres
@@ -47,9 +47,9 @@ north        ``test_clk``, ``test_mode``, ``scan_en``, then           35     Met
              ``scan_in[k]`` beside ``scan_out[k]`` for k = 0 to 15
 ============ ======================================================== ====== ======== =======================================
 
-The Metal3 pins are 1.0 um x 0.3 um and the Metal2 pins 0.3 um x 1.0 um. West, south and north pins touch the die edge. The notch pins stop 0.3 um short of the notch edge, because a pin that touched the notch's obstruction was counted as a short by the router's check. Between ``pred_residual[71]`` and ``decision_valid`` the west edge has a gap of about 90 um. Our pin-order check found all 489 ports on their sides in run 33.
+The Metal3 pins are 1.0 um x 0.3 um and the Metal2 pins 0.3 um x 1.0 um. West, south and north pins touch the die edge. The notch pins stop 0.3 um short of the notch edge, because a pin that touched the notch's obstruction was counted as a short by the router's check. Between ``pred_residual[71]`` and ``decision_valid`` the west edge has a gap of about 90 um. Our pin-order check found all 489 ports on their sides in run 72 (S7).
 
-The return pins moved with the floorplan change of DR-18 (doc/design_review.rst). Run 33 and its hand-off have 33 of them on the notch's west edge (y 1,258.74 to 1,420.02) and 32 on its south edge (y 1,235.2, x 2,037.60 to 2,193.60, Metal2). Layouts from commit d6fc5d1 on put all 65 on the west edge, 5.04 um apart on average from y 1,256 um upward, and runs 65 to 67 placed them identically. The intra predictor and the chip floorplan must take the new order. The other edges are unchanged.
+All 65 return pins stand on the notch's west edge, 5.04 um apart on average (4.62 or 5.46 um), with ``return_valid`` lowest and ``return_data[63]`` highest. They moved there with the floorplan change of DR-18 (doc/design_review.rst), which left the other edges unchanged, so the intra predictor and the chip floorplan must take this order and not that of an earlier hand-off.
 
 The hand-off file ``kiowa_dbf_pins.csv`` lists every signal pin edge by edge, with its side, layer and position. It lists the notch's pins from the north down and the other edges in the order above. The encoder, the intra predictor and the chip floorplan should route to that file, and the table above only summarizes it.
 
@@ -61,16 +61,16 @@ The block has one supply, VDD and VSS at 1.2 V. The chip grid on TopMetal2 feeds
 ``flow/scripts/supply_pins.tcl`` aims each tap at a point and puts each rail's pin on the TopMetal1 strap of that rail nearest to the point. The straps are 10 um wide at a 50 um pitch (``flow/scripts/power_grid.tcl``), so the VDD and VSS pins of one tap lie on neighbouring straps, 25 um apart. The aim points are 40 um in from the west edge at 30% and 75% of the height, 60 um in from the south edge at 25% and 55% of the width, and 40 um west and 40 um south of the notch corner.
 
 ========= ================= ==================== ==================== ========== ==========
-tap       aim point         VDD pin centre       VSS pin centre       VDD (S5)   VSS (S5)
+tap       aim point         VDD pin centre       VSS pin centre       VDD (S7)   VSS (S7)
 ========= ================= ==================== ==================== ========== ==========
-west 1    (40, 618)         (20.08, 618.00)      (45.08, 618.00)      16.0 mA    16.9 mA
-west 2    (40, 1,545)       (20.08, 1,545.00)    (45.08, 1,545.00)    14.8 mA    15.7 mA
-south 1   (775, 60)         (770.08, 60.00)      (795.08, 60.00)      11.4 mA    9.4 mA
-south 2   (1,705, 60)       (1,720.08, 60.00)    (1,695.08, 60.00)    17.3 mA    18.0 mA
-notch     (1,975, 1,196)    (1,970.08, 1,196.00) (1,995.08, 1,196.00) 17.9 mA    17.3 mA
+west 1    (40, 618)         (20.08, 618.00)      (45.08, 618.00)      15.9 mA    16.2 mA
+west 2    (40, 1,545)       (20.08, 1,545.00)    (45.08, 1,545.00)    15.2 mA    15.1 mA
+south 1   (775, 60)         (770.08, 60.00)      (795.08, 60.00)      16.7 mA    13.5 mA
+south 2   (1,705, 60)       (1,720.08, 60.00)    (1,695.08, 60.00)    9.3 mA     13.9 mA
+notch     (1,975, 1,196)    (1,970.08, 1,196.00) (1,995.08, 1,196.00) 20.5 mA    18.9 mA
 ========= ================= ==================== ==================== ========== ==========
 
-Positions are in um, from the DEF and the abstract of run 33, and every pin is a TopMetal1 rectangle of 10 um x 20 um. The currents are those of S5 at the measured functional power (92.89 mW, 77.4 mA a rail). Each is the sum of the branch currents that leave the pin in S5's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``, and the five add up to the rail's whole current.
+Positions are in um, from the DEF and the abstract of run 72, and every pin is a TopMetal1 rectangle of 10 um x 20 um. The currents are those of S7 at the measured functional power (93.13 mW, 77.6 mA a rail). Each is the sum of the branch currents that leave the pin in S7's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``, and the five add up to the rail's whole current.
 
 IR drop
 ~~~~~~~
@@ -81,13 +81,13 @@ The limit is a static drop of 24 mV (2% of 1.2 V) per rail at 1.25 times each mo
 mode    rail   power             drop           drop at 1.25   left for chip,   run
                                                 times power    rounded down
 ======= ====== ================= ============== ============== ================ ======================
-func    VDD    92.89 mW          8.18 mV        10.2 mV        13.7 mV          S5
-func    VSS    92.89 mW          9.15 mV        11.4 mV        12.5 mV          S5
-shift   VDD    42.5 mW           3.08 mV        3.85 mV        20.1 mV          run 33, own check
-shift   VSS    42.5 mW           3.28 mV        4.10 mV        19.9 mV          run 33, own check
+func    VDD    93.13 mW          10.62 mV       13.3 mV        10.7 mV          S7
+func    VSS    93.13 mW          8.33 mV        10.4 mV        13.5 mV          S7
+shift   VDD    42.50 mW          4.40 mV        5.50 mV        18.5 mV          run 72, own check, S7
+shift   VSS    42.50 mW          3.61 mV        4.51 mV        19.4 mV          run 72, own check, S7
 ======= ====== ================= ============== ============== ================ ======================
 
-Functional power comes from the testbench's all-intra workload run, and shift power from our own scan flush with random data. The functional mode binds, so the chip grid may drop at most 12.5 mV on VSS and 13.7 mV on VDD down to the taps while the block draws 1.25 times 92.89 mW. Our analysis holds all five taps of a rail at one voltage. Where the chip grid gives them different voltages, current moves between the taps, and the chip's own analysis should take the block's current at each tap from the table above.
+Functional power comes from the testbench's all-intra workload run, and shift power from our own scan flush with random data. The functional mode binds, so the chip grid may drop at most 10.7 mV on VDD and 13.5 mV on VSS down to the taps while the block draws 1.25 times 93.13 mW. Our analysis holds all five taps of a rail at one voltage. Where the chip grid gives them different voltages, current moves between the taps, and the chip's own analysis should take the block's current at each tap from the table above.
 
 Clocks
 ------
@@ -105,16 +105,16 @@ The block has no clock output and needs no relation between core_clk and reg_clk
 Port budgets count from the mean arrival of the clock at the block's port registers, not from the clock pin. The chip's tree must therefore be balanced to those registers, and the chip's skew between its own interface registers and that mean has to fit in the chip's side of each budget. Sign-off holds the port registers near the mean (within 0.5 ns for core_clk, 0.6 ns for reg_clk and 1.2 ns for the test phases). The table gives the mean arrival after the clock pin and the spread of the port registers about it.
 
 =============== ========================== ========================== ========
-clock           mean arrival (S5), ns      port-register skew (S5),   limit,
+clock           mean arrival (S7), ns      port-register skew (S7),   limit,
                 slow, typical, fast        ns, slow, typical, fast    ns
 =============== ========================== ========================== ========
-core_clk        2.347, 1.503, 1.017        0.274, 0.160, 0.094        0.5
-reg_clk         0.812, 0.505, 0.333        0.004, 0.003, 0.003        0.6
-test_clk        2.357, 1.468, 0.990
-test_phase0     2.539, 1.632, 1.104        0.186, 0.098, 0.047        1.2
-test_phase1     2.356, 1.479, 0.985        0.082, 0.054, 0.041        1.2
-test_phase2     2.427, 1.560, 1.063        0.105, 0.065, 0.045        1.2
-test_phase3     2.433, 1.566, 1.061        0.505, 0.370, 0.265        1.2
+core_clk        2.150, 1.379, 0.932        0.148, 0.103, 0.074        0.5
+reg_clk         0.780, 0.488, 0.325        0.004, 0.003, 0.003        0.6
+test_clk        2.398, 1.487, 1.003
+test_phase0     2.447, 1.569, 1.058        0.104, 0.056, 0.036        1.2
+test_phase1     2.322, 1.472, 0.990        0.111, 0.068, 0.046        1.2
+test_phase2     2.351, 1.508, 1.018        0.099, 0.068, 0.060        1.2
+test_phase3     2.365, 1.514, 1.024        0.574, 0.402, 0.281        1.2
 =============== ========================== ========================== ========
 
 The test phases are those of shift, and capture gave the same figures. The timing views carry each clock's insertion delay as well, at nominal parasitics (see Timing views).
@@ -132,45 +132,45 @@ Resets
 In functional mode each reset pin reaches only the first stage of its synchronizer, under a bound of 4.0 ns with no hold check. In shift and capture the resets bypass their synchronizers and act directly from their pins, and the tester drives them on test_clk with the 4.0 ns test budget.
 
 ======================================================= ============ =====================
-check                                                   slack        mode and corner (S5)
+check                                                   slack        mode and corner (S7)
 ======================================================= ============ =====================
-reset pins to their synchronizers, 4.0 ns bound         +3.306 ns    func, slow
-recovery, synchronized resets                           +3.956 ns    func, slow
-removal, synchronized resets                            +0.336 ns    func, fast
-recovery, reset pins in test modes                      +2.130 ns    shift and capture, slow
-removal, reset pins in test modes                       +0.177 ns    shift and capture, fast
+reset pins to their synchronizers, 4.0 ns bound         +2.922 ns    func, slow
+recovery, synchronized resets                           +4.142 ns    func, slow
+removal, synchronized resets                            +0.310 ns    func, fast
+recovery, reset pins in test modes                      +2.156 ns    shift and capture, slow
+removal, reset pins in test modes                       +0.117 ns    shift and capture, fast
 ======================================================= ============ =====================
 
 Port budgets
 ------------
 
-A budget is the time given to the logic outside the block, counted from the mean clock arrival above. The minimum delay of every port is 0, so hold is checked against an outside register that changes right after the edge. The data and register port budgets are the specification's, and the others are derived in doc/constraints.rst. All of them stand in ``signoff/kiowa_dbf.limits.toml`` and ``signoff/kiowa_dbf.toml``. The last two columns give the slack that S5 left inside the block at each group's worst port.
+A budget is the time given to the logic outside the block, counted from the mean clock arrival above. The minimum delay of every port is 0, so hold is checked against an outside register that changes right after the edge. The data and register port budgets are the specification's, and the others are derived in doc/constraints.rst. All of them stand in ``signoff/kiowa_dbf.limits.toml`` and ``signoff/kiowa_dbf.toml``. The last two columns give the slack that S7 left inside the block at each group's worst port, read from its list of timing endpoints.
 
 ======================================================== ============= ======= ======= ============= ============ ============
 ports                                                    clock         input   output  source        setup, slow  hold, fast
-                                                                       (ns)    (ns)                  (S5)         (S5)
+                                                                       (ns)    (ns)                  (S7)         (S7)
 ======================================================== ============= ======= ======= ============= ============ ============
-``pred_valid``, ``pred_data``, ``pred_residual``         core_clk      3.75            specification +0.756 ns    +0.122 ns
-``decision_valid``, ``decision_data``                    core_clk      3.3             specification +1.435 ns    +0.130 ns
-``return_valid``, ``return_data``                        core_clk              3.0     specification +3.460 ns    +0.247 ns
-``ref_valid``, ``ref_addr``, ``ref_data``                core_clk              4.2     specification +1.843 ns    +0.187 ns
-``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``  reg_clk       8.0             specification +9.354 ns    +0.149 ns
-``reg_ack``, ``reg_rdata``                               reg_clk               8.0     specification +10.455 ns   +0.311 ns
-``pred_ready``, ``decision_ready``                       core_clk              5.0     derived       +1.767 ns    +0.332 ns
-``ref_ready``                                            core_clk      4.2             derived       +0.640 ns    +0.257 ns
-``scan_in``, ``scan_out`` in func                        core_clk      4.0     4.0     derived       +0.938 ns    +0.153 ns
-functional ports in shift and capture                    test_clk      4.0     4.0     derived       +2.275 ns    +0.048 ns
-``scan_in``, ``scan_out`` in shift and capture           group phase   4.0     4.0     derived       +32.727 ns   +0.179 ns
+``pred_valid``, ``pred_data``, ``pred_residual``         core_clk      3.75            specification +0.823 ns    +0.166 ns
+``decision_valid``, ``decision_data``                    core_clk      3.3             specification +2.469 ns    +0.139 ns
+``return_valid``, ``return_data``                        core_clk              3.0     specification +3.936 ns    +0.175 ns
+``ref_valid``, ``ref_addr``, ``ref_data``                core_clk              4.2     specification +1.824 ns    +0.155 ns
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``  reg_clk       8.0             specification +7.273 ns    +0.152 ns
+``reg_ack``, ``reg_rdata``                               reg_clk               8.0     specification +10.354 ns   +0.390 ns
+``pred_ready``, ``decision_ready``                       core_clk              5.0     derived       +1.491 ns    +0.392 ns
+``ref_ready``                                            core_clk      4.2             derived       +0.596 ns    +0.255 ns
+``scan_in``, ``scan_out`` in func                        core_clk      4.0     4.0     derived       +0.866 ns    +0.172 ns
+functional ports in shift and capture                    test_clk      4.0     4.0     derived       +0.539 ns    +0.106 ns
+``scan_in``, ``scan_out`` in shift and capture           group phase   4.0     4.0     derived       +33.421 ns   +0.178 ns
 ======================================================== ============= ======= ======= ============= ============ ============
 
-The slack columns are functional mode at the slow and fast corners, except for the last two rows, which are the worst of shift and capture. In those modes the scan ports of chains ``4g`` to ``4g+3`` count from group ``g``'s phase. The worst port hold of all is ``pred_residual[42]`` in shift and capture at the fast corner (+0.048 ns), which is also the block's worst hold in S5.
+The slack columns are functional mode at the slow and fast corners, except for the last two rows, which are the worst of shift and capture. In those modes the scan ports of chains ``4g`` to ``4g+3`` count from group ``g``'s phase. The worst port hold of all is ``decision_valid`` in shift and capture at the fast corner (+0.106 ns), and the block's worst hold in S7 lies inside it (see below). In the test modes ``reg_req`` has the worst port setup (+0.539 ns at slow), which is also the worst setup of shift and capture in S7.
 
 ``core_rst_n`` and ``reg_rst_n`` have no budget in functional mode, only the 4.0 ns bound of Resets. In shift and capture they get the same 4.0 ns against test_clk as the functional ports, and their slack is in Resets. The crossing between ``core_clk`` and ``reg_clk`` is bounded inside the block and needs nothing from the chip.
 
 Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The chip will time the block flat, from our netlist and parasitics. Hold inside a block has been seen to read 4 to 6 ps worse in flat timing at a top than in the block alone (``signoff help closing``). We therefore keep a margin above zero at every hold check inside the block, and the figures of S5 leave more than 70 ps beyond that effect.
+The chip will time the block flat, from our netlist and parasitics. Hold inside a block has been seen to read 4 to 6 ps worse in flat timing at a top than in the block alone (``signoff help closing``). We therefore keep a margin above zero at every hold check inside the block, and the figures of S7 leave more than 50 ps beyond that effect. The hand-off netlist and SPEF read +0.046 ns at worst (Checks).
 
 ========================================================= ============ =============================================
 item                                                      value        where
@@ -179,11 +179,11 @@ hold margin of the flow's own repair                      0.1 ns       ``HOLD_SL
 hold margin of the timing ECO                             0.03 ns      ``ECO_MARGINS`` in the Makefile
 hold margin of the timing ECO on paths from input ports   0.15 ns      ``ECO_MARGINS`` in the Makefile
 setup margin of the timing ECO                            0.1 ns       ``ECO_MARGINS`` in the Makefile
-worst hold inside the block, func, fast                   +0.088 ns    S5, into an SRAM address pin
-worst hold inside the block, shift, fast                  +0.088 ns    S5
-worst hold inside the block, capture, fast                +0.078 ns    S5, ``u_recon.transport_data[45]``
-worst hold from an input port, shift and capture, fast    +0.048 ns    S5, ``pred_residual[42]``
-worst hold at an output port, shift and capture, fast     +0.130 ns    S5, ``reg_rdata[26]``
+worst hold inside the block, func, fast                   +0.058 ns    S7, ``u_filter.g_lane[0].u_lane.stage_p[5]``
+worst hold inside the block, shift, fast                  +0.078 ns    S7, ``u_recon.recon_data[57]``
+worst hold inside the block, capture, fast                +0.066 ns    S7, ``u_filter.g_lane[0].u_lane.stage_p[5]``
+worst hold from an input port, shift and capture, fast    +0.106 ns    S7, ``decision_valid``
+worst hold at an output port, shift and capture, fast     +0.144 ns    S7, ``reg_ack``
 ========================================================= ============ =============================================
 
 Paths from input ports get the wider ECO margin because the ECO's session reads their hold about 0.1 ns better than sign-off does (``flow/scripts/eco_timing.tcl``). Hold at the ports also depends on the chip's own drivers and clock arrival, which the chip times itself.
@@ -209,13 +209,13 @@ Scan
 The block has sixteen scan chains, ``scan_in[k]`` to ``scan_out[k]``, in four phase groups. Chains ``4g`` to ``4g+3`` belong to group ``g``, and the register domain's flops are in group 3. The block divides test_clk into the four phases itself, so the tester drives one test_clk. A slot counter, cleared while ``test_mode`` is low, counts every test_clk pulse after ``test_mode`` rises. In shift, group ``g`` is clocked on the pulses where the count modulo four is ``g``, so each chain shifts at 25 MHz. In capture, every group and the register domain are clocked on the pulses where it is 0.
 
 =================================================== =================================================
-item                                                run 33
+item                                                run 72
 =================================================== =================================================
 chains of groups 0, 1, 2 and 3                      0 to 3, 4 to 7, 8 to 11, 12 to 15
 flops per chain                                     798 or 799, 12,777 in all
 test_clk pulses for a full load                     3,196 (four for each flop of the longest chain),
                                                     31.96 us at 10 ns
-skew within a shift group, limit 0.6 ns             0.216 to 0.272 ns slow, 0.094 to 0.114 ns fast
+skew within a shift group, limit 0.6 ns             0.246 to 0.358 ns slow, 0.104 to 0.156 ns fast
 scan flush, our own bench                           every chain as long as the chain file says, every
                                                     bit back after 895 shifts
 =================================================== =================================================
@@ -250,7 +250,7 @@ pin                                              tied to  bits                  
 ``A_BM``                                         1        64                     all but the two staging macros
 ================================================ ======== ====================== ==============================
 
-The staging macros take the write mask of the left-edge write-backs on ``A_BM``. In run 33 the netlist holds 207 such tie cells at each 512x64 macro, 206 at each pair buffer and 142 at each staging macro, 2,352 in all, and the flow moved all 2,352 beside their pins.
+The staging macros take the write mask of the left-edge write-backs on ``A_BM``. In run 72 the netlist holds 207 such tie cells at each 512x64 macro, 206 at each pair buffer and 142 at each staging macro, 2,352 in all, none shared, and the flow moved all 2,352 beside their pins.
 
 ``A_MEN`` is the wrapper's enable with ``test_mode`` low, so every macro is disabled in shift and capture. Scan does not test the macros, and no memory test is offered at the block's pins.
 
@@ -293,7 +293,7 @@ file                             contents                                       
 
 The timing and IR reports are not made again for the hand-off. They are copied from the sign-off run of the same layout and from our shift IR check, and the step fails on a missing report, on a sign-off that read another DEF or GDS, and on a shift IR check of another DEF or with sources away from the database's taps. ``logs/`` holds the log of every session and the port slack lists that the checks compare. The corners are those of the platform's Liberty: slow at 1.08 V and 125 C, typical at 1.2 V and 25 C, and fast at 1.32 V, with the cells at -40 C and the SRAMs at -55 C.
 
-In run 33's GDS the notch holds no shape but the block's boundary rectangle (layer 189/4), which covers the whole bounding box. We read this once with KLayout, and ``make handoff`` does not check it.
+In run 72's final GDS, of which ``kiowa_dbf.gds`` is a copy, the notch holds no shape on any layer but the block's boundary rectangle (layer 189/4), which covers the whole bounding box. We read this once with KLayout, and ``make handoff`` does not check it.
 
 Abstract
 ~~~~~~~~
@@ -311,24 +311,24 @@ Timing views
 
 Each Liberty view holds the block as one cell, timed in the functional mode on the routed netlist with the nominal parasitics. Its arcs are the setup and hold of each input, the clock-to-output of each output, the clock tree's insertion delay and the minimum period and pulse width of each clock.
 
-The views are written from ``flow/sdc/handoff.sdc``. It holds the clocks and case analysis of ``func.sdc`` and its port budgets and exceptions, but no driving cell, load, derate or uncertainty, which the chip applies to the views itself. A slow view of run 33 written with a driving cell in its constraints came out byte for byte the same as the one without. Each corner is written in a session of its own, because with several corners loaded the fast view takes the slow corner's clock-to-output, which would hide hold misses at the top.
+The views are written from ``flow/sdc/handoff.sdc``. It holds the clocks and case analysis of ``func.sdc`` and its port budgets and exceptions, but no driving cell, load, derate or uncertainty, which the chip applies to the views itself. On run 33 a slow view written with a driving cell in its constraints came out byte for byte the same as the one without, and this was not tried again on run 72. Each corner is written in a session of its own, because with several corners loaded the fast view takes the slow corner's clock-to-output, which would hide hold misses at the top. A scan input's arcs are related to the clock of the flop it feeds. In run 72's views ``scan_in[13]`` is therefore related to ``reg_clk``, because chain 13 begins on a register-domain flop, and the other fifteen scan inputs to ``core_clk``.
 
-The insertion delays in the views of run 33, at the smallest input slew, are these:
+The insertion delays of a rising clock in the views of run 72, at the smallest input slew, are these:
 
 ========= ========================== ========================== ==========================
 corner    ``core_clk``, min to max   ``reg_clk``, min to max    ``test_clk``
 ========= ========================== ========================== ==========================
-slow      1.357 to 2.403 ns          0.749 to 0.756 ns          2.225 ns
-typical   0.896 to 1.549 ns          0.472 to 0.476 ns          1.392 ns
-fast      0.634 to 1.046 ns          0.316 to 0.318 ns          0.946 ns
+slow      1.399 to 2.155 ns          0.719 to 0.726 ns          2.264 ns
+typical   0.920 to 1.389 ns          0.455 to 0.459 ns          1.412 ns
+fast      0.632 to 0.943 ns          0.307 to 0.309 ns          0.961 ns
 ========= ========================== ========================== ==========================
 
 Netlist, parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The netlist is flat and holds every logic cell, the clock tree, the repair buffers, the tie cells, the 35 antenna diodes of run 33 and the twelve SRAMs, without fill cells or supply connections. It is the scan-inserted netlist, with the chains stitched.
+The netlist is flat and holds every logic cell, the clock tree, the repair buffers, the tie cells, the 48 antenna diodes of run 72 and the twelve SRAMs, without fill cells or supply connections. It is the scan-inserted netlist, with the chains stitched.
 
-The platform's extraction rules hold a single model, so there is one SPEF, at nominal RC, and the timing views of all three corners are made with it. Sign-off extracts its own parasitics and does not read this file. One net in the file has no parasitics, the unread bit 63 of an SRAM output, because it has no wire.
+The platform's extraction rules hold a single model, so there is one SPEF, at nominal RC, and the timing views of all three corners are made with it. Sign-off extracts its own parasitics and does not read this file. In run 72's file the check found one driver without parasitics, and that driver has no load.
 
 The mode SDCs in ``flow/sdc`` source their parts and the sign-off procedure that places each port budget at the mean clock arrival. A hand-off SDC is therefore written out by ``write_sdc`` after the mode's file has been read on the routed database behind the built tree, with all three corners loaded. The procedure's reference pins are written as they were resolved, and the files need nothing else. The comments that give each exception's reason stay in the mode files. Each hand-off SDC keeps the block's driving cells, loads, derates and uncertainty, so that it times the block as sign-off does.
 
@@ -351,7 +351,7 @@ SDC                   each mode's file read alone onto the netlist and SPEF; it 
                       port must have the setup and hold slack that the mode's own file gave on the database
 Liberty arcs          each corner's view against the hand-off netlist and SPEF at that corner, timed from
                       ``handoff.sdc``; every clocked input's setup and hold at zero slew, referred to the clock
-                      pin, must lie within 5 ps of the view's arc
+                      pin (for a scan input, that of the flop it feeds), must lie within 5 ps of the view's arc
 pin order file        every signal pin of the abstract in the file, on its side, in order and at its place
 scan description      the chains traced again through the hand-off netlist in shift order, and the mode
                       settings and phases read again from the hand-off SDCs
@@ -366,52 +366,52 @@ sign-off reports      the sign-off run read this layout's DEF and GDS and has se
 - the slow view under the fast one's name,
 - a net taken out of the SPEF,
 - the reference pins taken out of the func SDC, and a ``source`` line added to it,
-- ``pred_valid``'s setup in the slow view raised by 0.456 ns, to the value of a view of run 31,
+- ``pred_valid``'s setup in the slow view raised by 0.456 ns, as in a view of another layout,
 - two neighbouring west pins swapped in the pin order file, and ``return_data[7]`` left out of it,
 - two flops of chain 5 swapped in the scan description, and chain 4 given the phase of group 0,
 - a sign-off folder with a report missing, and a sign-off of another DEF,
 - a VDD tap moved 10 um in the list that feeds the IR reports.
 
-On run 33's views every check passed and each of the 14 faults was caught. The Liberty check read these arcs:
+On run 72's views every check passed and each of the 14 faults was caught. The Liberty check read these arcs:
 
 ========= ================================= ==============================
 corner    ``core_clk`` to ``return_valid``  ``pred_valid`` setup
 ========= ================================= ==============================
-slow      3.095 ns                          0.897 ns
-typical   1.992 ns                          0.535 ns
-fast      1.346 ns                          0.311 ns
+slow      2.641 ns                          0.901 ns
+typical   1.695 ns                          0.534 ns
+fast      1.149 ns                          0.323 ns
 ========= ================================= ==============================
 
-A view written from run 31 gave ``pred_valid`` a setup of 1.353 ns at slow, against 0.897 ns in run 33's view. Both views are right, since the two figures come from two layouts. The arc check read the same 0.897, 0.535 and 0.311 ns on the flat netlist of run 33, and all 524 setup and hold arcs of each corner agreed within 5 ps, the largest difference 0.6, 1.7 and 1.3 ps at slow, typical and fast.
+The planted fault's 0.456 ns is the difference between a view of run 31 (1.353 ns at slow) and one of run 33 (0.897 ns), both right for their own layouts. On run 72 it put 1.357 ns into the view against 0.901 ns on the netlist. The arc check read the same 0.901, 0.534 and 0.323 ns on the flat netlist of run 72, and all 524 setup and hold arcs of each corner agreed within 5 ps, every difference under 0.05 ps.
 
-The SDC check times the hand-off netlist with the nominal SPEF at all three corners, where S5 used its own parasitics for each corner:
+The SDC check times the hand-off netlist with the nominal SPEF at all three corners, where S7 used its own parasitics for each corner:
 
 ========= ========= ================================ ================================
-mode      corner    hand-off views (run 33), worst   S5, worst setup and hold
+mode      corner    hand-off views (run 72), worst   S7, worst setup and hold
                     setup and hold
 ========= ========= ================================ ================================
-func      slow      +0.625 and +0.207 ns             +0.250 and +0.235 ns
-func      typical   +1.928 and +0.131 ns             +1.895 and +0.162 ns
-func      fast      +2.519 and +0.087 ns             +2.591 and +0.088 ns
-shift     slow      +2.152 and +0.194 ns             +2.057 and +0.303 ns
-shift     typical   +3.513 and +0.110 ns             +3.509 and +0.111 ns
-shift     fast      +4.236 and +0.046 ns             +4.208 and +0.048 ns
-capture   slow      +2.152 and +0.194 ns             +2.130 and +0.247 ns
-capture   typical   +3.513 and +0.110 ns             +3.509 and +0.111 ns
-capture   fast      +4.236 and +0.046 ns             +4.208 and +0.048 ns
+func      slow      +0.544 and +0.126 ns             +0.363 and +0.186 ns
+func      typical   +1.926 and +0.091 ns             +1.880 and +0.123 ns
+func      fast      +2.380 and +0.046 ns             +2.485 and +0.058 ns
+shift     slow      +0.606 and +0.095 ns             +0.539 and +0.284 ns
+shift     typical   +2.526 and +0.099 ns             +2.559 and +0.169 ns
+shift     fast      +3.636 and +0.052 ns             +3.704 and +0.078 ns
+capture   slow      +0.606 and +0.095 ns             +0.539 and +0.237 ns
+capture   typical   +2.526 and +0.099 ns             +2.559 and +0.136 ns
+capture   fast      +3.636 and +0.052 ns             +3.704 and +0.066 ns
 ========= ========= ================================ ================================
 
-We have not traced these differences. The views have not yet been read by a chip flow.
+Hold reads worse on the hand-off files than in S7 at every mode and corner, by up to 0.19 ns (shift, slow), and the worst, +0.046 ns (func, fast), is below S7's worst hold of +0.058 ns. We have not traced these differences. The views have not yet been read by a chip flow.
 
 What the views leave out
 ------------------------
 
 - Shift and capture have no Liberty view. ``test_mode`` and ``scan_en`` have no arcs and must be tied low in functional use. The test modes are timed flat, with the netlist, the SPEF and the shift and capture SDCs.
-- There is no SPEF for the slow or fast corner. Sign-off scales the capacitance of the one extraction model by 1.12 at slow and 0.88 at fast, and the views and the hand-off SPEF stay at nominal RC. At the slow corner the hand-off netlist and SPEF read func setup 0.375 ns better than S5 did (Checks).
+- There is no SPEF for the slow or fast corner. Sign-off scales the capacitance of the one extraction model by 1.12 at slow and 0.88 at fast, and the views and the hand-off SPEF stay at nominal RC. At the slow corner the hand-off netlist and SPEF read func setup 0.181 ns better than S7 did, and func hold at fast 0.012 ns worse (Checks).
 - The Liberty views leave out register-to-register paths inside the block, which sign-off times, and the bounds of the clock crossing between ``core_clk`` and ``reg_clk``, because the tool leaves out exceptions with ``-to`` or ``-through``.
 - ``core_rst_n`` and ``reg_rst_n`` come out of the views with a setup check against their clock, where the block bounds them by ``set_max_delay`` only. The chip should time them as asynchronous inputs.
-- Every figure on an SRAM path rests on the kit's views of the macros: their Liberty at each corner (the fast one at -55 C where the cells are at -40 C), their LEF and their GDS. Sign-off's DRC and LVS treat the macros as black boxes. The worst functional hold inside the block (+0.088 ns, fast) ends at an SRAM address pin, and the SRAM reads into their capture rows are timed from the kit's clock-to-output tables.
-- DRC ran the kit's main rules without the extra ones, and density was not checked (S5).
-- The IR figures are static, and S5 judged only the worst drop of each rail. Dynamic drop and decap are not analysed, and our shift analysis gives no toggles to nets that stay unknown in the flush, mainly the SRAM outputs and their cones.
-- The functional power of S5 comes from an activity run without cell delays, so glitch power is left out.
+- Every figure on an SRAM path rests on the kit's views of the macros: their Liberty at each corner (the fast one at -55 C where the cells are at -40 C), their LEF and their GDS. Sign-off's DRC and LVS treat the macros as black boxes. The worst functional hold at an SRAM pin in S7 (+0.066 ns, fast) ends at an address pin, and the SRAM reads into their capture rows are timed from the kit's clock-to-output tables.
+- DRC ran the kit's main rules without the extra ones, and density was not checked (S7 and S8).
+- The IR figures are static, and S7 judged only the worst drop of each rail. Dynamic drop and decap are not analysed, and our shift analysis gives no toggles to nets that stay unknown in the flush, mainly the SRAM outputs and their cones.
+- The functional power of S7 comes from an activity run without cell delays, so glitch power is left out.
 - The abstract obstructs Metal1 to TopMetal1 over the whole L and carries no finer blockage, so the chip can route over the block only on TopMetal2.

@@ -69,7 +69,7 @@ We scale the result, not the activity. Static drop is linear in the cell current
 
 Bad input: ``tests/cases/ir_bad/shift.saif``, whose nets lie under another scope. The conversion failed with no nets found.
 
-It does not cover the nets that stay unknown in the simulation, mainly the SRAM outputs and their cones (2,904 of 98,847 nets had time at X in the run below). They get no toggles, which understates the power. The functional clocks run in the flush, which adds their roots' power. Decap and dynamic drop are not analysed.
+It does not cover the nets that stay unknown in the simulation, mainly the SRAM outputs and their cones (2,897 of 85,855 nets had time at X on run 72). They get no toggles, which understates the power. The functional clocks run in the flush, which adds their roots' power. Decap and dynamic drop are not analysed.
 
 Pin order
 ~~~~~~~~~
@@ -165,7 +165,7 @@ In both runs the shift-skew failure is the register domain. In run B the 85 late
 Final layout
 ~~~~~~~~~~~~
 
-``make signoff`` ran every check on run 33 (run S4 at commit eb0d11a, the same layout as the whole sign-off), with extraction for the skew and IR checks.
+``make signoff SIGNOFF_ARGS=--record`` ran every check on run 72, the committed flow's layout, in the same step as the whole sign-off (run S7 at commit 105cae5), with extraction for the skew and IR checks.
 
 ============== ============================================================================= =======
 check          figures                                                                       result
@@ -174,13 +174,15 @@ reset          no control output unknown after reset, on the RTL                
 scan flush     16 chains of 798 to 799 flops, 895 shifts each, every bit back                pass
 clock edges    5 group and register clocks and 16 chain ends through shift, capture, shift,  pass
                capture
-shift skew     slow 0.216 to 0.272 ns, fast 0.094 to 0.114 ns over the four groups           pass
-hold buffers   1,853 buffers, 21,903 um2, 1.50% of 1.461 mm2                                 pass
-shift IR       42.5 mW; VDD 3.85 mV and VSS 4.10 mV at 1.25 times                            pass
-pin order      204 west, 65 notch, 98 south, 122 north, all on their sides                   pass
+shift skew     slow 0.246 to 0.358 ns, fast 0.104 to 0.156 ns over the four groups           pass
+hold buffers   1,737 buffers (1,580 of the flow's repair, 157 of the timing ECO),            pass
+               19,890 um2, 1.35% of 1.471 mm2
+shift IR       42.50 mW; VDD 5.50 mV and VSS 4.51 mV at 1.25 times                           pass
+pin order      204 west, 65 notch (all at x 2,014.2 um, on its west edge), 98 south, 122      pass
+               north, all on their sides
 ============== ============================================================================= =======
 
-In run S4 itself the hold-buffer check read only names of the form ``hold`` and a number, which the flow's repair gives, and found 1,725 buffers (1.37%). The timing ECO names its 128 delay cells ``eco_hold`` and a number, so the check now counts both forms, and the figures above are from that version on the same database. The bad input ``tests/cases/hold_area_bad`` holds one buffer of each form, so a check that misses either one no longer reports its 34.21%, which was seen once with the old pattern. The register flops now arrive with the core flops of group 3, since the tree stage aims their branch (runs/routed_layout.rst), so the group 3 failures of runs A and B do not recur. The shift IR drop is about half of run B's, on a grid that changed after run B. We did not trace the difference.
+On run 33 (run S4 at commit eb0d11a) the hold-buffer check read only names of the form ``hold`` and a number, which the flow's repair gives, and found 1,725 buffers (1.37%). The timing ECO names its delay cells ``eco_hold`` and a number (128 in run 33), so the check now counts both forms. The bad input ``tests/cases/hold_area_bad`` holds one buffer of each form, so a check that misses either one no longer reports its 34.21%, which was seen once with the old pattern. The register flops now arrive with the core flops of group 3, since the tree stage aims their branch (runs/routed_layout.rst), so the group 3 failures of runs A and B do not recur, and in run 72 no flop of any group arrives more than 0.6 ns after the earliest of its group at either corner. The shift IR drop of run 72 at 1.25 times its power is 73% of run B's on VDD and 55% on VSS, on a grid that changed after run B. We did not trace the difference.
 
 Kit decks
 ~~~~~~~~~
