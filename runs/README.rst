@@ -29,7 +29,7 @@ S4    f6b9ea1       sign-off     0.250 ns    0.000 ns   0.048 ns  1,401        0
 65    f6b9ea1       global route 0.48 ns     not read   not read  12           not run     not read
 71    f6b9ea1       timing ECO   not read    not read   not read  12           0 (router)  not read
 72    f6b9ea1       timing ECO   see S7      see S7     see S7    17           0 (router)  1.471 mm2
-S7    f6b9ea1       sign-off     0.364 ns    0.000 ns   0.058 ns  17           0 (deck)    1.471 mm2
+S7    f6b9ea1       sign-off     0.363 ns    0.000 ns   0.058 ns  17           0 (deck)    1.471 mm2
 ===== ============= ============ =========== ========== ========= ============ =========== ==================
 
 The netlists are the synthesis of the RTL at the time given (UTC, on the day of the runs) or of the commit given. Runs 40, 47 and 65 are trial placements that are not in the committed flow (channel_overflow.rst lists all of runs 34 to 78). Run 32's overflow was first given as 1,344 tracks, the router's figure before its repairs; the column now holds the figure after them for every run from 32 on. Run 33 is run 32 after the timing ECO, and its overflow is run 32's, since the ECO routes only the nets it changes. "not read" marks a figure that the run's record does not give. Run S1 is ``make signoff`` on the main build at commit 57b0846, with the settings of run 29. Run S4 is ``make signoff`` at commit eb0d11a on run 33, whose GDS passed the kit's main DRC rules and LVS.

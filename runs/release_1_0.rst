@@ -43,7 +43,7 @@ Figures against run 33 (S5), the layout signed off before:
 ============================ ================= =================
 figure                       S5, run 33        S7, run 72
 ============================ ================= =================
-setup slack                  +0.250 ns         +0.364 ns
+setup slack                  +0.250 ns         +0.363 ns
 hold slack                   +0.048 ns         +0.058 ns
 clock-pin slew, typical      113.2 ps          54.5 ps
 power, workload              92.89 mW          93.13 mW

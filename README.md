@@ -14,7 +14,7 @@ Every figure comes from run 72 and its sign-off S7 unless the row says otherwise
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup, every mode and corner | 8.333 ns, slack >= 0 | +0.364 ns (func, slow) | S7 |
+| core clock, setup, every mode and corner | 8.333 ns, slack >= 0 | +0.363 ns (func, slow) | S7 |
 | hold, func, shift and capture, slow, typical and fast | slack >= 0 | +0.058 ns (func, fast) | S7 |
 | recovery and removal, resets | slack >= 0 | met in every mode and corner, removal +0.117 ns worst (shift, fast) | S7 |
 | port budgets, drivers, loads, derates | the limits and `signoff/kiowa_dbf.toml` | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | S7 |
