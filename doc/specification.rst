@@ -161,7 +161,7 @@ left for wire, OCV and skew               2.34
 
 For the 256x64 macros the same sum leaves 3.61 ns. The branch costs the SRAM inputs 1.0 ns of setup, which they can spare: address and data have negative setup in the slow library, and enables need at most 0.85 ns. It also covers the macros' input hold at the slow corner (0.85 ns with sharp slews, about 1.0 ns with a 0.2 ns clock slew). At the fast corner the branch offset shrinks with the cell delays while the macro hold falls to about 0.34 ns. Hold into the macros there is left to the flow's hold repair, and the fast-corner timing run decides it. These figures are derived from the library tables and are not a timing run.
 
-In run 9 of runs/floorplan_global_route.rst the core trees reached 2.06 to 2.25 ns and the SRAM branch 0.93 to 1.10 ns behind its buffer. The worst setup path there at global route, with estimated parasitics, was still an SRAM read into its capture row, at -0.42 ns. On the routed layout of run 33 every setup path met at the slow corner in sign-off run S5, and the worst (+0.250 ns) is not an SRAM read, so every read into a capture row keeps at least that margin. Hold into the macros met at the fast corner too, and such a path is S5's worst func hold there, +0.088 ns from ``u_decision.sram_address[3]`` to ``A_ADDR[3]`` of an above-decision macro.
+In run 9 of runs/floorplan_global_route.rst the core trees reached 2.06 to 2.25 ns and the SRAM branch 0.93 to 1.10 ns behind its buffer. The worst setup path there at global route, with estimated parasitics, was still an SRAM read into its capture row, at -0.42 ns. On the routed layout of run 72 every setup path met at the slow corner in sign-off run S7, and the worst (+0.363 ns) is not an SRAM read, so every read into a capture row keeps at least that margin. Hold into the macros met at every corner too. At the slow corner S7's worst func hold is such a path, +0.186 ns from ``u_decision.sram_write_data[121]`` to ``A_DIN[57]`` of an above-decision macro.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -347,7 +347,7 @@ one pair wide, 1 x 4                                              599          5
 
 These are cycles per pair between the filter's releases of consecutive pairs. Two lanes leave 52 cycles (11%) against 480 on the workload case. With the reference port ready 30% of the time the port itself needs 192 / 0.3 = 640 cycles, so the rate follows the port. A picture one pair wide must wait for the writer before it reads the rows above, which no broadcast format uses.
 
-The full testbench's workload run (``+test=workload``: all intra, the same checkerboard, every output checked) measures the whole block and prints ``FIGURE cycles_per_pair N``, which the sign-off goal holds to 480. In sign-off run S5 all twelve testbench runs passed, and the workload run gave 438 cycles per pair.
+The full testbench's workload run (``+test=workload``: all intra, the same checkerboard, every output checked) measures the whole block and prints ``FIGURE cycles_per_pair N``, which the sign-off goal holds to 480. In sign-off runs S5 and S7 all twelve testbench runs passed, and the workload run gave 438 cycles per pair.
 
 Floorplan
 ---------
@@ -513,9 +513,9 @@ flop clock pins, ungated            26 fJ per flop and cycle (internal energy an
 
 At the 12,779 flops of the frozen netlist (Units) the flop clock pins alone take 39.6 mW before gating, against 22.8 mW for the 7,300 flops of the first unit estimate. The first estimate of 50 mW is therefore low. Functional clock gating lowers that figure, and the clock tree, the logic and leakage add to it. The SRAM part grows with the rate, to 10.5 mW at 371 cycles per pair.
 
-Sign-off run S5 measured 92.89 mW on run 33 with the workload's activity at the typical corner, of which 33.51 mW is clock power and 8.12 mW the macros, close to the SRAM part derived above. Its activity comes from a simulation without cell delays, so glitch power is left out.
+Sign-off run S7 measured 93.13 mW on run 72 with the workload's activity at the typical corner, of which 33.58 mW is clock power and 8.12 mW the macros, close to the SRAM part derived above. Its activity comes from a simulation without cell delays, so glitch power is left out.
 
-Shift power comes from our own chain simulation with random fill. On run 33 it was 42.5 mW at the typical corner, with the functional clocks running during the flush (doc/signoff_checks.rst, Final layout).
+Shift power comes from our own chain simulation with random fill. On run 72 it was 42.50 mW at the typical corner, with the functional clocks running during the flush (doc/signoff_checks.rst, Final layout).
 
 Grid
 ~~~~
@@ -544,13 +544,13 @@ A hand estimate of the drop at 1.25 x 50 mW:
 
 The estimate is about 8 mV against 24 mV. The drop grows in proportion to the power, so by this estimate the grid holds about 150 mW of measured power within the limit.
 
-The drops measured on run 33 are well inside the limit:
+The drops measured on run 72 are well inside the limit:
 
 =========================== ========= ================ ================ ====================== ==========================
 mode                        power     VDD              VSS              limit                  run
 =========================== ========= ================ ================ ====================== ==========================
-func, workload              92.89 mW  0.68% (8.18 mV)  0.76% (9.15 mV)  1.6% at the power      S5
-shift, chain flush          42.5 mW   3.85 mV          4.10 mV          24 mV at 1.25 times    run 33, own check (S4)
+func, workload              93.13 mW  0.88% (10.6 mV)  0.69% (8.33 mV)  1.6% at the power      S7
+shift, chain flush          42.50 mW  5.50 mV          4.51 mV          24 mV at 1.25 times    run 72, own check (S7)
 =========================== ========= ================ ================ ====================== ==========================
 
 Both are below the hand estimate scaled to the same power, about 12 mV at 92.89 mW and about 7 mV at 1.25 times 42.5 mW. An earlier layout with estimated parasitics (run A of doc/signoff_checks.rst, Results) gave a shift drop of 47.8 mV and 72.4 mV, which we have not traced.
@@ -558,20 +558,20 @@ Both are below the hand estimate scaled to the same power, about 12 mV at 92.89 
 Scan
 ----
 
-There are sixteen chains from ``scan_in[k]`` to ``scan_out[k]`` on north pins, and chains ``4g`` to ``4g+3`` belong to group ``g``. Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement. Each chain stays in one group, and its length is within 5% of every other chain's. A chain holds a sixteenth of the flops. In run 33 the chains hold 798 or 799 flops (doc/signoff_checks.rst, Final layout), so a load takes 799 x 40 ns = 32 us. A chain never ends on a synchronizer's first stage.
+There are sixteen chains from ``scan_in[k]`` to ``scan_out[k]`` on north pins, and chains ``4g`` to ``4g+3`` belong to group ``g``. Flops are swapped for scan flops after the floorplan and stitched by location after a first global placement. Each chain stays in one group, and its length is within 5% of every other chain's. A chain holds a sixteenth of the flops. In run 72 the chains hold 798 or 799 flops (doc/signoff_checks.rst, Final layout), so a load takes 799 x 40 ns = 32 us. A chain never ends on a synchronizer's first stage.
 
 In both test modes the SRAMs are disabled and their read capture rows are ordinary scan flops. The resets bypass their synchronizers, functional clock gates are forced open by ``scan_en`` in shift, and the phase gates are never forced.
 
-Shift moves a quarter of the flops at each test_clk edge. The limit on skew within a group is 0.6 ns, measured by our own shift-skew check. On run 33 every group meets it, at 0.216 to 0.272 ns at the slow corner and 0.094 to 0.114 ns at the fast corner (doc/signoff_checks.rst, Final layout). Group 3 had failed on the earlier layouts A and B of that note, because its register-domain flops arrived late (1.8 ns after its earliest core flop in run B), and the aimed register branch (Clocks and modes) removed that. Because each group has its own gate and mux, hold between groups in capture at the fast corner is the thin margin, and the capture timing run covers it. In sign-off run S5 the worst capture hold at the fast corner is +0.048 ns, on a path from an input port, so the paths between groups keep at least that.
+Shift moves a quarter of the flops at each test_clk edge. The limit on skew within a group is 0.6 ns, measured by our own shift-skew check. On run 72 every group meets it, at 0.246 to 0.358 ns at the slow corner and 0.104 to 0.156 ns at the fast corner (doc/signoff_checks.rst, Final layout). Group 3 had failed on the earlier layouts A and B of that note, because its register-domain flops arrived late (1.8 ns after its earliest core flop in run B), and the aimed register branch (Clocks and modes) removed that. Because each group has its own gate and mux, hold between groups in capture at the fast corner is the thin margin, and the capture timing run covers it. In sign-off run S7 the worst capture hold at the fast corner is +0.066 ns, so the paths between groups keep at least that.
 
 Sign-off
 --------
 
-The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S5 passed all 29 checks that apply on run 33 (SIGNOFF PASS, runs/signoff_second_pass.rst). Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges, pin sides and the return register's distance from its pins. The checks of doc/signoff_checks.rst passed on run 33 (Final layout), except the floorplan check's return rule, which run 33 fails with every return flop over 1 mm from its pin. Run 72 passes that rule (Reconstruction) and has had no whole sign-off yet. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
+The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S7 passed all 29 checks that apply on run 72, and S8 all 30 with the release bars (SIGNOFF PASS, runs/release_1_0.rst). Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges, pin sides and the return register's distance from its pins. The checks of doc/signoff_checks.rst pass on run 72 (Final layout), the floorplan check's return rule among them (Reconstruction). Run 33 fails that rule, with every return flop over 1 mm from its pin. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
 
 Open points
 -----------
 
 - The Makefile builds with ``LANES`` 2, as Units gives. No four-lane synthesis is recorded in runs/.
-- The strip arrangement routes with no detailed-routing violation, and the GDS of run 33 passes DRC and LVS (runs S4 and S5). Its global route overflowed by 1,344 tracks (run 32). The committed flow now opens the street north beside the notch, and after the flow's repairs its global route overflows by 17 tracks, 14 of them in the street (run 72), so DR-11 stays open. Holding the transpose's above rows at the street's north end made it far worse (runs 75 to 77). Runs 71 and 72 of this arrangement were detail-routed with no violation, but neither has been signed off.
-- The worst setup path at sign-off is the schedule's ``flush_plane`` into the staging data, at +0.250 ns after the timing ECO (runs S4 and S5).
+- The strip arrangement routes with no detailed-routing violation, and the GDS of run 72 passes DRC and LVS (runs S7 and S8). Its global route overflowed by 1,344 tracks (run 32). The committed flow now opens the street north beside the notch, and after the flow's repairs its global route overflows by 17 tracks, 14 of them in the street (run 72), so DR-11 stays open. Holding the transpose's above rows at the street's north end made it far worse (runs 75 to 77). Runs 71 and 72 of this arrangement were detail-routed with no violation, and run 72 is signed off (S7, S8).
+- The worst setup path at sign-off is the schedule's ``slot_issue`` into the transpose's ``gather_p``, at +0.363 ns after the timing ECO (run S7).
