@@ -113,7 +113,7 @@ Parts extra0 and extra4 had not ended when this record was written (07:35 UTC), 
 CI
 --
 
-The test command from a clean checkout at commit 12b088e, whose design, flow, constraints and tests are the release's, passed 8 of 8 steps in 24 minutes 57 seconds: lock, design, bench, mutants and coverage, the reset check, every project check on its bad input, the flow through placement with the floorplan check (its new return-register rule included), the equivalence proof of the placed netlist, and the early sign-off.
+The test command from a clean checkout passed 8 of 8 steps at commit 12b088e in 24 minutes 57 seconds, and again at commit 6237577, whose design, flow, constraints and tests are the release's, in 22 minutes 43 seconds: lock, design, bench, mutants and coverage, the reset check, every project check on its bad input, the flow through placement with the floorplan check (its new return-register rule included), the equivalence proof of the placed netlist, and the early sign-off.
 
 Not done
 --------

@@ -10,7 +10,7 @@ The picture is the routed layout of run 72: the L outline with the intra predict
 
 ## Targets and results
 
-Every figure comes from run 72 and its sign-off S7 unless the row says otherwise. CI is the test command run from a clean checkout at commit 12b088e, whose design, flow and tests are the release's (8 of 8 steps in 24 minutes 57 seconds).
+Every figure comes from run 72 and its sign-off S7 unless the row says otherwise. CI is the test command run from a clean checkout at commit 6237577, whose design, flow and tests are the release's (8 of 8 steps in 22 minutes 43 seconds).
 
 | target | limit | measured | run |
 |---|---|---|---|
