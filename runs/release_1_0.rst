@@ -108,7 +108,7 @@ extra0     05:22            not ended        -
 extra4     05:22            not ended        -
 ========== ================ ================ ========
 
-Parts extra0 and extra4 had not ended when this record was written (07:35 UTC), so the check has no verdict. The same two parts had not ended after 83 minutes on run 33's GDS either.
+Parts extra0 and extra4 had not ended at 08:25 UTC, after three hours, and were stopped, so the check has no verdict. The same two parts had not ended after 83 minutes on run 33's GDS either.
 
 CI
 --

@@ -70,7 +70,7 @@ Open:
 
 - DR-11 (`channel_overflow` in `signoff/pending`): the global route overflows by 17 tracks after the flow's repairs (run 72), at the west column's northeast corner, where the strip buses from the street turn west to the transpose. Opening the street north beside the notch took it from 1,401 tracks (run 32), and detailed routing ends with no violation. Soft blockages at the corner, the column's edge on the router's gcell grid and the above rows held at the street's north end did not clear the rest (runs/channel_overflow.rst).
 - Three mutants (20, 31 and 92) survive. By our reading no stream that follows the interface can show them at the ports, but neither a test nor the equivalence checker has settled them (doc/test_plan.rst).
-- The kit's extra DRC rules (`make drc-extra`) on run 72's GDS: the main rules' parts and four of the six extra-rule parts ended with 0 markers, and the other two had not ended after more than two hours (runs/release_1_0.rst). Sign-off leaves the extra rules out at this size, as the command allows over 10,000 cells.
+- The kit's extra DRC rules (`make drc-extra`) on run 72's GDS: the main rules' parts and four of the six extra-rule parts ended with 0 markers, and the other two had not ended after three hours and were stopped (runs/release_1_0.rst). Sign-off leaves the extra rules out at this size, as the command allows over 10,000 cells.
 
 ## Building and testing
 
