@@ -11,7 +11,8 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
-.PHONY: all synth floorplan place cts route final signoff drc-extra handoff bench early equiv check-placed check-floorplan ci clean FORCE \
+PHONY_ECO := eco-src
+.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
 
@@ -159,6 +160,26 @@ drc-extra: $(RESULTS)/6_final.def
 	grep -q '^extra_rules = false$$' signoff/kiowa_dbf.toml
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/kiowa_dbf.toml > $(BUILD)/signoff/kiowa_dbf_drc_extra.toml
 	signoff run $(BUILD)/signoff/kiowa_dbf_drc_extra.toml --only drc --out $(DRC_EXTRA)/run
+
+# RELEASE 1.1 ECO
+# The patches in eco/ are applied to a copy of the release 1.0 sources. The copy's design file names
+# the copied files, so that the ECO's sign-off reads them and the locked rtl/ stays as released.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/verification.patch)
+ECO_SOURCES := design.json $(RTL) $(wildcard model/*.sv tb/*.sv)
+
+$(STAMPS)/eco_src.hash: FORCE
+	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py,)
+
+$(ECO_SRC)/design.json: $(STAMPS)/eco_src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC)
+
+eco-src: $(ECO_SRC)/design.json
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views by corner, netlist, parasitics and the mode constraints for chip integration
