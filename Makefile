@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/eco.mk
 
 LANES ?= 2
 NUM_CORES ?= 4
@@ -11,7 +12,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
-PHONY_ECO := eco-src
+PHONY_ECO := eco-src eco-synth eco-patch eco-layout
 .PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
@@ -180,6 +181,75 @@ $(ECO_SRC)/design.json: $(STAMPS)/eco_src.hash
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC)
 
 eco-src: $(ECO_SRC)/design.json
+
+# The patched sources are synthesized with the script of release 1.0.
+ECO_SYNTH := $(ECO)/synth
+ECO_NETLIST := $(ECO_SYNTH)/kiowa_dbf.v
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+
+$(STAMPS)/eco_synth.hash: $(ECO_SRC)/design.json FORCE
+	$(call content_stamp,$(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk,LANES=$(LANES) $(SYNTH_VERSION))
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth.hash
+	rm -rf $(ECO_SYNTH)/stages
+	mkdir -p $(ECO_SYNTH)
+	$(SYNTHESIZE) $@ $(ECO_SYNTH)/stages $(ECO_SYNTH)/reports $(LANES) $(ECO_RTL) > $(ECO_SYNTH)/synth.log 2>&1 \
+	  || { tail -30 $(ECO_SYNTH)/synth.log; exit 1; }
+	grep -E "cells|area" $(ECO_SYNTH)/reports/area.rpt | head -5
+
+# The registers whose next state differs, then the patch: cones to copy and gates to remove
+LIBERTY_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+ECO_LIBERTY = --liberty $(LIBERTY_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --liberty $(LIBERTY_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+  --liberty $(LIBERTY_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+
+$(STAMPS)/eco_patch.hash: $(ECO_NETLIST) $(RESULTS)/6_final.v FORCE
+	$(call content_stamp,$(NETLIST) $(ECO_NETLIST) $(RESULTS)/6_final.v scripts/eco_netlist.py tools/eco_changed_registers.sh tools/eco.mk,$(EQUIV_VERSION))
+
+$(ECO)/patch.tcl: $(STAMPS)/eco_patch.hash
+	$(ECO_CHANGED_REGISTERS) $(NETLIST) $(ECO_NETLIST) $(ECO)/changed $(ECO)/changed.txt
+	python3 scripts/eco_netlist.py --layout $(RESULTS)/6_final.v --patched $(ECO_NETLIST) $(ECO_LIBERTY) \
+	  --changed $(ECO)/changed.txt --tcl $@ --report $(ECO)/patch.txt
+
+# ECO LAYOUT
+# The patch is applied to the routed database of release 1.0, then the timing rounds of 1.0 run on
+# it, and the stock flow writes the final database and GDS of its own variant.
+ECO_FLOW := $(ECO)/flow
+ECO_RESULTS := $(ECO_FLOW)/results/ihp-sg13g2/kiowa_dbf/eco1
+ECO_FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=eco1 SYNTH_NETLIST_FILES=$(CURDIR)/$(ECO_NETLIST) \
+  SDC_FILE=$(CURDIR)/flow/sdc/layout.sdc NUM_CORES=$(NUM_CORES) $(call FLOW_KEEP_NETLIST,$(ECO_RESULTS))
+
+$(STAMPS)/eco_layout.hash: $(ECO)/patch.tcl $(RESULTS)/6_final.odb FORCE
+	$(call content_stamp,$(ECO)/patch.tcl $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt flow/eco/function.tcl \
+	  flow/scripts/eco_timing.tcl flow/scripts/scan_common.tcl $(FLOW_SETTINGS),$(ECO_ROUNDS) $(ECO_MARGINS))
+
+$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco_layout.hash
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_NETLIST) $(ECO_RESULTS)/1_2_yosys.v
+	cp flow/sdc/layout.sdc $(ECO_RESULTS)/1_2_yosys.sdc
+	$(ECO_FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco/function.tcl RUN_LOG_NAME_STEM=7_1_function \
+	  ECO_INPUT=$(CURDIR)/$(RESULTS)/6_final.odb ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/7_1_function.odb \
+	  ECO_PATCH=$(CURDIR)/$(ECO)/patch.tcl ECO_CHAINS_IN=$(CURDIR)/$(RESULTS)/scan_chains.txt \
+	  ECO_CHAINS_OUT=$(CURDIR)/$(ECO_RESULTS)/scan_chains.txt ECO_WORK=$(CURDIR)/$(ECO_FLOW)/objects/function > /dev/null
+	test -f $(ECO_RESULTS)/7_1_function.odb
+	cp $(ECO_RESULTS)/7_1_function.odb $(ECO_RESULTS)/7_2_eco_input.odb
+	for round in $(ECO_ROUNDS); do \
+	  set -- $$(echo $$round | tr / ' '); \
+	  $(ECO_FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=7_2_eco_$$1_$$2 \
+	    ECO_INPUT=$(CURDIR)/$(ECO_RESULTS)/7_2_eco_input.odb ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/7_2_eco_output.odb \
+	    ECO_WORK=$(CURDIR)/$(ECO_FLOW)/objects/eco ECO_MODE=$$1 ECO_CORNER=$$2 ECO_REPAIR=$$3 $(ECO_MARGINS) \
+	    > /dev/null; \
+	  mv $(ECO_RESULTS)/7_2_eco_output.odb $(ECO_RESULTS)/7_2_eco_input.odb || exit 1; \
+	done
+	mv $(ECO_RESULTS)/7_2_eco_input.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_FLOW_RUN) do-6_final.sdc do-6_report do-gds
+
+eco-synth: $(ECO_NETLIST)
+eco-patch: $(ECO)/patch.tcl
+eco-layout: $(ECO_RESULTS)/6_final.def
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views by corner, netlist, parasitics and the mode constraints for chip integration

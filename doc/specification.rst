@@ -564,6 +564,44 @@ In both test modes the SRAMs are disabled and their read capture rows are ordina
 
 Shift moves a quarter of the flops at each test_clk edge. The limit on skew within a group is 0.6 ns, measured by our own shift-skew check. On run 72 every group meets it, at 0.246 to 0.358 ns at the slow corner and 0.104 to 0.156 ns at the fast corner (doc/signoff_checks.rst, Final layout). Group 3 had failed on the earlier layouts A and B of that note, because its register-domain flops arrived late (1.8 ns after its earliest core flop in run B), and the aimed register branch (Clocks and modes) removed that. Because each group has its own gate and mux, hold between groups in capture at the fast corner is the thin margin, and the capture timing run covers it. In sign-off run S7 the worst capture hold at the fast corner is +0.066 ns, so the paths between groups keep at least that.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the ERROR_POSITION register (doc/interface.rst, Register port) as a functional ECO on the routed layout of release 1.0 (run 72). The 1.0 RTL, flow and constraints are not changed, so ``make`` still builds run 72. The RTL change is the patch eco/rtl.patch, which ``make`` applies to a copy of the sources. The copy is synthesized with the synthesis script of 1.0.
+
+The register adds 14 flops to ``dbf_decision``, which are loaded from the pair counters when ``header_error`` is set and cleared with it, and one entry to the read multiplexer of ``dbf_regs``. Bit 31 of the register is ``header_error`` itself, so it needs no flop of its own. There is no revision field. IDENTITY is unchanged, and software tells the releases apart by the chip that holds the block.
+
+The changed registers come from an equivalence job between the 1.0 netlist and the patched one, with registers paired by name (tools/eco_changed_registers.sh). In functional mode the job found exactly 29 registers whose next state differs: the 14 new flops and bits 0 to 6, 16 to 21, 24 and 31 of ``held_read_data``. Every other register and output was proved equal. scripts/eco_netlist.py then takes the fan-in cones of those 29 registers from the patched netlist. A gate is copied only where no net of the layout has the same structure (buffers read as wires, drive strength ignored), and the gates of the old cones that nothing else reads are removed.
+
+The patch, as synthesized:
+
+======================================== =======
+item                                     cells
+======================================== =======
+flops added                              14
+gates copied from the patched netlist    169
+gates of the old read multiplexer removed 80
+======================================== =======
+
+The ECO may touch only the following:
+
+- the patch's cells, placed in free sites near the cells that they connect to, with every cell of 1.0 locked;
+- the 80 removed gates, which are listed under ``except`` in the ECO's sign-off configuration;
+- leaf clock nets, each of which gains a new flop as a sink. No clock tree cell is added, removed or moved;
+- two scan connections for each new flop, which joins the chain of its nearest ungated flop just ahead of it;
+- hold pads, buffers and resized cells that timing repair adds on the nets that the patch changed;
+- the filler cells, which are removed and placed again, and the wires of every net whose pins changed.
+
+Ports, pins, pin order, outline and the power grid stay as they are. The ECO's targets are set from the patch before the layout is built. Each new cell comes from the patch or from repair on its nets, so up to 300 cells may be added, which is the patch's 183 and 117 for hold pads and buffers. No cell of 1.0 may move. Up to 600 nets may be routed again, which is about twice the nets whose pins the patch changes (183 new outputs, about 80 reused nets, the 15 rewired inputs, 28 scan and 14 clock connections), since the router also reroutes neighbouring wires.
+
+=================== ======= ============================================================
+goal                target  source
+=================== ======= ============================================================
+``cells_added``     300     183 patch cells and up to 117 from hold and buffer repair
+``cells_moved``     0       every cell of release 1.0 is locked
+``nets_rerouted``   600     about 300 nets with changed pins, twice for the router's rip-up
+=================== ======= ============================================================
+
 Sign-off
 --------
 
