@@ -12,8 +12,8 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
-PHONY_ECO := eco-src eco-synth eco-patch eco-layout
-.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra handoff bench early equiv check-placed check-floorplan ci clean FORCE \
+PHONY_ECO := eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
+.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra handoff handoff-1.0 eco-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
 
@@ -149,9 +149,12 @@ early: $(RESULTS)/3_place.def
 
 # SIGNOFF_ARGS takes --release or --record for a release run
 SIGNOFF_ARGS ?=
-signoff: $(RESULTS)/6_final.def
+# Release 1.0 and then the ECO of release 1.1, each with its own checks
+signoff: $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
 	status=0; signoff run signoff/kiowa_dbf.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/kiowa_dbf-eco1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco1 || status=$$?; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # The kit's DRC with its extra rules on the final GDS, which the sign-off run leaves out at this size
@@ -244,7 +247,8 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco_layout.hash
 	  mv $(ECO_RESULTS)/7_2_eco_output.odb $(ECO_RESULTS)/7_2_eco_input.odb || exit 1; \
 	done
 	mv $(ECO_RESULTS)/7_2_eco_input.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_FLOW_RUN) do-6_final.sdc do-6_report do-gds
 
 eco-synth: $(ECO_NETLIST)
@@ -257,15 +261,29 @@ HANDOFF := $(BUILD)/handoff
 # Timing and IR reports are copied from the sign-off run of the released layout and the shift IR check
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 HANDOFF_SHIFT_IR ?= $(BUILD)/checks/ir
-handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(SDC) flow/sdc/handoff.sdc $(wildcard flow/scripts/handoff_*.tcl) \
+handoff-1.0: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(SDC) flow/sdc/handoff.sdc $(wildcard flow/scripts/handoff_*.tcl) \
   flow/scripts/outline.tcl scripts/handoff.sh $(wildcard scripts/handoff_*.py)
 	LAYOUT_RUN="$(LAYOUT_RUN)" HANDOFF_SHIFT_IR=$(HANDOFF_SHIFT_IR) sh scripts/handoff.sh $(RESULTS) $(HANDOFF) $(HANDOFF_SIGNOFF)
 	LAYOUT_RUN="$(LAYOUT_RUN)" sh scripts/test_handoff_checks.sh $(HANDOFF) $(HANDOFF)/tests $(RESULTS) $(HANDOFF_SIGNOFF) \
 	  $(HANDOFF_SHIFT_IR)
 
+# Release 1.1: the same views and checks of the ECO's layout, from its sign-off run and its own checks
+ECO_HANDOFF := $(ECO)/handoff
+eco-handoff: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(SDC) flow/sdc/handoff.sdc $(wildcard flow/scripts/handoff_*.tcl) \
+  flow/scripts/outline.tcl scripts/handoff.sh $(wildcard scripts/handoff_*.py)
+	LAYOUT_RUN="$(LAYOUT_RUN)" HANDOFF_SHIFT_IR=$(ECO_CHECKS)/ir sh scripts/handoff.sh $(ECO_RESULTS) $(ECO_HANDOFF) $(BUILD)/signoff/eco1
+	LAYOUT_RUN="$(LAYOUT_RUN)" sh scripts/test_handoff_checks.sh $(ECO_HANDOFF) $(ECO_HANDOFF)/tests $(ECO_RESULTS) $(BUILD)/signoff/eco1 \
+	  $(ECO_CHECKS)/ir
+
+handoff:
+	$(MAKE) --no-print-directory handoff-1.0
+	$(MAKE) --no-print-directory eco-handoff
+
 # PROJECT CHECKS
 # What sign-off does not measure, on the final layout, and each check's own test on its bad input.
 CHECKS := $(BUILD)/checks
+# The layout that the checks read; the ECO's checks name their own
+CHECK_RESULTS = $(RESULTS)
 LAYOUT_LEFS = --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
   --lef $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
@@ -277,21 +295,21 @@ test-checks:
 	$(RESET_CHECK) --top reset_x_bad tests/cases/reset_x_bad.sv > $(CHECKS)/reset_bad.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "MISSED the reset check passed its bad input"; exit 1; fi
 
-check-scan: $(RESULTS)/6_final.v
-	$(SCAN_SIM) flush $< $(RESULTS)/scan_chains.txt $(CHECKS)/scan
-	$(SCAN_SIM) edges $< $(RESULTS)/scan_chains.txt $(CHECKS)/edges
+check-scan: $(CHECK_RESULTS)/6_final.v
+	$(SCAN_SIM) flush $< $(CHECK_RESULTS)/scan_chains.txt $(CHECKS)/scan
+	$(SCAN_SIM) edges $< $(CHECK_RESULTS)/scan_chains.txt $(CHECKS)/edges
 
-check-skew: $(RESULTS)/6_final.def
-	sh scripts/shift_skew.sh $< $(RESULTS)/scan_chains.txt $(CHECKS)/skew
+check-skew: $(CHECK_RESULTS)/6_final.def
+	sh scripts/shift_skew.sh $< $(CHECK_RESULTS)/scan_chains.txt $(CHECKS)/skew
 
-check-hold: $(RESULTS)/6_final.def
+check-hold: $(CHECK_RESULTS)/6_final.def
 	python3 scripts/hold_buffer_area.py --def $< $(LAYOUT_LEFS) --report $(CHECKS)/hold_buffers.txt
 
-check-ir: $(RESULTS)/6_final.def $(RESULTS)/6_final.v
-	ACTIVITY=1 $(SCAN_SIM) flush $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(CHECKS)/ir
+check-ir: $(CHECK_RESULTS)/6_final.def $(CHECK_RESULTS)/6_final.v
+	ACTIVITY=1 $(SCAN_SIM) flush $(CHECK_RESULTS)/6_final.v $(CHECK_RESULTS)/scan_chains.txt $(CHECKS)/ir
 	sh scripts/shift_ir.sh $< $(CHECKS)/ir/shift.saif $(CHECKS)/ir
 
-check-pins: $(RESULTS)/6_final.def
+check-pins: $(CHECK_RESULTS)/6_final.def
 	python3 scripts/pin_order.py --def $< --outline flow/scripts/outline.tcl --output $(CHECKS)/pin_order.txt
 
 OWN_CHECKS = check-reset check-scan check-skew check-hold check-ir check-pins
@@ -303,22 +321,55 @@ own-checks:
 	done; \
 	test $$failed -eq 0
 
+# The same checks on the ECO's layout, with its chains and the patched RTL, and the floorplan and scan
+# targets on its final DEF, since the ECO has no placement stage of its own
+ECO_CHECKS := $(ECO)/checks
+ECO_OWN_CHECKS = check-reset-patched check-scan check-skew check-hold check-ir check-pins check-floorplan-final
+
+check-reset-patched: $(ECO_SRC)/design.json
+	$(RESET_CHECK) $(ECO_RTL)
+
+check-floorplan-final: $(CHECK_RESULTS)/6_final.def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --chains $(CHECK_RESULTS)/scan_chains.txt $(LAYOUT_LEFS)
+
+eco-own-checks: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS) OWN_CHECKS="$(ECO_OWN_CHECKS)"
+
 # CONTINUOUS INTEGRATION
-# Every step runs, and the summary line counts those that failed.
-CI_STEPS = bench check-reset test-checks place check-placed equiv early check-floorplan
+# Three lanes run side by side at fixed core counts: the testbench, mutants and coverage of release
+# 1.0, the same of the ECO's patched copy, and the checks and flow up to placement. Every step runs,
+# and the summary line counts those that failed.
+CI_LANE_1 = bench
+CI_LANE_2 = eco-bench
+CI_LANE_3 = check-reset test-checks place check-placed equiv early check-floorplan
+CI_STEPS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
+SIGNOFF_CORES ?= 5
 
 # Mutants run from the first testbench that passed on the RTL
 bench:
-	signoff run signoff/kiowa_dbf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+	signoff run signoff/kiowa_dbf.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+
+eco-bench: $(ECO_SRC)/design.json
+	signoff run signoff/kiowa_dbf-eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco_bench
+
+ci-lane-%:
+	@for step in $(CI_LANE_$*); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "== $$step passed"; else echo "== $$step failed"; fi; \
+	done
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	@rm -rf $(BUILD)/ci
+	@mkdir -p $(BUILD)/ci
+	@for lane in 1 2 3; do \
+	  $(MAKE) --no-print-directory ci-lane-$$lane > $(BUILD)/ci/lane$$lane.log 2>&1 & \
 	done; \
+	wait
+	@cat $(BUILD)/ci/lane1.log $(BUILD)/ci/lane2.log $(BUILD)/ci/lane3.log
+	@passed=$$(cat $(BUILD)/ci/lane*.log | grep -c '^== .* passed$$'); \
+	failed=$$(cat $(BUILD)/ci/lane*.log | grep -c '^== .* failed$$'); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(BUILD)/checks $(BUILD)/equiv $(BUILD)/signoff

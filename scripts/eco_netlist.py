@@ -257,6 +257,8 @@ def main():
     # Every layout net by structure, so that equal subcones are reused
     layout_nets = defaultdict(list)
     for net in list(layout.driver):
+        if layout.driver[net][0] == "<assign>":
+            continue
         number = structure.of(layout, layout_memo, net)
         if number is not None:
             layout_nets[number].append(net)

@@ -115,6 +115,32 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# FROZEN
+# The ECO starts from the routed layout of release 1.0, which make rebuilds from the 1.0 sources.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/kiowa_dbf/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The 14 flops of ERROR_POSITION join leaf clock nets as new sinks. The 80 gates are the part of the
+# old read multiplexer that only the rewired held_read_data bits read; build/eco/patch.txt lists them.
+except = [
+  "u_decision.error_column*", "u_decision.error_row*", "u_decision.error_second*",
+  "_059777_", "_062849_", "_064045_", "_065118_", "_065119_", "_067303_",
+  "_067304_", "_067305_", "_067306_", "_067736_", "_067737_", "_067739_",
+  "_067745_", "_072713_", "_072714_", "_072715_", "_072724_", "_072725_",
+  "_074769_", "_074771_", "_074772_", "_074773_", "_074774_", "_074775_",
+  "_074776_", "_074777_", "_074803_", "_074804_", "_074805_", "_074806_",
+  "_074807_", "_074825_", "_074827_", "_074828_", "_074829_", "_074830_",
+  "_074831_", "_074832_", "_074833_", "_074834_", "_074835_", "_074897_",
+  "_074901_", "_074902_", "_074918_", "_075819_", "_075894_", "_075895_",
+  "_075896_", "_076619_", "_076771_", "_082303_", "_082732_", "_082733_",
+  "_082734_", "_082735_", "_082740_", "_082741_", "_086113_", "_086138_",
+  "_086139_", "_086140_", "_086141_", "_086142_", "_086145_", "_086194_",
+  "_086195_", "_086196_", "_086197_", "_086399_", "_091838_", "_093009_",
+  "_094805_", "_094806_", "hold36426", "hold36544", "hold36594", "load_slew19580",
+  "load_slew20101", "load_slew20548",
+]
+reason = "The ECO adds the register's flops to the clock tree and removes the gates of the old read multiplexer that nothing reads after the patch."
+
 # ECO TARGETS
 # Set in doc/specification.rst (Release 1.1 ECO) from the patch's synthesized size
 [[goal]]

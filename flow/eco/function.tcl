@@ -6,6 +6,7 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(ECO_PATCH)
+file mkdir $::env(ECO_WORK)
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -362,6 +363,21 @@ foreach net [$block getNets] {
 puts "Nets routed again: $changed"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_WORK)/function.drc.rpt -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+# Rerouted nets can break the antenna rules again, so diodes are added and the router runs again.
+for {set round 0} {$round < 3} {incr round} {
+  set violations [check_antennas]
+  puts "Antenna check, round $round: $violations nets"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas
+  detailed_route -output_drc $::env(ECO_WORK)/antenna.drc.rpt -droute_end_iter 64 -verbose 1
+}
+if {$violations != 0} {
+  error "antenna violations remain after three rounds"
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
