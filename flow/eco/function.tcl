@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] .. scripts scan_common.tcl]
 
 # SESSION
 set_thread_count [expr {min($::env(NUM_CORES), 8)}]
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -31,12 +34,32 @@ proc net_source {net} {
   error "net [$net getName] has no source"
 }
 
+proc find_inst {name} {
+  set inst [$::block findInst [string map {"[" "\\[" "]" "\\]"} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  return $inst
+}
+
 proc find_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
     error "net $name is not in the layout"
   }
   return $net
+}
+
+# The constraints allow eight loads on a net, clock and scan enable nets included
+set max_fanout 8
+proc loads {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      incr count
+    }
+  }
+  return [expr {$count + [llength [$net getBTerms]]}]
 }
 
 # Signal nets as their pins, to find the nets that the patch touched
@@ -89,7 +112,8 @@ foreach cell $eco_cells {
   if {$master_object eq "NULL"} {
     error "no cell $master"
   }
-  set inst [odb::dbInst_create $block $master_object $name]
+  # Brackets are escaped in the database's names of the netlist's instances, so new ones follow suit
+  set inst [odb::dbInst_create $block $master_object [string map {"[" "\\[" "]" "\\]"} $name]]
   lappend new_insts $inst
   foreach {pin value} $pins {
     lassign $value source argument
@@ -113,7 +137,7 @@ foreach endpoint $eco_endpoints {
   if {$target eq "port"} {
     error "output $name changes; the patch handles registers only"
   }
-  set inst [$block findInst $name]
+  set inst [find_inst $name]
   if {$inst eq "NULL"} {
     error "register $name is not in the layout"
   }
@@ -130,7 +154,7 @@ foreach endpoint $eco_endpoints {
 set swept 0
 set emptied {}
 foreach name $eco_dead {
-  set inst [$block findInst $name]
+  set inst [find_inst $name]
   if {$inst eq "NULL"} {
     error "gate $name to sweep is not in the layout"
   }
@@ -193,15 +217,24 @@ proc cached_source {name} {
   return [dict get $::source_of $name]
 }
 
-proc nearest_net {names point} {
+# With room set, a copy that already has eight loads is taken only if every copy has.
+proc nearest_net {names point {room 0}} {
   set best ""
   set best_distance 0
-  foreach name $names {
-    set net [find_net $name]
-    set here [distance [cached_source $name] $point]
-    if {$best eq "" || $here < $best_distance} {
-      set best $net
-      set best_distance $here
+  foreach pass {1 0} {
+    foreach name $names {
+      set net [find_net $name]
+      if {$room && $pass && [loads $net] >= $::max_fanout} {
+        continue
+      }
+      set here [distance [cached_source $name] $point]
+      if {$best eq "" || $here < $best_distance} {
+        set best $net
+        set best_distance $here
+      }
+    }
+    if {$best ne "" || !$room} {
+      break
     }
   }
   return $best
@@ -229,6 +262,7 @@ for {set round 0} {$round < 40} {incr round} {
   }
 }
 
+set touched [dict values $new_nets]
 foreach item $waiting {
   lassign $item iterm names
   set inst [$iterm getInst]
@@ -237,7 +271,9 @@ foreach item $waiting {
   } else {
     set point [centre $inst]
   }
-  $iterm connect [nearest_net $names $point]
+  set net [nearest_net $names $point 1]
+  $iterm connect $net
+  lappend touched $net
 }
 foreach inst $new_insts {
   lassign [dict get $position [$inst getName]] x y
@@ -245,10 +281,65 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
+# FANOUT
+# A net that the patch left with more than eight loads gets a buffer for each group of eight loads,
+# taken in order along x, so that its driver sees one load a group.
+set buffers 0
+foreach net [lsort -unique $touched] {
+  if {[loads $net] <= $max_fanout} {
+    continue
+  }
+  set pins {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      set inst [$term getInst]
+      lassign [centre $inst] x y
+      lappend pins [list $x $y "[$inst getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  set pins [lsort -real -index 0 $pins]
+  for {set first 0} {$first < [llength $pins]} {incr first $max_fanout} {
+    set group {}
+    foreach item [lrange $pins $first [expr {$first + $max_fanout - 1}]] {
+      lappend group [get_pins [lindex $item 2]]
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $group -buffer_name eco1_fanout -net_name eco1_fanout_net]
+    lappend new_insts [$block findInst [get_full_name $buffer]]
+    incr buffers
+  }
+}
+puts "Fanout: $buffers buffers added"
+
+# LEGALIZATION
+# Every cell of the released layout is locked, so only the new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $new_insts {
+  if {![dict exists $position [$inst getName]]} {
+    continue
+  }
+  set wanted [dict get $position [$inst getName]]
+  set moved [distance [centre $inst] $wanted]
+  if {$moved > 50000} {
+    puts [format "Note: %s placed %.1f um from its first place" [$inst getName] [expr {$moved / 1000.0}]]
+  }
+}
+
 # CLOCK, SCAN ENABLE AND CHAINS
-# A new flop joins the leaf clock net of the nearest flop that runs on a group clock without a clock
-# gate, and takes that group. It goes into that flop's chain just ahead of it, and its scan enable
-# comes from the same flop's net.
+# Once placed, a new flop joins the leaf clock net of the nearest flop that runs on a group clock
+# without a clock gate, on a leaf that has room for one more load and no other new flop, and takes
+# that flop's group. It goes into that flop's chain just ahead of it. Its scan enable comes from the
+# nearest scan enable net with room.
 set chains {}
 set chain_heads {}
 set chain_of {}
@@ -260,7 +351,7 @@ while {[gets $input line] >= 0} {
     dict set chain_heads $chain $line
     continue
   }
-  set name [string map {"\\" ""} [string trim $line]]
+  set name [string trim $line]
   dict lappend chains $chain $name
   dict set chain_of $name $chain
 }
@@ -278,19 +369,46 @@ foreach inst [$block getInsts] {
 }
 
 set inserted {}
+set leaves_taken {}
 foreach clock_iterm $clock_pins {
   set inst [$clock_iterm getInst]
   set here [centre $inst]
   set best {}
   foreach candidate $candidates {
+    set leaf [[[lindex $candidate 0] findITerm CLK] getNet]
+    if {[loads $leaf] >= $max_fanout || [dict exists $leaves_taken [$leaf getName]]} {
+      continue
+    }
     set gap [distance [lindex $candidate 1] $here]
     if {$best eq {} || $gap < [lindex $best 1]} {
       set best [list [lindex $candidate 0] $gap [lindex $candidate 2]]
     }
   }
+  if {$best eq {}} {
+    error "no leaf clock net has room for [$inst getName]"
+  }
   lassign $best neighbour gap group
-  $clock_iterm connect [[$neighbour findITerm CLK] getNet]
-  [$inst findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
+  set leaf [[$neighbour findITerm CLK] getNet]
+  dict set leaves_taken [$leaf getName] 1
+  $clock_iterm connect $leaf
+
+  set enable {}
+  set enable_gap 0
+  foreach candidate $candidates {
+    set net [[[lindex $candidate 0] findITerm SCE] getNet]
+    if {[loads $net] >= $max_fanout} {
+      continue
+    }
+    set gap_here [distance [lindex $candidate 1] $here]
+    if {$enable eq {} || $gap_here < $enable_gap} {
+      set enable $net
+      set enable_gap $gap_here
+    }
+  }
+  if {$enable eq {}} {
+    error "no scan enable net has room for [$inst getName]"
+  }
+  [$inst findITerm SCE] connect $enable
 
   set neighbour_scan [$neighbour findITerm SCD]
   set scan_net [$neighbour_scan getNet]
@@ -311,40 +429,25 @@ foreach clock_iterm $clock_pins {
   lappend inserted [list [$inst getName] $chain $group [$neighbour getName] [expr {$gap / 1000.0}]]
 }
 
+foreach clock_iterm $clock_pins {
+  set net [[[$clock_iterm getInst] findITerm Q] getNet]
+  if {[loads $net] > $max_fanout} {
+    error "[$net getName] has [loads $net] loads after the scan connection"
+  }
+}
+
 set output [open $::env(ECO_CHAINS_OUT) w]
 dict for {chain members} $chains {
   regsub {length \d+} [dict get $chain_heads $chain] "length [llength $members]" head
   puts $output $head
   foreach name $members {
-    puts $output "  [string map {"\[" "\\\[" "\]" "\\\]"} $name]"
+    puts $output "  $name"
   }
 }
 close $output
 foreach item $inserted {
   lassign $item name chain group neighbour gap
   puts [format "Scan: %s on chain %d (group %d) ahead of %s, %.1f um away" $name $chain $group $neighbour $gap]
-}
-
-# LEGALIZATION
-# Every cell of the released layout is locked, so only the new cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach inst $new_insts {
-  set wanted [dict get $position [$inst getName]]
-  set moved [distance [centre $inst] $wanted]
-  if {$moved > 50000} {
-    puts [format "Note: %s placed %.1f um from its first place" [$inst getName] [expr {$moved / 1000.0}]]
-  }
 }
 
 # ROUTING
