@@ -154,3 +154,45 @@ The change of DR-18 was reviewed against the requirements, the plan and this pro
      - The specification, the integration notes and this review did not describe the change: the street and corridor, the upright channel width, Metal3's share of tracks, and the return pins, which now all stand on the notch's west edge.
      - The specification (Floorplan, Open points), the integration notes (Pins, Hand-off views) and this review were updated with the change. The pin-order comment of flow/scripts/handoff_layout.tcl and the pin-order note of doc/signoff_checks.rst now say that the notch's south edge holds no pins in this floorplan.
      - runs 65 to 67
+
+Review of the release 1.1 ECO
+-----------------------------
+
+The ERROR_POSITION register and its ECO (doc/specification.rst, Release 1.1 ECO) were reviewed against the requirements, the register's request, the specification, doc/interface.rst, eco/rtl.patch and the ECO's sign-off configuration, with the log of the ECO stage of run 80 as evidence. No simulation or flow run was made for the review. The cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 36 10
+
+   * - finding
+     - severity
+     - fault
+     - what was done
+     - run
+   * - E1
+     - high
+     - Each new flop joined the leaf clock net of its nearest ungated flop, and the constraints allow eight loads a net, which the tree's leaves already use. In run 80 six flops joined one leaf and five another, and their scan enable nets took the same loads, so the fanout check would fail with no repair allowed on clock cells.
+     - Fixed in flow/eco/function.tcl. After legalization each new flop takes the nearest leaf with fewer than eight loads and no other new flop, and the nearest scan enable net with room. Reused nets are taken from a copy with room, and a net left with more than eight loads gets a buffer a group of eight (16 buffers). In run 81 the fanout, slew and capacitance checks pass (electrical 28 of 28) and every shift group stays within 0.6 ns (0.358 ns worst, slow).
+     - runs 80, 81
+   * - E2
+     - high
+     - The register file's clock gate opens while the core reset is asserted, so ``held_read_data`` is cleared at a core edge. If a core reset begins after a read's access edge and before reg_clk takes ``reg_rdata``, the bits change while they are sampled, and a read can return part of the value and part of 0. This holds for every register of release 1.0 too.
+     - Not changed in the RTL, because the read path of every 1.0 register would change with it. doc/interface.rst (Resets) now says that a read whose data is still on its way to the register port when a core reset begins returns undefined data, and the sentence that a read never returns bit 31 without the position is limited to reads without a core reset. The testbench runs without delays and cannot show it, so doc/test_plan.rst lists it as a weakness.
+     - none
+   * - E3
+     - medium
+     - When reviewed, eco/ held only the RTL patch. The 1.0 testbench reads 0x0030 only before any failure, so a wrong position, swapped fields or a register that a restart does not clear would pass.
+     - The verification patch eco/verification.patch adds the register to the model and checks it in the header-error, restart, core-reset and register-reset runs (doc/test_plan.rst, Release 1.1).
+     - ECO bench
+   * - E4
+     - medium
+     - The specification allowed timing repair to resize cells while no cell of 1.0 may move. The timing rounds lock only cells whose size is unchanged, so an upsized 1.0 cell would be legalized and could move.
+     - The specification now says so. In run 81 the timing rounds inserted no pad and resized no cell, and the frozen check reads 0 cells moved and 0 resized.
+     - run 81
+   * - E5
+     - low
+     - The target of 600 rerouted nets was derived from about 300 nets with changed pins, but the items listed add up to 320 and leave out the scan enable and reset connections.
+     - The specification gives the sum and says the target is tight. It was kept as set before the layout. Run 81 reads 598 rerouted nets, 2 under the target.
+     - run 81
+
+Cases that held: a failure at the last pair of a row or picture (the counters move only at a pair end, so check and load see one count); a failure in the second header; the first word after a restart or a core reset (column 0, row 0, first header); a restart that takes effect in the failure cycle (the clear wins in both registers); a restart request in the failure cycle; a later mismatch during discard (no header is checked); a read sampled at the failure edge (returns 0, as STATUS does); a register reset alone, also in mid-access; a core reset before the access; the register reading 0 while ``header_error`` is 0; the bit map and ignored writes; 29 changed registers against the patch report; the new flops' groups, chains and chain lengths (806 against 798 in run 80, 810 in run 81, 1.5% apart); test mode, where the new resets come from the pin through the synchronizer bypass; and the frozen ``except`` list.

@@ -5,6 +5,24 @@ Kiowa-DBF is a hard block with an L-shaped outline, one per chip. Its northeast 
 
 These notes give what chip integration needs to place, supply, clock, reset and test the block. Every figure names the run that made it. Run 72 is the signed-off layout, made by the committed flow with the street opened north beside the notch (runs/channel_overflow.rst). S7 is its whole sign-off, run with ``make signoff SIGNOFF_ARGS=--record`` at commit 105cae5 in a fresh clone whose databases, final DEF and netlist are byte for byte those of run 72, and the same step ran the project's own checks (doc/signoff_checks.rst). The hand-off views in ``build/handoff`` were written from run 72 and S7 with ``make handoff`` in that clone at commit d5332e5, S8, the sign-off command's release run on the same layout, passed with every layout, timing and power figure equal to S7's (runs/release_1_0.rst), so the tables below name S7. Each topic keeps its figures in one table.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one more register, ERROR_POSITION at 0x0030 (doc/interface.rst, Register port), made as an ECO on the routed layout of run 72 (runs/release_1_1.rst). Its layout is run 81. For integration only the following changed:
+
+============================ ===================================================================== ==========
+item                         release 1.1 against 1.0                                               run
+============================ ===================================================================== ==========
+ports, pins, pin order       unchanged, 0 changes in the frozen check                              S10
+outline, grid, supply pins   unchanged, 0 changes in the frozen check                              S10
+registers                    ERROR_POSITION added, every other register unchanged                  eco/rtl.patch
+scan chains                  chain 5 has 802 flops and chain 13 has 810, the others 798 or 799     run 81
+timing at the ports          port budgets and skew as in 1.0 (core_clk port skew 0.149 ns, slow)  S10
+clock-pin slew, typical      87.4 ps at a new flop, against 54.5 ps                                S10
+============================ ===================================================================== ==========
+
+The tester must take the chain file and scan description of release 1.1, because chains 5 and 13 are longer and their order changed. A load then takes 810 x 40 ns = 32.4 us. The hand-off views of release 1.1 are written by ``make handoff`` into ``build/eco/handoff`` from the ECO's own sign-off run, beside those of 1.0 in ``build/handoff``. Unless a table below says otherwise, its figures are those of release 1.0 on run 72, and the figures of 1.1 are in runs/release_1_1.rst.
+
 Outline
 -------
 

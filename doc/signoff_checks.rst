@@ -184,6 +184,28 @@ pin order      204 west, 65 notch (all at x 2,014.2 um, on its west edge), 98 so
 
 On run 33 (run S4 at commit eb0d11a) the hold-buffer check read only names of the form ``hold`` and a number, which the flow's repair gives, and found 1,725 buffers (1.37%). The timing ECO names its delay cells ``eco_hold`` and a number (128 in run 33), so the check now counts both forms. The bad input ``tests/cases/hold_area_bad`` holds one buffer of each form, so a check that misses either one no longer reports its 34.21%, which was seen once with the old pattern. The register flops now arrive with the core flops of group 3, since the tree stage aims their branch (runs/routed_layout.rst), so the group 3 failures of runs A and B do not recur, and in run 72 no flop of any group arrives more than 0.6 ns after the earliest of its group at either corner. The shift IR drop of run 72 at 1.25 times its power is 73% of run B's on VDD and 55% on VSS, on a grid that changed after run B. We did not trace the difference.
 
+Release 1.1 layout
+~~~~~~~~~~~~~~~~~~
+
+``make eco-own-checks`` runs the same checks on the ECO's layout (run 81), with its chain file, the reset check on the patched RTL in ``build/eco/src``, and the floorplan and scan targets on its final DEF, since the ECO has no placement stage of its own. Each writes into ``build/eco/checks``. ``make signoff`` runs them after the ECO's sign-off. The figures below are from the run of 11:00 UTC on 21 December 2026, on the run 81 that S10 read.
+
+============== ============================================================================= =======
+check          figures                                                                       result
+============== ============================================================================= =======
+reset          no control output unknown after reset, on the patched RTL                     pass
+scan flush     16 chains of 798 to 810 flops, 906 shifts each, every bit back                pass
+clock edges    5 group and register clocks and 16 chain ends through shift, capture, shift,  pass
+               capture
+shift skew     slow 0.246 to 0.358 ns, fast 0.104 to 0.156 ns over the four groups           pass
+hold buffers   1,734 buffers, 19,868 um2, 1.35% of cell area                                 pass
+shift IR       42.60 mW; VDD 5.51 mV and VSS 4.53 mV at 1.25 times                           pass
+pin order      204 west, 65 notch, 98 south, 122 north, all on their sides                   pass
+floorplan      utilization 56.3% of the L, return register 44.43 um from its pin at worst,  pass
+and scan       16 chains of 798 to 810 flops
+============== ============================================================================= =======
+
+Three hold buffers of run 72 fed only the old read multiplexer and were removed with it, so the count is 1,734 against 1,737. The checks are the scripts of release 1.0, and their tests on bad inputs are those of ``make test-checks``, which CI runs. The floorplan check reads the final DEF here, where fill and the flow's repairs count towards utilization (56.3% against 54% at the floorplan).
+
 Kit decks
 ~~~~~~~~~
 

@@ -587,12 +587,12 @@ The ECO may touch only the following:
 
 - the patch's cells, placed in free sites near the cells that they connect to, with every cell of 1.0 locked;
 - the 80 removed gates, which are listed under ``except`` in the ECO's sign-off configuration;
-- leaf clock nets, each of which gains a new flop as a sink. No clock tree cell is added, removed or moved;
+- leaf clock nets and scan enable nets, each of which gains at most one new flop, and only where it has fewer than eight loads, the fanout limit of the constraints. No clock tree cell is added, removed or moved;
 - two scan connections for each new flop, which joins the chain of its nearest ungated flop just ahead of it;
-- hold pads, buffers and resized cells that timing repair adds on the nets that the patch changed;
+- a buffer for each group of eight loads on a net that the patch leaves with more than eight, and the hold pads and resized cells that the timing rounds of 1.0 add on the nets that the patch changed. Those rounds lock only cells whose size is unchanged, so a resized cell of 1.0 could move, which the frozen check would show;
 - the filler cells, which are removed and placed again, and the wires of every net whose pins changed.
 
-Ports, pins, pin order, outline and the power grid stay as they are. The ECO's targets are set from the patch before the layout is built. Each new cell comes from the patch or from repair on its nets, so up to 300 cells may be added, which is the patch's 183 and 117 for hold pads and buffers. No cell of 1.0 may move. Up to 600 nets may be routed again, which is about twice the nets whose pins the patch changes (183 new outputs, about 80 reused nets, the 15 rewired inputs, 28 scan and 14 clock connections), since the router also reroutes neighbouring wires.
+Ports, pins, pin order, outline and the power grid stay as they are. The ECO's targets are set from the patch before the layout is built. Each new cell comes from the patch or from repair on its nets, so up to 300 cells may be added, which is the patch's 183 and 117 for hold pads and buffers. No cell of 1.0 may move. Up to 600 nets may be routed again, which is about twice the 300 nets whose pins we expected the patch to change, since the router also reroutes neighbouring wires. The items of that estimate (183 new outputs, about 80 reused nets, the 15 rewired inputs, 28 scan and 14 clock connections) add up to 320, and it leaves out the scan enable and reset connections, so the target is tight. It was kept as set.
 
 =================== ======= ============================================================
 goal                target  source
