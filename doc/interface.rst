@@ -148,24 +148,25 @@ An access is a four-phase handshake on reg_clk:
 
 Every access is done in the core domain, exactly once. A write is acknowledged about four reg_clk cycles after the request. Addresses are byte addresses of 32-bit registers. An address that is not listed reads 0 and ignores writes, and so do the low two address bits.
 
-========= ==================== ===== ============== ============================================================
-address   register             type  reset          fields
-========= ==================== ===== ============== ============================================================
-0x0000    CONTROL              rw    0              bit 0 enable; bit 1 restart (write 1, reads 0)
-0x0004    STATUS               ro    0              bit 0 header_error; bit 1 restart_pending; bit 2 idle
-0x0008    PICTURE_SIZE         rw    0x0022_0078    bits 6:0 width in pairs (1 to 120); bits 21:16 height in pairs (1 to 34)
-0x000C    LUMA_STRIDE          rw    0x0000_0780    bits 15:0, bytes; a multiple of 16, at least 16 times the width
-0x0010    FRAME_BASE           rw    0              bits 31:3
-0x0014    TOP_FIELD_BASE       rw    0              bits 31:3
-0x0018    BOTTOM_FIELD_BASE    rw    0              bits 31:3
-0x001C    CB_OFFSET            rw    0              bits 31:3
-0x0020    CR_OFFSET            rw    0              bits 31:3
-0x0024    PICTURE_COUNT        ro    0              bits 15:0, first-pair headers taken, wrapping
-0x0028    PAIR_COUNT           ro    0              bits 15:0, pairs whose reference words have all been sent, wrapping
-0x002C    IDENTITY             ro    0x4B44_4246    constant
-========= ==================== ===== ============== ============================================================
+========= ==================== ===== ============== ======= ============================================================
+address   register             type  reset          release fields
+========= ==================== ===== ============== ======= ============================================================
+0x0000    CONTROL              rw    0              1.0     bit 0 enable; bit 1 restart (write 1, reads 0)
+0x0004    STATUS               ro    0              1.0     bit 0 header_error; bit 1 restart_pending; bit 2 idle
+0x0008    PICTURE_SIZE         rw    0x0022_0078    1.0     bits 6:0 width in pairs (1 to 120); bits 21:16 height in pairs (1 to 34)
+0x000C    LUMA_STRIDE          rw    0x0000_0780    1.0     bits 15:0, bytes; a multiple of 16, at least 16 times the width
+0x0010    FRAME_BASE           rw    0              1.0     bits 31:3
+0x0014    TOP_FIELD_BASE       rw    0              1.0     bits 31:3
+0x0018    BOTTOM_FIELD_BASE    rw    0              1.0     bits 31:3
+0x001C    CB_OFFSET            rw    0              1.0     bits 31:3
+0x0020    CR_OFFSET            rw    0              1.0     bits 31:3
+0x0024    PICTURE_COUNT        ro    0              1.0     bits 15:0, first-pair headers taken, wrapping
+0x0028    PAIR_COUNT           ro    0              1.0     bits 15:0, pairs whose reference words have all been sent, wrapping
+0x002C    IDENTITY             ro    0x4B44_4246    1.0     constant
+0x0030    ERROR_POSITION       ro    0              1.1     bits 6:0 pair column; bits 21:16 pair row; bit 24 header (0 first, 1 second); bit 31 failure
+========= ==================== ===== ============== ======= ============================================================
 
-The base and offset registers read back bits 2:0 as 0.
+The base and offset registers read back bits 2:0 as 0. The release column gives the release of the block in which a register first appears. The register map has no revision field, so software cannot read the block's release, and IDENTITY is the same in both releases.
 
 Enable
 ~~~~~~
@@ -190,6 +191,10 @@ A mismatch sets ``header_error`` and puts the block into discard. In discard:
 
 Software ends a discard by stopping the encoder at a picture end and writing ``restart``. ``restart_pending`` is then set until the restart takes effect, which is in the first cycle in which ``pred_valid`` and ``decision_valid`` are both low. The restart clears the pipeline and ``header_error`` and expects a first pair. Words of the failed picture that were not yet written are never written. A restart without an error has the same effect, so it is written only with the encoder stopped.
 
+ERROR_POSITION (release 1.1) gives the place in the count at which the check failed. It is written in the cycle in which ``header_error`` is set, with the pair column and pair row that the block expected and with bit 24 set if it expected the second header of the pair. These come from the count, not from the failing word, so a failure in the first word after a reset or a restart reads column 0, row 0 and the first header. Bit 31 is set while the other fields hold a failure, and while ``header_error`` is 0 the register reads 0. Nothing is checked in discard, so a later mismatch leaves the register unchanged. A restart and a core reset clear it, and a register reset alone does not change it.
+
+A read takes the whole register at one core_clk edge, as it takes STATUS. If that is the edge at which ``header_error`` is set, the read returns the values from before the edge, which is 0, just as STATUS then returns ``header_error`` as 0. A read without a core reset therefore never returns bit 31 without the position.
+
 ``idle`` is 1 when no pair is in the block and no reference word is waiting.
 
 Resets
@@ -204,6 +209,8 @@ A core reset alone:
 - holds ``pred_ready``, ``decision_ready``, ``return_valid`` and ``ref_valid`` low from the second core_clk edge after ``core_rst_n`` falls until after it rises.
 
 A register access that meets a core reset waits and completes after the reset ends. It is done exactly once, in full, with the reset values in place.
+
+A read whose data is still on its way to ``reg_rdata`` when a core reset begins, that is after the core_clk edge that took the register and before reg_clk takes the data, returns undefined data: the held read data is cleared by the core reset while it is sampled, so some bits may hold the register and others 0. This holds for every register. Software that resets the core reads again after the reset.
 
 A register reset alone:
 

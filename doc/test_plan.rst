@@ -273,3 +273,154 @@ Known weaknesses
 - ``scan_in`` and ``scan_out`` are not exercised, because the chains exist only after layout and ``scan_out`` is 0 in the RTL. Capture is checked through the functional ports alone, and shift not at all. In the RTL the clocks of groups 1 and 2 drive no flop, and group 3 clocks only the register domain.
 - The above-decision store's highest address (DR-2) is not visible at the ports. It is reached only through the 120-pair rows of ``workload`` and ``mixed_rows``.
 - The throughput figure comes from the all-intra workload with the reference port always ready. Other mixes print no figure.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ERROR_POSITION register (doc/interface.rst, Header check and restart). The bench and model changes for it are the patch ``eco/verification.patch``, which ``make eco-src`` applies after ``eco/rtl.patch`` to the copy of the sources in build/eco/src. The files in ``tb/`` and ``model/`` stay those of release 1.0 and still run against the 1.0 RTL. The new checks were written from the interface text, not from the RTL patch, and live in the twelve existing runs.
+
+Header model
+~~~~~~~~~~~~
+
+The model gains ``dbf_header_check``. The bench feeds it every decision word that the block takes at the port, together with PICTURE_SIZE as the bench last wrote it. It counts pairs in raster order, copies the size at a first-pair header that passes, checks each header as the interface gives, and keeps the column, row and header of the first mismatch. Later words are ignored until a core reset or a restart clears it. ``self_check()`` adds three hand-worked cases: pair 1 of a second 2 x 1 picture with ``pair_x`` 0 (0x8000_0001), a later mismatch that leaves that value, and a block word lost in pair 0 (0x8100_0000).
+
+The block checks a header some cycles after taking it, and a top header can wait for a free bank, so a read is compared with the model's failure only after STATUS has shown ``header_error``. Before that, and after a restart or core reset, the read must be 0. Each header-error run also checks that the model failed at the place the run was planned for, so that a change to the stimulus cannot quietly move the failure to column 0, row 0.
+
+New checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - check
+     - run
+     - case
+   * - the failure's column, row and header, bit 31, and 0 in every other bit
+     - ``restart``
+     - pair 3 of a 3 x 2 picture with a wrong ``pair_x``: column 0, row 1, first header (0x8001_0000)
+   * -
+     - ``dropped_word``
+     - a block word of pair 5 left out, so a block word stands where the second header belongs: column 1, row 1, second header (0x8101_0001)
+   * -
+     - ``reg_reset``
+     - pair 7 of a 6 x 4 picture with a wrong ``pair_x``: column 1, row 1, first header (0x8001_0001)
+   * -
+     - ``core_reset``
+     - the first word after a core reset in mid-pair, twice: column 0, row 0, first header (0x8000_0000)
+   * - a later mismatch in discard leaves the register unchanged
+     - ``restart``
+     - pair 5's header carries a wrong ``pair_y`` too. The register is read again after both streams have drained.
+   * - 0 before a failure, after clean pictures and after every restart
+     - ``restart``, ``dropped_word``, ``core_reset``
+     - 
+   * - a register reset alone keeps the failure
+     - ``reg_reset``
+     - register reset in the middle of the pair 7 discard. The first access, in the first reg_clk cycle after the reset ends, must read 0x8001_0001, and STATUS.header_error must still be 1.
+   * - a core reset clears it
+     - ``reg_reset``, ``core_reset``
+     - a core reset in the same discard, then the first access reads 0 and STATUS.header_error 0. ``core_reset`` reads it in the first access after each of its four resets in mid-traffic and after a reset in its own discard.
+   * - 0 after the initial reset
+     - every run
+     - ``check_reset_values`` reads ERROR_POSITION first
+   * - read-only, low address bits ignored
+     - ``dropped_word``, ``settings``
+     - a write of 0 with a failure held leaves it, and 0x0033 reads the same. ``settings`` writes 0xFFFF_FFFF with no failure and reads 0. Its unlisted-address check moves to 0x0034.
+   * - a read at the failing edge returns 0 or the whole failure
+     - ``restart``
+     - 30 trials after the clean pictures. Each releases a block word in place of pair 0's second header 0 to 116 ns after a reg_clk edge, in 4 ns steps, and reads ERROR_POSITION with a request that rises after the third edge. Every read must be 0 or 0x8100_0000, and both must occur. The release moves the failing edge over every core_clk edge around the read's sampling edge. 16 reads returned 0 and 14 the failure, the last at a release of 52 ns.
+
+One change to the bench is not about the register. ``clear_encoder`` now also withdraws the beat and the decision word still offered. In the 1.0 bench these stayed offered through a core reset and were taken as the first words of the next picture, which then lost its own first words. The header model showed that two of the three pictures that follow the first resets of ``core_reset`` began with a header error and ran in discard. Those pictures have no required words, so the run passed. With the change they run without an error. The bench in ``tb/`` keeps the 1.0 behaviour.
+
+The added reads draw on the bench's random sequence, so every run's pictures differ from those of 1.0.
+
+Bad inputs
+~~~~~~~~~~
+
+Each check was seen to fail on a wrong copy of the 1.1 RTL, model or bench in a scratch folder under build/verif_eco, built with the bench of the patch. The wrong versions were picked by a plusarg in one build, and none is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - wrong version
+     - runs that failed
+     - failing check
+   * - position loaded one cycle after ``header_error``
+     - ``restart``
+     - the edge sweep, 0x8000_0000 at releases of 48 and 52 ns
+   * - a register reset clears it (as read)
+     - ``reg_reset``
+     - first access after the register reset, 0
+   * - a restart does not clear the position
+     - ``restart``, ``dropped_word``
+     - after the restart, 0x0001_0000 and 0x0101_0001
+   * - the position flops have no core reset
+     - ``reg_reset``
+     - first access after the core reset, 0x0001_0001
+   * - a marker word met in discard loads that word's own pair
+     - ``restart``, ``dropped_word``, ``reg_reset``, ``core_reset``
+     - in ``restart`` also the read after pair 5's header, 0x8101_0002
+   * - bit 23 for the second header
+     - ``restart``, ``dropped_word``
+     - the position, the read at 0x0033 and the edge sweep
+   * - the position of the failing word instead of the count
+     - ``restart``, ``dropped_word``, ``reg_reset``, ``core_reset``
+     - the position
+   * - a write to the register clears it (as read)
+     - ``dropped_word``
+     - the read after the write
+   * - column reset to 1
+     - every run
+     - ``check_reset_values``, and the reads after each reset of ``core_reset``
+   * - model with bit 23 for the second header
+     - every run
+     - ``self_check()``, and the planned-place and position checks
+   * - bench: edge sweep only to 20 ns
+     - ``restart``
+     - no read of 0 in the sweep
+   * - bench: reg_reset fails at pair 23, core_reset drains before its second reset
+     - ``reg_reset``, ``core_reset``
+     - ``core_reset``: the discard ended before the reset. ``reg_reset`` failed on its STATUS wait and planned place first.
+   * - bench: the restart run expects a failure before it has one
+     - ``restart``
+     - the model has no failed header
+
+The check in ``reg_reset`` that its discard is still running at the core reset was not seen to fail on its own, because the bad input there failed the run earlier. The read at 0x0033 failed only with a wrong position, since the register file does not receive the low address bits.
+
+Mutants and coverage on the patched design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench`` runs ``signoff run signoff/kiowa_dbf-eco1.toml --only lock,design,bench,mutants,coverage`` on the patched copy. Its run in build/signoff/eco_bench, on the working tree that became the commit holding this section, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - bar
+     - patched design
+   * - bench runs passed
+     - every run
+     - 17 of 17
+   * - mutants caught, main draw
+     - 85%
+     - 28 of 30 (93.3%)
+   * - mutants caught, control draw
+     - 70%
+     - 19 of 20 (95%)
+   * - lines reached
+     - 90%
+     - 99.83% (1,783 of 1,786)
+   * - branches reached
+     - 90%
+     - 99.13% (796 of 803)
+
+The survivors are the same three as in release 1.0 (20, 31 and 92, see Survivors), and the lines and branches not reached are those of release 1.0's list. Every added line and branch of the register is reached. Neither draw holds a mutant in the lines that the patch adds, so the sign-off's mutants say nothing about the new register; the wrong versions under Bad inputs stand in for them.
+
+Weaknesses of the new checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A read whose data is still on its way to ``reg_rdata`` when a core reset begins can return part of the register and part of 0 (doc/interface.rst, Resets). No run was written to start a core reset in that window, and the bench has no wire delays, so it cannot show this. It holds for every register of release 1.0 as well.
+- The register is compared with the model only after STATUS has shown ``header_error``, and must read 0 before that. The cycle in which the block sets it is checked only by the edge sweep of ``restart``, on one failing word.
+- The check in ``reg_reset`` that its discard is still running at the core reset was not seen to fail on its own (see Bad inputs).
