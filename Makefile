@@ -13,7 +13,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
 PHONY_ECO := eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
-.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra handoff handoff-1.0 eco-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
+.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra handoff handoff-1.0 eco-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
 
@@ -165,6 +165,7 @@ drc-extra: $(RESULTS)/6_final.def
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/kiowa_dbf.toml > $(BUILD)/signoff/kiowa_dbf_drc_extra.toml
 	signoff run $(BUILD)/signoff/kiowa_dbf_drc_extra.toml --only drc --out $(DRC_EXTRA)/run
 
+
 # RELEASE 1.1 ECO
 # The patches in eco/ are applied to a copy of the release 1.0 sources. The copy's design file names
 # the copied files, so that the ECO's sign-off reads them and the locked rtl/ stays as released.
@@ -254,6 +255,18 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco_layout.hash
 eco-synth: $(ECO_NETLIST)
 eco-patch: $(ECO)/patch.tcl
 eco-layout: $(ECO_RESULTS)/6_final.def
+
+# The extra DRC rules (see drc-extra) on the GDS of the release 1.1 ECO. Two parts of the extra rules had not ended after three
+# hours on release 1.0's GDS, so this copy doubles every time-out (patience 6 for 3).
+ECO_DRC_EXTRA := $(BUILD)/signoff/eco_drc_extra
+DRC_EXTRA_CORES ?= 6
+eco-drc-extra: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(ECO_DRC_EXTRA)
+	grep -q '^extra_rules = false$$' signoff/kiowa_dbf-eco1.toml
+	grep -q '^patience = 3$$' signoff/kiowa_dbf-eco1.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 6/' \
+	  signoff/kiowa_dbf-eco1.toml > $(BUILD)/signoff/kiowa_dbf-eco1_drc_extra.toml
+	signoff run $(BUILD)/signoff/kiowa_dbf-eco1_drc_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(ECO_DRC_EXTRA)/run
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views by corner, netlist, parasitics and the mode constraints for chip integration
