@@ -13,7 +13,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
 PHONY_ECO := eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
-.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra handoff handoff-1.0 eco-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
+.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra eco-picture handoff handoff-1.0 eco-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
 
@@ -267,6 +267,14 @@ eco-drc-extra: $(ECO_RESULTS)/6_final.def
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 6/' \
 	  signoff/kiowa_dbf-eco1.toml > $(BUILD)/signoff/kiowa_dbf-eco1_drc_extra.toml
 	signoff run $(BUILD)/signoff/kiowa_dbf-eco1_drc_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(ECO_DRC_EXTRA)/run
+
+# The picture of the ECO's layout, with the cells that the ECO added in red; runs/layout.png is a copy
+PICTURE := $(BUILD)/picture
+eco-picture: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(PICTURE)
+	python3 scripts/eco_cells.py $(ECO_RESULTS)/6_final.def eco1_ 'u_decision.error_' > $(PICTURE)/eco_cells.txt
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(ECO_RESULTS)/6_final.gds \
+	  -rd png=$(abspath $(PICTURE))/layout_eco.png -rd marks=$(PICTURE)/eco_cells.txt
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views by corner, netlist, parasitics and the mode constraints for chip integration
