@@ -145,7 +145,7 @@ equiv: $(RESULTS)/3_place.v
 
 # Constraints and taps of the placed design in every mode and corner
 early: $(RESULTS)/3_place.def
-	signoff run signoff/kiowa_dbf.toml --early $< --out $(BUILD)/signoff/early
+	signoff run signoff/kiowa_dbf.toml -j 4 --early $< --out $(BUILD)/signoff/early
 
 # SIGNOFF_ARGS takes --release or --record for a release run
 SIGNOFF_ARGS ?=
@@ -364,7 +364,8 @@ CI_LANE_1 = bench
 CI_LANE_2 = eco-bench
 CI_LANE_3 = check-reset test-checks place check-placed equiv early check-floorplan
 CI_STEPS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
-SIGNOFF_CORES ?= 5
+# Cores of each bench lane; the flow lane runs at four threads, so the three lanes fill 15 cores
+SIGNOFF_CORES ?= 6
 
 # Mutants run from the first testbench that passed on the RTL
 bench:
