@@ -13,3 +13,17 @@ kiowa_dbf,setup_slack_ns,0.363498
 kiowa_dbf,synth_cells,67032
 kiowa_dbf,timed_endpoints,80697
 kiowa_dbf,wire_length_um,6.70584e+06
+kiowa_dbf-eco1,bench_cycles_per_pair,438
+kiowa_dbf-eco1,cell_area_um2,1.47281e+06
+kiowa_dbf-eco1,core_area_um2,6.2746e+06
+kiowa_dbf-eco1,die_area_um2,6.386e+06
+kiowa_dbf-eco1,excepted_endpoints,516
+kiowa_dbf-eco1,exceptions,12
+kiowa_dbf-eco1,hold_slack_ns,0.058137
+kiowa_dbf-eco1,max_delays_ns,12
+kiowa_dbf-eco1,period_ns,8.333
+kiowa_dbf-eco1,power_mw,93.8374
+kiowa_dbf-eco1,setup_slack_ns,0.363467
+kiowa_dbf-eco1,synth_cells,67131
+kiowa_dbf-eco1,timed_endpoints,80823
+kiowa_dbf-eco1,wire_length_um,6.75545e+06
