@@ -147,16 +147,6 @@ equiv: $(RESULTS)/3_place.v
 early: $(RESULTS)/3_place.def
 	signoff run signoff/kiowa_dbf.toml -j 4 --early $< --out $(BUILD)/signoff/early
 
-# SIGNOFF_ARGS takes --release or --record for a release run
-SIGNOFF_ARGS ?=
-# Release 1.0 and then the ECO of release 1.1, each with its own checks
-signoff: $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
-	status=0; signoff run signoff/kiowa_dbf.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/kiowa_dbf-eco1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco1 || status=$$?; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	exit $$status
-
 # The kit's DRC with its extra rules on the final GDS, which the sign-off run leaves out at this size
 DRC_EXTRA := $(BUILD)/signoff/drc_extra
 drc-extra: $(RESULTS)/6_final.def
@@ -255,6 +245,18 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco_layout.hash
 eco-synth: $(ECO_NETLIST)
 eco-patch: $(ECO)/patch.tcl
 eco-layout: $(ECO_RESULTS)/6_final.def
+
+# SIGNING OFF BOTH RELEASES
+# It stands after the ECO's variables, which its prerequisites name.
+# SIGNOFF_ARGS takes --release or --record for a release run
+SIGNOFF_ARGS ?=
+# Release 1.0 and then the ECO of release 1.1, each with its own checks
+signoff: $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
+	status=0; signoff run signoff/kiowa_dbf.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/kiowa_dbf-eco1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco1 || status=$$?; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
 
 # The extra DRC rules (see drc-extra) on the GDS of the release 1.1 ECO. Two parts of the extra rules had not ended after three
 # hours on release 1.0's GDS, so this copy doubles every time-out (patience 6 for 3).
