@@ -37,11 +37,15 @@ def read_text(path):
 
 # SAME LAYOUT
 def check_layout(report, results):
+    # An ECO's sign-off also reads the DEF that its frozen check starts from, so the input is
+    # taken by its path in the layout's own folder, not by its name alone.
     for suffix in ("6_final.def", "6_final.gds"):
-        signed = [digest for path, digest in report["inputs"].items() if path.endswith(suffix)]
+        wanted = os.path.realpath(os.path.join(results, suffix))
+        signed = [digest for path, digest in report["inputs"].items()
+                  if path.endswith(suffix) and os.path.realpath(path) == wanted]
         if len(signed) != 1:
-            raise Fault(f"the sign-off report lists {len(signed)} inputs named {suffix}")
-        if sha256(os.path.join(results, suffix)) != signed[0]:
+            raise Fault(f"the sign-off report lists {len(signed)} inputs that are {results}/{suffix}")
+        if sha256(wanted) != signed[0]:
             raise Fault(f"{suffix} of {results} is not the one that sign-off read")
 
 
