@@ -187,7 +187,7 @@ On run 33 (run S4 at commit eb0d11a) the hold-buffer check read only names of th
 Release 1.1 layout
 ~~~~~~~~~~~~~~~~~~
 
-``make eco-own-checks`` runs the same checks on the ECO's layout (run 81), with its chain file, the reset check on the patched RTL in ``build/eco/src``, and the floorplan and scan targets on its final DEF, since the ECO has no placement stage of its own. Each writes into ``build/eco/checks``. ``make signoff`` runs them after the ECO's sign-off. The figures below are from the run of 11:00 UTC on 21 December 2026, on the run 81 that S10 read.
+``make eco-own-checks`` runs the same checks on the ECO's layout (run 81), with its chain file, the reset check on the patched RTL in ``build/eco/src``, and the floorplan and scan targets on its final DEF, since the ECO has no placement stage of its own. Each writes into ``build/eco/checks``. ``make signoff`` runs them after the ECO's sign-off. The figures below are from the run of 11:00 UTC on 21 December 2026, on the run 81 that S10 read. The run of 13:45 UTC on run 82 in the main build, after S11, gave the same figures to the last digit printed. The run inside ``make signoff`` from a fresh clone (runs/release_1_1.rst), on run 83, gave them again.
 
 ============== ============================================================================= =======
 check          figures                                                                       result

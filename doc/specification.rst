@@ -605,7 +605,7 @@ goal                target  source
 Sign-off
 --------
 
-The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S7 passed all 29 checks that apply on run 72, and S8 all 30 with the release bars (SIGNOFF PASS, runs/release_1_0.rst). Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges, pin sides and the return register's distance from its pins. The checks of doc/signoff_checks.rst pass on run 72 (Final layout), the floorplan check's return rule among them (Reconstruction). Run 33 fails that rule, with every return flop over 1 mm from its pin. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
+The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S7 passed all 29 checks that apply on run 72, and S8 all 30 with the release bars (SIGNOFF PASS, runs/release_1_0.rst). Release 1.1's ECO has its own configuration, signoff/kiowa_dbf-eco1.toml, which includes the same limits and adds the frozen table and the ECO's goals. S11 passed all 30 of its checks that apply on run 82 with the record, and S13 all 31 with the release bars on run 83, in the same ``make signoff`` from a fresh clone as S12 for release 1.0 (runs/release_1_1.rst). In S13 the ECO added 199 cells, moved none and rerouted 598 nets, against the goals of 300, 0 and 600. Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges, pin sides and the return register's distance from its pins. The checks of doc/signoff_checks.rst pass on run 72 (Final layout), the floorplan check's return rule among them (Reconstruction). Run 33 fails that rule, with every return flop over 1 mm from its pin. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
 
 Open points
 -----------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the whole top. Runs 1 to 12 are recorded in floorplan_global_route.rst, runs 13 to 23 and 34 to 78 in channel_overflow.rst, runs 22 to 31 after routing in routed_layout.rst, the first whole sign-off in signoff_first_pass.rst, runs 32, 33 and the whole sign-offs S2 to S5 in signoff_second_pass.rst, and runs 71 and 72 with the whole sign-offs S6 to S8 of release 1.0 in release_1_0.rst. Setup and hold are at the slow and fast corners. Up to global route they come from the flow's own timer with estimated parasitics. After routing they come from the sign-off command with extracted parasitics in every mode. Overflow is the global router's, in tracks, after its repairs. The DRC column counts the router's closing check, and the kit's DRC deck where the whole sign-off ran.
+Each row is one run of the whole top. Runs 1 to 12 are recorded in floorplan_global_route.rst, runs 13 to 23 and 34 to 78 in channel_overflow.rst, runs 22 to 31 after routing in routed_layout.rst, the first whole sign-off in signoff_first_pass.rst, runs 32, 33 and the whole sign-offs S2 to S5 in signoff_second_pass.rst, and runs 71 and 72 with the whole sign-offs S6 to S8 of release 1.0 in release_1_0.rst. The ECO of release 1.1 on run 72's database (runs 79 to 83, the partial sign-offs S9 and S10 and the whole sign-offs S11 to S13) is in release_1_1.rst. Setup and hold are at the slow and fast corners. Up to global route they come from the flow's own timer with estimated parasitics. After routing they come from the sign-off command with extracted parasitics in every mode. Overflow is the global router's, in tracks, after its repairs. The DRC column counts the router's closing check, and the kit's DRC deck where the whole sign-off ran.
 
 ===== ============= ============ =========== ========== ========= ============ =========== ==================
 run   netlist       stage        setup WNS   setup TNS  hold WNS  overflow     DRC         cell area
@@ -30,6 +30,18 @@ S4    f6b9ea1       sign-off     0.250 ns    0.000 ns   0.048 ns  1,401        0
 71    f6b9ea1       timing ECO   not read    not read   not read  12           0 (router)  not read
 72    f6b9ea1       timing ECO   see S7      see S7     see S7    17           0 (router)  1.471 mm2
 S7    f6b9ea1       sign-off     0.363 ns    0.000 ns   0.058 ns  17           0 (deck)    1.471 mm2
+79    ECO patch     function ECO not read    not read   not read  17           not run     not read
+S9    ECO patch     partial      not read    not read   not read  17           not run     not read
+80    ECO patch     function ECO not read    not read   not read  17           not run     not read
+81    ECO patch     function ECO see S10     see S10    see S10   17           0 (router)  not read
+S10   ECO patch     partial      0.363 ns    not read   0.058 ns  17           not run     not read
+82    ECO patch     function ECO see S11     see S11    see S11   17           0 (router)  1.473 mm2
+S11   ECO patch     sign-off     0.363 ns    0.000 ns   0.058 ns  17           0 (deck)    1.473 mm2
+83    ECO patch     function ECO see S13     see S13    see S13   17           0 (router)  1.473 mm2
+S12   f6b9ea1       sign-off     0.363 ns    0.000 ns   0.058 ns  17           0 (deck)    1.471 mm2
+S13   ECO patch     sign-off     0.363 ns    0.000 ns   0.058 ns  17           0 (deck)    1.473 mm2
 ===== ============= ============ =========== ========== ========= ============ =========== ==================
 
 The netlists are the synthesis of the RTL at the time given (UTC, on the day of the runs) or of the commit given. Runs 40, 47 and 65 are trial placements that are not in the committed flow (channel_overflow.rst lists all of runs 34 to 78). Run 32's overflow was first given as 1,344 tracks, the router's figure before its repairs; the column now holds the figure after them for every run from 32 on. Run 33 is run 32 after the timing ECO, and its overflow is run 32's, since the ECO routes only the nets it changes. "not read" marks a figure that the run's record does not give. Run S1 is ``make signoff`` on the main build at commit 57b0846, with the settings of run 29. Run S4 is ``make signoff`` at commit eb0d11a on run 33, whose GDS passed the kit's main DRC rules and LVS.
+
+The ECO runs read the synthesis of the patched RTL (eco/rtl.patch on the RTL of f6b9ea1) and start from run 72's routed database, whose global route they keep, so their overflow column is run 72's. Run S9 read only the frozen check of run 79, and S10 the frozen, equivalence, parasitics, electrical, slack, corners and clocks checks of run 81. S11 is the ECO's whole sign-off with the record on run 82. S12 (release 1.0 on run 72) and S13 (release 1.1 on run 83) are the two release runs of one ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone. Run 82 is ``make eco-layout`` in the main build at commit 3a7eb71, and run 83 the same from a fresh clone at commit 2d08639: both rebuilt run 72 and the ECO, and their final DEF and netlist of both layouts are byte for byte equal to each other. Runs 79 to 81 were made on a machine that was later replaced, so their files are gone.

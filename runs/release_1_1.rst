@@ -76,3 +76,49 @@ floorplan and scan targets         passed, 0 failures
 ================================== =============================================================
 
 Chain 13 gained 11 flops (810) and chain 5 three (802), 1.5% over the shortest chain of 798. The worst clock-pin slew is now at a new flop, ``u_decision.error_row[3]``, at the end of a leaf that reaches it from a full region, 87.4 ps against 54.5 ps in S7 and the limit of 150 ps.
+
+Rebuilds and whole sign-offs
+----------------------------
+
+The machine of runs 79 to 81 was replaced before the whole sign-off, so the layouts were built again from committed files.
+
+- Run 82 is ``make eco-layout`` in the main build at commit 3a7eb71 (started 11:38 UTC on 21 December 2026). It rebuilt run 72 from the RTL and then the ECO. The ECO stage's log gives run 81's figures: 183 cells of the patch, 15 register pins rewired, 80 gates swept, 16 fanout buffers, and the new flops on chains 5 and 13.
+- Run 83 is the same from a fresh clone of main at commit 7ef4a7d, inside ``make signoff SIGNOFF_ARGS=--release``. Its final DEF and netlist of both layouts are byte for byte those of run 82.
+
+Run S11 is ``signoff run signoff/kiowa_dbf-eco1.toml --record -j 8`` on run 82, beside the extra DRC rules (see below). It gave SIGNOFF PASS with 30 checks passed in 77 minutes, and wrote the ECO's 14 figures to ``runs/signoff.csv`` (commit 2b9ca6f).
+
+.. code-block:: text
+
+   PASS  frozen        7 of 7     ports, pins, pin order, outline, placement, clock tree: 0 changes
+                                  (frozen.except allows 80 placement and 14 clock tree changes)
+   PASS  goals         5 of 5     cells_added 199 (300), cells_moved 0 (0), nets_rerouted 598 (600)
+   PASS  equiv         6 of 6     12,793 of 12,793 registers proved equal to the patched synthesis
+   PASS  slack        63 of 63    setup +0.3635 ns (func, slow), hold +0.0581 ns (func, fast),
+                                  shift hold +0.0762 ns (fast), capture hold +0.0659 ns (fast)
+   PASS  clocks       36 of 36    slew 87.4 ps (typ) at u_decision.error_row[3], core_clk port skew 0.149 ns
+   PASS  power         5 of 5     93.84 mW on the workload at typ
+   PASS  ir            2 of 2     VDD 0.897% (10.8 mV), VSS 0.701% (8.41 mV), limit 1.6%
+   PASS  drc           3 of 3     590 rules of the kit's main deck, 0 markers
+   PASS  lvs          11 of 11    485,561 instances, 85,957 nets and 491 ports compared
+   PASS  routing       6 of 6     0 violations, 0 opens, 0 shorts
+   PASS  bench        17 of 17    with the ERROR_POSITION checks of eco/verification.patch
+   PASS  mutants       2 of 2     28 of 30 and 19 of 20 (survivors 20, 31, 92, as in release 1.0)
+   PASS  coverage      3 of 3     lines 99.83%, branches 99.13%
+   SIGNOFF PASS kiowa_dbf-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Against S7, the ECO added 0.7 mW of workload power (93.84 against 93.13 mW), 126 timed endpoints and 0.05 m of wire, and moved the worst func IR drop by 0.2 mV. Setup and the worst holds lie within 1 ps of release 1.0's, on the same paths.
+
+Both releases from one ``make signoff``
+---------------------------------------
+
+A fresh clone of main at commit 7ef4a7d, beside the lock (``/work/s12``, with an empty ``build`` folder), ran ``make signoff SIGNOFF_ARGS=--release`` from 13:44 UTC, beside the extra DRC rules of the main build. It synthesized the RTL and the patched copy, built run 72 and the ECO (run 83), and then:
+
+- S12, ``signoff run signoff/kiowa_dbf.toml --release`` on run 72: SIGNOFF PASS with 30 checks passed, the record check among them, which compared 16 of 16 items with S7's record, in 41 minutes. The lock check compared the project with the locked files, rtl/ among them (2 of 2).
+- the own checks of release 1.0 on run 72: reset pass, scan flush of 16 chains in 895 shifts and clock edges pass, shift skew 0.246 to 0.358 ns slow and 0.104 to 0.156 ns fast, hold buffers 1.35%, shift IR 5.50 mV on VDD and 4.51 mV on VSS at 1.25 times, 489 pins on their sides; all pass, as in S7.
+- S13, ``signoff run signoff/kiowa_dbf-eco1.toml --release`` on run 83: SIGNOFF PASS with 31 checks passed, the frozen check, the goals and the record among them (16 of 16 items against S11's record), in 48 minutes. All 126 figures of its report equal S11's but the RTL simulation time.
+- the own checks of release 1.1 on run 83: reset on the patched RTL, scan flush of 16 chains of 798 to 810 flops in 906 shifts, clock edges, shift skew 0.246 to 0.358 ns slow and 0.104 to 0.156 ns fast, hold buffers 1.35%, shift IR 42.60 mW with 5.51 mV on VDD and 4.53 mV on VSS at 1.25 times, 489 pins on their sides, floorplan and scan targets (utilization 56.3% over the L, return register 44.43 um from its pin at worst, 12,791 scan flops all on chains); all pass.
+
+The whole ``make signoff`` took 122 minutes and ended with status 0. Its layouts are byte for byte those of run 82 in the main build. ``make handoff`` then ran in the same clone at commit f89ca7d, whose only change that a build reads is the hand-off check of that commit, and it wrote the views of release 1.0 into ``build/handoff`` and of release 1.1 into ``build/eco/handoff`` (GDS, abstract, Liberty at slow, typical and fast, netlist, SPEF, the three mode SDCs, chain file, pin order, scan description with 12,791 flops on 16 chains, and sign-off's timing and IR reports, each from its own sign-off folder), with 0 checks failed for either release, and each release's 14 planted faults were all caught (0 missed), in 7 minutes.
+
+
+Two faults of the make targets showed only in this session. In a fresh clone at commit 2b9ca6f, ``make signoff`` stopped at once with no rule for ``/6_final.def``, because its prerequisites named the ECO's results folder before the Makefile set it; in the main build the layouts existed, so make never needed the rule. Commit 7ef4a7d moves the target below the ECO's variables. ``make eco-handoff`` on run 82 wrote every view and then stopped on the hand-off check "the sign-off report lists 2 inputs named 6_final.def", since the ECO's sign-off also reads release 1.0's DEF for its frozen check. Commit f89ca7d takes the signed layout by its path in the layout's folder, and the check's planted fault of another layout is still caught.
