@@ -122,3 +122,31 @@ The whole ``make signoff`` took 122 minutes and ended with status 0. Its layouts
 
 
 Two faults of the make targets showed only in this session. In a fresh clone at commit 2b9ca6f, ``make signoff`` stopped at once with no rule for ``/6_final.def``, because its prerequisites named the ECO's results folder before the Makefile set it; in the main build the layouts existed, so make never needed the rule. Commit 7ef4a7d moves the target below the ECO's variables. ``make eco-handoff`` on run 82 wrote every view and then stopped on the hand-off check "the sign-off report lists 2 inputs named 6_final.def", since the ECO's sign-off also reads release 1.0's DEF for its frozen check. Commit f89ca7d takes the signed layout by its path in the layout's folder, and the check's planted fault of another layout is still caught.
+
+Kit's extra DRC rules on the GDS of release 1.1
+-----------------------------------------------
+
+``make eco-drc-extra`` runs sign-off's DRC with ``extra_rules = true`` and every time-out doubled (patience 6) on the GDS of run 82, which is byte for byte run 83's layout. It started at 11:57 UTC, twenty minutes into the session, and ended at 15:18 UTC with **PASS drc 3 of 3**: the GDS held to the database, and 862 rules of the kit's deck, the extra rules among them, gave 0 markers.
+
+========== ================ ================ ========
+part       started (UTC)    ended (UTC)      markers
+========== ================ ================ ========
+extra1     12:12            12:54            0
+extra2     12:12            13:03            0
+wells      12:54            13:13            0
+front      13:03            13:20            0
+back       13:13            13:30            0
+extra5     13:20            13:42            0
+extra3     13:31            14:10            0
+extra4     12:12            15:07            0
+extra0     12:12            15:18            0
+========== ================ ================ ========
+
+The first 15 minutes held the GDS to the database, and four parts then ran at a time, each on one core in flat mode. extra4 holds only the latch-up rules LU.c and LU.c1 and took 2 hours 56 minutes; extra0 holds 181 rules of the wells, active, gate and implant layers and took 3 hours 6 minutes, at up to 5.2 GB. On release 1.0's GDS the same two parts had been stopped by hand after three hours (runs/release_1_0.rst), so they had been close to their end. The run was not alone on the machine: the ECO's bench ran until 12:16, S11 at 8 cores from 12:17 to 13:34, and the fresh clone's ``make signoff`` from 13:44. The machine has 15 cores. The load average read between 2 and 9.2 whenever it was sampled, the parts showed 89 to 99% of a core in the samples of ``ps``, and memory did not run short. The markers are in ``build/signoff/eco_drc_extra/run/drc``.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11900 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules
