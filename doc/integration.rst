@@ -21,7 +21,7 @@ timing at the ports          port budgets and skew as in 1.0 (core_clk port skew
 clock-pin slew, typical      87.4 ps at a new flop, against 54.5 ps                                S13
 ============================ ===================================================================== ==========
 
-The tester must take the chain file and scan description of release 1.1, because chains 5 and 13 are longer and their order changed. A load then takes 810 x 40 ns = 32.4 us. The hand-off views of release 1.1 are written by ``make handoff`` into ``build/eco/handoff`` from the ECO's own sign-off run, beside those of 1.0 in ``build/handoff``. Unless a table below says otherwise, its figures are those of release 1.0 on run 72, and the figures of 1.1 are in runs/release_1_1.rst.
+The tester must take the chain file and scan description of release 1.1, because chains 5 and 13 are longer and their order changed. A load then takes 810 x 40 ns = 32.4 us. The hand-off views of release 1.1 are written by ``make handoff`` into ``build/eco/handoff`` from the ECO's own sign-off run, beside those of 1.0 in ``build/handoff``. In the fresh clone of S12 and S13, ``make handoff`` at commit f89ca7d wrote both with 0 checks failed, and the checks caught all 14 planted faults for each release (runs/release_1_1.rst). The extra DRC rules passed on release 1.1's GDS (0 markers of 862 rules). Unless a table below says otherwise, its figures are those of release 1.0 on run 72, and the figures of 1.1 are in runs/release_1_1.rst.
 
 Outline
 -------
