@@ -150,3 +150,19 @@ The first 15 minutes held the GDS to the database, and four parts then ran at a 
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
            note: density was not checked
    deck: ran 862 KLayout rules
+
+CI
+--
+
+The test command ran from a clean clone of commit f89ca7d with an empty HOME (``.ci/run``), from 15:48 UTC, while ``make handoff`` ran in S13's clone for its first 7 minutes. It passed 9 of 9 steps in 27 minutes 1 second:
+
+========================================================= =========== ===================
+lane                                                      cores       ended after
+========================================================= =========== ===================
+release 1.0: lock, design, bench, mutants, coverage       6           23 min 14 s
+release 1.1 (patched copy): the same                      6           26 min 54 s
+reset check, check tests, placement, placed-design check,  4           about 12 min
+equivalence, early sign-off, floorplan and scan check
+========================================================= =========== ===================
+
+The patched copy's lane set the time. Its twelve bench runs had all ended 9.5 minutes after the start, yet the sign-off command reported the bench check at 1,046 s, against 566 s in release 1.0's lane; we did not trace why. The target of 20 minutes is not met.
