@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/eco.mk
+include tools/grade.mk
 
 LANES ?= 2
 NUM_CORES ?= 4
@@ -245,6 +246,119 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco_layout.hash
 eco-synth: $(ECO_NETLIST)
 eco-patch: $(ECO)/patch.tcl
 eco-layout: $(ECO_RESULTS)/6_final.def
+
+# RELEASE 1.2: THE 135 MHZ GRADE
+# The function of release 1.1 (the patched copy) as a new layout from synthesis at 7.407 ns, with
+# constraints, settings and build folders of its own. No input of a 1.0 or 1.1 stage is shared
+# with a changed file.
+GRADE := $(BUILD)/grade
+GRADE_SDC := $(wildcard flow/grade/sdc/*.sdc)
+GRADE_SETTINGS := flow/grade/config.mk $(wildcard flow/grade/scripts/*.tcl) $(GRADE_SDC) \
+  $(filter-out flow/config.mk,$(FLOW_SETTINGS)) tools/grade.mk
+
+# The design file of the patched copy at the grade's period, which the bench takes as +period_ns
+GRADE_DESIGN := $(GRADE)/src/design.json
+$(GRADE_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py
+	mkdir -p $(dir $@)
+	python3 scripts/grade_design.py $(ECO_SRC)/design.json $@
+
+# The mode constraints under the names that the frozen synthesis and round scripts read
+GRADE_SDC_ROOT := $(GRADE)/sdc_root
+$(GRADE_SDC_ROOT)/flow/sdc:
+	mkdir -p $(GRADE_SDC_ROOT)/flow
+	ln -sfn $(CURDIR)/flow/grade/sdc $@
+	ln -sfn $(CURDIR)/flow/grade $(GRADE_SDC_ROOT)/flow/grade
+
+GRADE_SYNTH := $(GRADE)/synth
+GRADE_NETLIST := $(GRADE_SYNTH)/kiowa_dbf.v
+
+$(STAMPS)/grade_synth.hash: $(ECO_SRC)/design.json FORCE
+	$(call content_stamp,$(ECO_RTL) $(GRADE_SDC) tools/synth.tcl tools/tools.mk tools/grade.mk,LANES=$(LANES) $(SYNTH_VERSION))
+
+$(GRADE_NETLIST): $(STAMPS)/grade_synth.hash | $(GRADE_SDC_ROOT)/flow/sdc
+	rm -rf $(GRADE_SYNTH)/stages
+	mkdir -p $(GRADE_SYNTH)
+	$(GRADE_SYNTHESIZE) $(GRADE_SDC_ROOT) $(CURDIR)/$@ $(CURDIR)/$(GRADE_SYNTH)/stages $(CURDIR)/$(GRADE_SYNTH)/reports \
+	  $(LANES) $(addprefix $(CURDIR)/,$(ECO_RTL)) > $(GRADE_SYNTH)/synth.log 2>&1 || { tail -30 $(GRADE_SYNTH)/synth.log; exit 1; }
+	! grep -E "SDC-[0-9]+" $(GRADE_SYNTH)/synth.log
+	grep -E "cells|area" $(GRADE_SYNTH)/reports/area.rpt | head -5
+
+grade-synth: $(GRADE_NETLIST)
+
+# GRADE LAYOUT
+GRADE_FLOW_WORK := $(GRADE)/flow
+GRADE_RESULTS := $(GRADE_FLOW_WORK)/results/ihp-sg13g2/kiowa_dbf/grade
+GRADE_CORES ?= $(NUM_CORES)
+GRADE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/grade/config.mk \
+  WORK_HOME=$(GRADE_FLOW_WORK) SYNTH_NETLIST_FILES=$(CURDIR)/$(GRADE_NETLIST) SDC_FILE=$(CURDIR)/flow/grade/sdc/layout.sdc \
+  GRADE_SDC_ROOT=$(CURDIR)/$(GRADE_SDC_ROOT) NUM_CORES=$(GRADE_CORES) $(call FLOW_KEEP_NETLIST,$(GRADE_RESULTS))
+
+$(STAMPS)/grade_floorplan.hash: $(GRADE_NETLIST) FORCE
+	$(call content_stamp,$(GRADE_NETLIST) $(GRADE_SETTINGS),$(LAYOUT_VERSION))
+
+$(GRADE_RESULTS)/2_floorplan.odb: $(STAMPS)/grade_floorplan.hash | $(GRADE_SDC_ROOT)/flow/sdc
+	mkdir -p $(GRADE_RESULTS)
+	rm -f $(GRADE_RESULTS)/1_synth.* $(GRADE_RESULTS)/2_* $(GRADE_RESULTS)/3_* $(GRADE_RESULTS)/4_* $(GRADE_RESULTS)/5_* $(GRADE_RESULTS)/6_*
+	cp $(GRADE_NETLIST) $(GRADE_RESULTS)/1_2_yosys.v
+	cp flow/grade/sdc/layout.sdc $(GRADE_RESULTS)/1_2_yosys.sdc
+	$(GRADE_FLOW) floorplan
+
+$(STAMPS)/grade_place.hash: $(GRADE_RESULTS)/2_floorplan.odb FORCE
+	$(call content_stamp,$(GRADE_RESULTS)/2_floorplan.odb $(GRADE_SETTINGS),)
+
+$(GRADE_RESULTS)/3_place.odb: $(STAMPS)/grade_place.hash
+	rm -f $(GRADE_RESULTS)/3_* $(GRADE_RESULTS)/4_* $(GRADE_RESULTS)/5_* $(GRADE_RESULTS)/6_*
+	$(GRADE_FLOW) place
+
+$(STAMPS)/grade_cts.hash: $(GRADE_RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$(GRADE_RESULTS)/3_place.odb $(GRADE_SETTINGS),)
+
+$(GRADE_RESULTS)/4_cts.odb: $(STAMPS)/grade_cts.hash
+	rm -f $(GRADE_RESULTS)/4_* $(GRADE_RESULTS)/5_* $(GRADE_RESULTS)/6_*
+	$(GRADE_FLOW) cts
+
+$(STAMPS)/grade_route.hash: $(GRADE_RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$(GRADE_RESULTS)/4_cts.odb $(GRADE_SETTINGS),)
+
+$(GRADE_RESULTS)/5_route.odb: $(STAMPS)/grade_route.hash
+	rm -f $(GRADE_RESULTS)/5_* $(GRADE_RESULTS)/6_*
+	$(GRADE_FLOW) route
+
+# The timing rounds of release 1.0, each at one mode and corner, on the grade's routed design
+GRADE_ECO_ROUNDS ?= $(ECO_ROUNDS)
+GRADE_ECO_MARGINS ?= $(ECO_MARGINS)
+
+$(STAMPS)/grade_eco.hash: $(GRADE_RESULTS)/5_route.odb FORCE
+	$(call content_stamp,$(GRADE_RESULTS)/5_route.odb $(GRADE_SETTINGS),$(GRADE_ECO_ROUNDS) $(GRADE_ECO_MARGINS))
+
+$(GRADE_RESULTS)/5_4_eco.odb: $(STAMPS)/grade_eco.hash
+	rm -f $(GRADE_RESULTS)/5_4_* $(GRADE_RESULTS)/6_*
+	cp $(GRADE_RESULTS)/5_route.odb $(GRADE_RESULTS)/5_4_eco_input.odb
+	for round in $(GRADE_ECO_ROUNDS); do \
+	  set -- $$(echo $$round | tr / ' '); \
+	  $(GRADE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/grade/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_$$1_$$2 \
+	    ECO_INPUT=$(CURDIR)/$(GRADE_RESULTS)/5_4_eco_input.odb ECO_OUTPUT=$(CURDIR)/$(GRADE_RESULTS)/5_4_eco_output.odb \
+	    ECO_WORK=$(CURDIR)/$(GRADE_FLOW_WORK)/objects/eco ECO_MODE=$$1 ECO_CORNER=$$2 ECO_REPAIR=$$3 $(GRADE_ECO_MARGINS) \
+	    > /dev/null; \
+	  mv $(GRADE_RESULTS)/5_4_eco_output.odb $(GRADE_RESULTS)/5_4_eco_input.odb || exit 1; \
+	done
+	mv $(GRADE_RESULTS)/5_4_eco_input.odb $@
+
+$(STAMPS)/grade_final.hash: $(GRADE_RESULTS)/5_4_eco.odb FORCE
+	$(call content_stamp,$(GRADE_RESULTS)/5_4_eco.odb $(GRADE_SETTINGS),)
+
+$(GRADE_RESULTS)/6_final.odb: $(STAMPS)/grade_final.hash
+	rm -f $(GRADE_RESULTS)/6_*
+	cp $(GRADE_RESULTS)/5_4_eco.odb $(GRADE_RESULTS)/6_1_fill.odb
+	cp $(GRADE_RESULTS)/5_route.sdc $(GRADE_RESULTS)/6_1_fill.sdc
+	$(GRADE_FLOW) do-6_final.sdc do-6_report do-gds
+
+grade-floorplan: $(GRADE_RESULTS)/2_floorplan.odb
+grade-place: $(GRADE_RESULTS)/3_place.odb
+grade-cts: $(GRADE_RESULTS)/4_cts.odb
+grade-route: $(GRADE_RESULTS)/5_route.odb
+grade-layout: $(GRADE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.v
+
 
 # SIGNING OFF BOTH RELEASES
 # It stands after the ECO's variables, which its prerequisites name.

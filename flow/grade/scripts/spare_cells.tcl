@@ -1,0 +1,2 @@
+# placeholder until spare cells are written
+puts "Spare cells: none yet"
