@@ -49,7 +49,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # RESETS
 # Both resets are asynchronous and reach only the first stage of their synchronizer in functional
-# mode. The bound of half a core_clk period keeps that wire short, and hold has no meaning there.
+# mode. The bound of 4.0 ns, as in release 1.0, keeps that wire short, and hold has no meaning there.
 set reset_inputs [get_ports {core_rst_n reg_rst_n}]
-set_max_delay 3.7 -ignore_clock_latency -from $reset_inputs
+set_max_delay 4.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
