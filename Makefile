@@ -360,16 +360,51 @@ grade-route: $(GRADE_RESULTS)/5_route.odb
 grade-layout: $(GRADE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.v
 
 
-# SIGNING OFF BOTH RELEASES
+# GRADE CHECKS
+# The placed design, the equivalence of its netlist, the early sign-off and the floorplan and scan
+# targets, as for release 1.0, and the utilization at the floorplan
+grade-check-placed: $(GRADE_RESULTS)/3_place.odb
+	$(CHECK_PLACED) $< flow/grade/sdc/layout.sdc $(GRADE)/checks/placed
+
+grade-equiv: $(GRADE_RESULTS)/3_place.v
+	$(EQUIVALENCE) $< $(GRADE)/equiv $(LANES) $(GRADE_SYNTH)/stages $(ECO_RTL)
+
+grade-early: $(GRADE_RESULTS)/3_place.def $(GRADE_DESIGN)
+	signoff run signoff/kiowa_dbf_135.toml -j 4 --early $< --out $(BUILD)/signoff/grade_early
+
+grade-check-floorplan: $(GRADE_RESULTS)/2_floorplan.def $(GRADE_RESULTS)/3_place.def
+	sh scripts/test_check_floorplan.sh
+	python3 scripts/check_floorplan.py --def $(GRADE_RESULTS)/2_floorplan.def --stage floorplan --config flow/grade/config.mk $(LAYOUT_LEFS)
+	python3 scripts/check_floorplan.py --def $(GRADE_RESULTS)/3_place.def --config flow/grade/config.mk \
+	  --chains $(GRADE_RESULTS)/scan_chains.txt $(LAYOUT_LEFS)
+
+# The project's checks on the grade's final layout, with the patched RTL and the grade's settings
+GRADE_CHECKS := $(GRADE)/checks
+GRADE_OWN_CHECKS = check-reset-patched check-scan check-skew check-hold check-ir check-pins check-floorplan-final
+
+grade-own-checks: $(GRADE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(GRADE_RESULTS) CHECKS=$(GRADE_CHECKS) \
+	  OWN_CHECKS="$(GRADE_OWN_CHECKS)" CHECK_SHIFT_SDC=flow/grade/sdc/shift.sdc CHECK_CONFIG=flow/grade/config.mk
+
+# The whole sign-off of the grade alone
+grade-signoff: $(GRADE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.v $(GRADE_DESIGN) $(ECO_RESULTS)/6_final.def
+	status=0; signoff run signoff/kiowa_dbf_135.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/grade || status=$$?; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	exit $$status
+
+# SIGNING OFF EVERY RELEASE
 # It stands after the ECO's variables, which its prerequisites name.
 # SIGNOFF_ARGS takes --release or --record for a release run
 SIGNOFF_ARGS ?=
-# Release 1.0 and then the ECO of release 1.1, each with its own checks
-signoff: $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
+# Release 1.0, the ECO of release 1.1 and the 135 MHz grade, each with its own checks
+signoff: $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(GRADE_RESULTS)/6_final.def \
+  $(GRADE_RESULTS)/6_final.v $(GRADE_DESIGN)
 	status=0; signoff run signoff/kiowa_dbf.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/kiowa_dbf-eco1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco1 || status=$$?; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run signoff/kiowa_dbf_135.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/grade || status=$$?; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
 
 # The extra DRC rules (see drc-extra) on the GDS of the release 1.1 ECO. Two parts of the extra rules had not ended after three
@@ -436,15 +471,19 @@ check-scan: $(CHECK_RESULTS)/6_final.v
 	$(SCAN_SIM) flush $< $(CHECK_RESULTS)/scan_chains.txt $(CHECKS)/scan
 	$(SCAN_SIM) edges $< $(CHECK_RESULTS)/scan_chains.txt $(CHECKS)/edges
 
+# The shift constraints and flow settings of the layout that the checks read
+CHECK_SHIFT_SDC = flow/sdc/shift.sdc
+CHECK_CONFIG = flow/config.mk
+
 check-skew: $(CHECK_RESULTS)/6_final.def
-	sh scripts/shift_skew.sh $< $(CHECK_RESULTS)/scan_chains.txt $(CHECKS)/skew
+	sh scripts/shift_skew.sh $< $(CHECK_RESULTS)/scan_chains.txt $(CHECKS)/skew $(CHECK_SHIFT_SDC)
 
 check-hold: $(CHECK_RESULTS)/6_final.def
 	python3 scripts/hold_buffer_area.py --def $< $(LAYOUT_LEFS) --report $(CHECKS)/hold_buffers.txt
 
 check-ir: $(CHECK_RESULTS)/6_final.def $(CHECK_RESULTS)/6_final.v
 	ACTIVITY=1 $(SCAN_SIM) flush $(CHECK_RESULTS)/6_final.v $(CHECK_RESULTS)/scan_chains.txt $(CHECKS)/ir
-	sh scripts/shift_ir.sh $< $(CHECKS)/ir/shift.saif $(CHECKS)/ir
+	sh scripts/shift_ir.sh $< $(CHECKS)/ir/shift.saif $(CHECKS)/ir $(CHECK_SHIFT_SDC)
 
 check-pins: $(CHECK_RESULTS)/6_final.def
 	python3 scripts/pin_order.py --def $< --outline flow/scripts/outline.tcl --output $(CHECKS)/pin_order.txt
@@ -467,7 +506,7 @@ check-reset-patched: $(ECO_SRC)/design.json
 	$(RESET_CHECK) $(ECO_RTL)
 
 check-floorplan-final: $(CHECK_RESULTS)/6_final.def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --chains $(CHECK_RESULTS)/scan_chains.txt $(LAYOUT_LEFS)
+	python3 scripts/check_floorplan.py --def $< --config $(CHECK_CONFIG) --chains $(CHECK_RESULTS)/scan_chains.txt $(LAYOUT_LEFS)
 
 eco-own-checks: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS) OWN_CHECKS="$(ECO_OWN_CHECKS)"
