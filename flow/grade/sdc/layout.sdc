@@ -19,9 +19,14 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # SRAM CLOCK BRANCH BEFORE THE TREE
 # The macros' clock pins hang on an early branch after group 0's mux, about 1 ns ahead of the
 # register leaves. Until that branch is built the advance is given here as latency on the pins, so
-# that placement times the SRAM input paths 1 ns shorter and the read paths 1 ns longer.
+# that placement gives the SRAM input paths 1 ns less and the read paths 1 ns more.
+# The constraints are read again once the tree is built, in the same session, so the latency
+# is taken off there and the pins are timed by the branch itself.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-  set_clock_latency -1.0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+  set_clock_latency -1.0 $sram_clock_pins
+} else {
+  unset_clock_latency $sram_clock_pins
 }
 
 # The group muxes pass either the functional clocks or the test clocks, never both at once.
