@@ -65,7 +65,7 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scripts/post_global_place.tcl
 # keeps the four group trees within the shift-skew limit of their group.
 export CTS_ARGS         = -sink_clustering_size 8 -max_skew 0.3
 export PRE_CTS_TCL      = $(FLOW_DIR)/scripts/clock_pre.tcl
-export POST_CTS_TCL     = $(FLOW_DIR)/scripts/clock_post.tcl
+export POST_CTS_TCL     = $(DESIGN_DIR)/scripts/clock_post.tcl
 # Lateness of the register branch against group 3's core tree, routed and
 # extracted less estimated at the tree stage (0.59 and 0.50 ns in runs 22 and 27)
 export REGISTER_BRANCH_BIAS = 0.55
