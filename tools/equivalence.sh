@@ -32,15 +32,59 @@ gatesyn ref --top kiowa_dbf $lib_flags -G LANES=$lanes --remove-port scan_out --
   -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 # NETLISTS WITHOUT SCAN OUTPUTS
-python3 - "$synthesized" "$work/in/synthesized.v" "$netlist" "$work/in/placed.v" <<'PY'
+# With EQUIV_SPARE_FLOPS=1 the spare cells (spare_*) are taken out of the placed copy too, since
+# their flops have no partner. Each spare flop's output may reach only scan inputs of the chain or a
+# scan output, through buffers, so nothing functional can read it; any other load fails the step.
+python3 - "${EQUIV_SPARE_FLOPS:-0}" "$synthesized" "$work/in/synthesized.v" "$netlist" "$work/in/placed.v" <<'PY'
 import re, sys
-for source, target in zip(sys.argv[1::2], sys.argv[2::2]):
+spares = sys.argv[1] == "1"
+for source, target in zip(sys.argv[2::2], sys.argv[3::2]):
     text = open(source).read()
     head, body = text.split(";", 1)
     head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", head)
     body, count = re.subn(r"\boutput\s+(\[15:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", body, count=1)
     if count != 1:
         sys.exit("no scan_out declaration in " + source)
+    if spares and target.endswith("placed.v"):
+        cells = list(re.finditer(r"\n\s*(\w+)\s+(\\?[\w.$\[\]]+)\s*\((.*?)\);", body, re.S))
+        spare_cells = [cell for cell in cells if cell.group(2).startswith("spare_")]
+        if not spare_cells:
+            sys.exit("no spare cells in " + source)
+        # Loads of each net, and the output net of each buffer or inverter
+        loads = {}
+        repeaters = {}
+        for cell in cells:
+            if cell.group(2).startswith("spare_"):
+                continue
+            pins = dict((pin, net) for pin, net in re.findall(r"\.(\w+)\(\s*([^)\s]*)\s*\)", cell.group(3)))
+            for pin, net in pins.items():
+                if pin not in ("X", "Y", "Q"):
+                    loads.setdefault(net, []).append((cell.group(2), pin))
+            if re.match(r"sg13g2_(buf|inv|dlygate)", cell.group(1)):
+                repeaters[cell.group(2)] = pins.get("X", pins.get("Y"))
+        for left, right in re.findall(r"\bassign\s+(.*?)\s*=\s*(.*?)\s*;", body):
+            loads.setdefault(right, []).append((left, "assign"))
+        flops = 0
+        for cell in spare_cells:
+            if not cell.group(1).startswith("sg13g2_sdfrbp"):
+                continue
+            flops += 1
+            nets = [re.search(r"\.Q\(\s*([^)\s]*)\s*\)", cell.group(3)).group(1)]
+            while nets:
+                for load, pin in loads.get(nets.pop(), []):
+                    if load in repeaters and pin == "A":
+                        nets.append(repeaters[load])
+                    elif pin != "SCD" and not (pin == "assign" and load.startswith("scan_out")):
+                        sys.exit(f"spare flop {cell.group(2)} drives {load} pin {pin}")
+        for cell in reversed(spare_cells):
+            body = body[:cell.start()] + body[cell.end():]
+        # The chain inputs that the spare flops drove are held at 0 instead, which scan_en at 0 hides
+        held = ""
+        for cell in spare_cells:
+            if cell.group(1).startswith("sg13g2_sdfrbp"):
+                held += "\n assign " + re.search(r"\.Q\(\s*([^)\s]*)\s*\)", cell.group(3)).group(1) + " = 1'b0;"
+        body = re.sub(r"\n\s*endmodule", held + "\nendmodule", body, count=1)
+        print(f"spare cells taken out of the placed copy: {len(spare_cells)}, {flops} of them flops")
     open(target, "w").write(head + ";" + body)
 PY
 
