@@ -367,7 +367,7 @@ grade-check-placed: $(GRADE_RESULTS)/3_place.odb
 	$(CHECK_PLACED) $< flow/grade/sdc/layout.sdc $(GRADE)/checks/placed
 
 grade-equiv: $(GRADE_RESULTS)/3_place.v
-	$(EQUIVALENCE) $< $(GRADE)/equiv $(LANES) $(GRADE_SYNTH)/stages $(ECO_RTL)
+	EQUIV_SPARE_FLOPS=1 $(EQUIVALENCE) $< $(GRADE)/equiv $(LANES) $(GRADE_SYNTH)/stages $(ECO_RTL)
 
 grade-early: $(GRADE_RESULTS)/3_place.def $(GRADE_DESIGN)
 	signoff run signoff/kiowa_dbf_135.toml -j 4 --early $< --out $(BUILD)/signoff/grade_early
