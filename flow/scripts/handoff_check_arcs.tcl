@@ -16,7 +16,7 @@ link_design $name
 read_spef $folder/${name}_nominal.spef
 
 set ::clock_tree_built 1
-read_sdc flow/sdc/handoff.sdc
+read_sdc $::handoff_sdc_dir/handoff.sdc
 set_propagated_clock [all_clocks]
 
 # PIN-REFERRED CONSTRAINTS

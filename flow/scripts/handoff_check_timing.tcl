@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] handoff_common.tcl]
+
 set name $::env(DESIGN_NAME)
 set folder $::env(HANDOFF_DIR)
 set corners {slow typ fast}
@@ -21,7 +23,7 @@ close $file
 read_verilog $probe
 link_design probe
 
-set period 8.333
+set period $::handoff_core_clk_period
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_propagated_clock [all_clocks]
 report_edges -from u_block/core_clk -to u_block/return_valid

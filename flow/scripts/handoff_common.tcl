@@ -1,3 +1,14 @@
+# CONSTRAINTS OF THE LAYOUT
+# Releases 1.0 and 1.1 take these; the 135 MHz grade sets its own folder and core_clk period.
+set ::handoff_sdc_dir flow/sdc
+if {[info exists ::env(HANDOFF_SDC_DIR)]} {
+  set ::handoff_sdc_dir $::env(HANDOFF_SDC_DIR)
+}
+set ::handoff_core_clk_period 8.333
+if {[info exists ::env(HANDOFF_CORE_CLK_PERIOD)]} {
+  set ::handoff_core_clk_period $::env(HANDOFF_CORE_CLK_PERIOD)
+}
+
 # CORNER LIBRARIES
 # The cells' fast corner is at -40 C and the SRAMs' at -55 C, as the platform gives them.
 set ::handoff_cell_library {

@@ -17,7 +17,7 @@ read_spef $::env(HANDOFF_DIR)/${name}_nominal.spef
 # The mode's file is read behind the built tree and written out flat, with the procedure's reference
 # pins resolved, so that the written file needs neither the procedure nor the files it sources.
 set ::clock_tree_built 1
-read_sdc flow/sdc/$mode.sdc
+read_sdc $::handoff_sdc_dir/$mode.sdc
 write_sdc -digits 4 $::env(HANDOFF_DIR)/${name}_$mode.sdc
 
 # PORT SLACK RECORD

@@ -8,7 +8,7 @@ read_spef $::env(HANDOFF_DIR)/${name}_nominal.spef
 
 # One corner a session, because with several loaded the fast view takes the slow clock-to-output.
 set ::clock_tree_built 1
-read_sdc flow/sdc/handoff.sdc
+read_sdc $::handoff_sdc_dir/handoff.sdc
 set_propagated_clock [all_clocks]
 puts "$corner: worst setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
