@@ -142,21 +142,22 @@ def read_chain_file(path):
 def write_description(args):
     chains = read_chain_file(args.chains)
     netlist = read_netlist(args.netlist)
-    settings = {mode: case_values(f"flow/sdc/{mode}.sdc") for mode in MODES}
-    edges = {mode: phase_edges(f"flow/sdc/{mode}.sdc") for mode in MODES}
-    phases = scan_port_phases("flow/sdc/scan_ports.sdc")
+    folder = args.sdc_dir
+    settings = {mode: case_values(f"{folder}/{mode}.sdc") for mode in MODES}
+    edges = {mode: phase_edges(f"{folder}/{mode}.sdc") for mode in MODES}
+    phases = scan_port_phases(f"{folder}/scan_ports.sdc")
 
     lines = ["# Kiowa-DBF scan description for the tester",
              "",
              "[settings]",
-             "# mode     test_mode  scan_en  (case analysis of flow/sdc/func.sdc, shift.sdc and capture.sdc)"]
-    settings["func"] = case_values("flow/sdc/func.sdc")
+             f"# mode     test_mode  scan_en  (case analysis of {folder}/func.sdc, shift.sdc and capture.sdc)"]
+    settings["func"] = case_values(f"{folder}/func.sdc")
     for mode in ("func", "shift", "capture"):
         lines.append(f"{mode:10s} {settings[mode]['test_mode']:9d}  {settings[mode]['scan_en']:7d}")
     lines += ["",
               "[pulses]",
               "# test_clk pulses are counted from 0 after test_mode rises; a phase passes the pulses whose",
-              "# count modulo 4 is given (generated clock edges of flow/sdc/shift.sdc and capture.sdc)"]
+              f"# count modulo 4 is given (generated clock edges of {folder}/shift.sdc and capture.sdc)"]
     for mode in MODES:
         for phase, numbers in sorted(edges[mode].items()):
             lines.append(f"{mode:10s} {phase}  pulse {(numbers[0] - 1) // 2} of every 4")
@@ -282,6 +283,7 @@ def main():
     parser.add_argument("command", choices=("write", "check"))
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", help="chain file of the layout, for write")
+    parser.add_argument("--sdc-dir", default="flow/sdc", help="mode constraints of the layout, for write")
     parser.add_argument("--output", help="scan description, for write")
     parser.add_argument("--description", help="scan description, for check")
     parser.add_argument("--handoff", help="hand-off folder with the mode SDCs, for check")
