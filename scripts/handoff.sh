@@ -1,12 +1,15 @@
 #!/bin/sh
 # Words: the layout's results folder, the hand-off folder, the sign-off folder of the same layout.
 # LAYOUT_RUN is the layout tool's command line, as tools/tools.mk gives it, and HANDOFF_SHIFT_IR
-# the output folder of the shift IR check.
+# the output folder of the shift IR check. HANDOFF_SDC_DIR and HANDOFF_CORE_CLK_PERIOD give the
+# layout's mode constraints and core_clk period, flow/sdc and 8.333 ns unless set, and
+# HANDOFF_SPARE_CELLS=1 requires the layout's spare cell list.
 set -u
 layout=$1
 out=$2
 signoff=$3
 shift_ir=${HANDOFF_SHIFT_IR:-build/checks/ir}
+sdc_dir=${HANDOFF_SDC_DIR:-flow/sdc}
 name=kiowa_dbf
 : "${LAYOUT_RUN:?LAYOUT_RUN must name the layout tool}"
 : "${FLOW_HOME:?FLOW_HOME must name the stock flow}"
@@ -16,6 +19,8 @@ export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/ihp-sg13g2}
 export HANDOFF_DATABASE=$layout/6_final.odb
 export HANDOFF_DIR=$out
 export HANDOFF_LOGS=$out/logs
+export HANDOFF_SDC_DIR=$sdc_dir
+export HANDOFF_CORE_CLK_PERIOD=${HANDOFF_CORE_CLK_PERIOD:-8.333}
 threads=${HANDOFF_THREADS:-4}
 
 mkdir -p "$HANDOFF_LOGS"
@@ -43,6 +48,23 @@ own() {
   return $status
 }
 
+echo "constraints from $sdc_dir, core_clk at $HANDOFF_CORE_CLK_PERIOD ns"
+
+# SPARE CELLS
+# Releases 1.0 and 1.1 have none, so their layouts hold no list.
+spare=$layout/spare_cells.txt
+if [ "${HANDOFF_SPARE_CELLS:-0}" = 1 ] && [ ! -s "$spare" ]; then
+  echo "FAULT $spare is missing or empty, and this layout must list its spare cells"
+  echo "FAILED spare cells"
+  exit 1
+fi
+if [ -f "$spare" ]; then
+  cp "$spare" "$out/${name}_spare_cells.txt" || exit 1
+  echo "spare cells: $(grep -c . "$spare") lines from $spare"
+else
+  echo "spare cells: none listed in $layout, and none required"
+fi
+
 # VIEWS
 cp "$layout/6_final.gds" "$out/$name.gds" || exit 1
 cp "$layout/scan_chains.txt" "$out/${name}_scan_chains.txt" || exit 1
@@ -54,7 +76,7 @@ for mode in func shift capture; do
   HANDOFF_MODE=$mode session sdc_$mode flow/scripts/handoff_sdc.tcl || exit 1
 done
 own scan scripts/handoff_scan.py write --netlist "$out/$name.v" --chains "$layout/scan_chains.txt" \
-  --output "$out/${name}_scan.txt" || exit 1
+  --sdc-dir "$sdc_dir" --output "$out/${name}_scan.txt" || exit 1
 
 # SIGN-OFF REPORTS
 # Timing and IR come from the sign-off run of this layout and the shift IR check, never timed again here.

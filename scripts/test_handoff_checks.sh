@@ -2,6 +2,7 @@
 # Words: a hand-off folder whose checks passed, a scratch folder, and the layout's results folder, the
 # sign-off folder and the shift IR folder that it was made from.
 # Each check of the hand-off must fail on a copy of the views with one fault put in.
+# HANDOFF_SDC_DIR, HANDOFF_CORE_CLK_PERIOD and HANDOFF_SPARE_CELLS are those the views were written with.
 set -u
 good=$(readlink -f "$1")
 scratch=$2
@@ -9,6 +10,8 @@ results=$3
 signoff=$4
 shift_ir=$5
 name=kiowa_dbf
+sdc_dir=${HANDOFF_SDC_DIR:-flow/sdc}
+threads=${HANDOFF_THREADS:-4}
 : "${LAYOUT_RUN:?LAYOUT_RUN must name the layout tool}"
 : "${FLOW_HOME:?FLOW_HOME must name the stock flow}"
 export DESIGN_NAME=$name
@@ -34,7 +37,7 @@ expect_fault() {
   script=$3
   shift 3
   log=$case_dir/check.log
-  if env HANDOFF_DIR="$case_dir" HANDOFF_LOGS="$case_dir/logs" "$@" $LAYOUT_RUN -threads 4 "$script" > "$log" 2>&1; then
+  if env HANDOFF_DIR="$case_dir" HANDOFF_LOGS="$case_dir/logs" "$@" $LAYOUT_RUN -threads "$threads" "$script" > "$log" 2>&1; then
     echo "MISSED $label: the check passed"
     missed=$((missed + 1))
   elif ! grep -q "$fault" "$log"; then
@@ -79,16 +82,16 @@ expect_fault sdc_reference "port slack" flow/scripts/handoff_check_netlist.tcl H
 
 fresh sdc_source
 rm "$case_dir/${name}_func.sdc"
-{ cat "$good/${name}_func.sdc"; echo "source flow/sdc/boundary.sdc"; } > "$case_dir/${name}_func.sdc"
+{ cat "$good/${name}_func.sdc"; echo "source $sdc_dir/boundary.sdc"; } > "$case_dir/${name}_func.sdc"
 expect_fault sdc_source "sources another file" flow/scripts/handoff_check_netlist.tcl HANDOFF_MODE=func
 
-# Words: case name, expected text of its fault, then the script and its arguments
-expect_own_fault() {
+# Words: case name, expected text of its fault, then the command and its arguments
+expect_failure() {
   label=$1
   fault=$2
   shift 2
   log=$case_dir/check.log
-  if python3 "$@" > "$log" 2>&1; then
+  if "$@" > "$log" 2>&1; then
     echo "MISSED $label: the check passed"
     missed=$((missed + 1))
   elif ! grep -q "$fault" "$log"; then
@@ -98,6 +101,14 @@ expect_own_fault() {
   else
     echo "caught $label: $(grep -m1 "$fault" "$log")"
   fi
+}
+
+# Words: case name, expected text of its fault, then the script and its arguments
+expect_own_fault() {
+  label=$1
+  fault=$2
+  shift 2
+  expect_failure "$label" "$fault" python3 "$@"
 }
 
 # TIMING VIEWS AGAINST THE NETLIST
@@ -184,6 +195,21 @@ fresh ir_tap
 awk '$1 == "VDD" && !moved {$3 += 10; $5 += 10; moved = 1} {print}' "$good/logs/supply_taps.txt" > "$case_dir/logs/supply_taps.txt"
 expect_own_fault ir_tap "the shift IR sources of VDD" scripts/handoff_signoff.py --signoff "$signoff" --results "$results" \
   --shift-ir "$shift_ir" --taps "$case_dir/logs/supply_taps.txt" --out "$case_dir"
+
+# SPARE CELLS
+# Only a layout that must list its spare cells has this case. The list is left out of a folder of
+# links to the layout's files, and the driver must stop on it before it writes a view.
+if [ "${HANDOFF_SPARE_CELLS:-0}" = 1 ]; then
+  fresh spare_cells_missing
+  mkdir "$case_dir/layout"
+  for file in "$results"/*; do
+    if [ "$(basename "$file")" != spare_cells.txt ]; then
+      ln -s "$(readlink -f "$file")" "$case_dir/layout/"
+    fi
+  done
+  expect_failure spare_cells_missing "spare_cells.txt is missing" \
+    env HANDOFF_SHIFT_IR="$shift_ir" sh scripts/handoff.sh "$case_dir/layout" "$case_dir/views" "$signoff"
+fi
 
 echo "$missed faults missed"
 if [ $missed -ne 0 ]; then
