@@ -14,7 +14,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
 PHONY_ECO := eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
-.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra eco-picture handoff handoff-1.0 eco-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
+.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra eco-picture handoff handoff-1.0 eco-handoff grade-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
 
@@ -447,9 +447,20 @@ eco-handoff: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(SDC) flow/s
 	LAYOUT_RUN="$(LAYOUT_RUN)" sh scripts/test_handoff_checks.sh $(ECO_HANDOFF) $(ECO_HANDOFF)/tests $(ECO_RESULTS) $(BUILD)/signoff/eco1 \
 	  $(ECO_CHECKS)/ir
 
+# Release 1.2: the grade's views from its own constraints, sign-off run and checks, with its spare cells
+GRADE_HANDOFF := $(GRADE)/handoff
+GRADE_HANDOFF_SETTINGS = HANDOFF_SDC_DIR=flow/grade/sdc HANDOFF_CORE_CLK_PERIOD=7.407 HANDOFF_SPARE_CELLS=1
+grade-handoff: $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.def $(GRADE_SDC) $(wildcard flow/scripts/handoff_*.tcl) \
+  flow/scripts/outline.tcl scripts/handoff.sh $(wildcard scripts/handoff_*.py)
+	LAYOUT_RUN="$(LAYOUT_RUN)" HANDOFF_SHIFT_IR=$(GRADE_CHECKS)/ir $(GRADE_HANDOFF_SETTINGS) \
+	  sh scripts/handoff.sh $(GRADE_RESULTS) $(GRADE_HANDOFF) $(BUILD)/signoff/grade
+	LAYOUT_RUN="$(LAYOUT_RUN)" $(GRADE_HANDOFF_SETTINGS) sh scripts/test_handoff_checks.sh $(GRADE_HANDOFF) $(GRADE_HANDOFF)/tests \
+	  $(GRADE_RESULTS) $(BUILD)/signoff/grade $(GRADE_CHECKS)/ir
+
 handoff:
 	$(MAKE) --no-print-directory handoff-1.0
 	$(MAKE) --no-print-directory eco-handoff
+	$(MAKE) --no-print-directory grade-handoff
 
 # PROJECT CHECKS
 # What sign-off does not measure, on the final layout, and each check's own test on its bad input.
