@@ -307,9 +307,13 @@ file                             contents                                       
 ``ir/``                          ``functional.txt``, sign-off's static drop per rail with   func, shift
                                  its taps and worst nodes, and ``shift.txt``, the same
                                  from our own shift IR check
+``kiowa_dbf_spare_cells.txt``    the layout's spare cell list, copied; only the 135 MHz     all
+                                 grade has one
 ================================ ========================================================== ===================
 
 The timing and IR reports are not made again for the hand-off. They are copied from the sign-off run of the same layout and from our shift IR check, and the step fails on a missing report, on a sign-off that read another DEF or GDS, and on a shift IR check of another DEF or with sources away from the database's taps. ``logs/`` holds the log of every session and the port slack lists that the checks compare. The corners are those of the platform's Liberty: slow at 1.08 V and 125 C, typical at 1.2 V and 25 C, and fast at 1.32 V, with the cells at -40 C and the SRAMs at -55 C.
+
+The 135 MHz grade (release 1.2) is handed off by ``make grade-handoff`` into ``build/grade/handoff``, which ``make handoff`` runs after the two releases. The same scripts write and check its views from its own mode constraints in ``flow/grade/sdc``, with core_clk at 7.407 ns in the Liberty check's probe, from its sign-off folder ``build/signoff/grade`` and from its shift IR check in ``build/grade/checks/ir``. The grade's layout must list its spare cells, and its hand-off stops when ``spare_cells.txt`` is missing or empty in the layout's folder.
 
 In run 72's final GDS, of which ``kiowa_dbf.gds`` is a copy, the notch holds no shape on any layer but the block's boundary rectangle (layer 189/4), which covers the whole bounding box. We read this once with KLayout, and ``make handoff`` does not check it.
 
@@ -329,7 +333,7 @@ Timing views
 
 Each Liberty view holds the block as one cell, timed in the functional mode on the routed netlist with the nominal parasitics. Its arcs are the setup and hold of each input, the clock-to-output of each output, the clock tree's insertion delay and the minimum period and pulse width of each clock.
 
-The views are written from ``flow/sdc/handoff.sdc``. It holds the clocks and case analysis of ``func.sdc`` and its port budgets and exceptions, but no driving cell, load, derate or uncertainty, which the chip applies to the views itself. On run 33 a slow view written with a driving cell in its constraints came out byte for byte the same as the one without, and this was not tried again on run 72. Each corner is written in a session of its own, because with several corners loaded the fast view takes the slow corner's clock-to-output, which would hide hold misses at the top. A scan input's arcs are related to the clock of the flop it feeds. In run 72's views ``scan_in[13]`` is therefore related to ``reg_clk``, because chain 13 begins on a register-domain flop, and the other fifteen scan inputs to ``core_clk``.
+The views are written from ``flow/sdc/handoff.sdc``, and the grade's from ``flow/grade/sdc/handoff.sdc``. It holds the clocks and case analysis of ``func.sdc`` and its port budgets and exceptions, but no driving cell, load, derate or uncertainty, which the chip applies to the views itself. On run 33 a slow view written with a driving cell in its constraints came out byte for byte the same as the one without, and this was not tried again on run 72. Each corner is written in a session of its own, because with several corners loaded the fast view takes the slow corner's clock-to-output, which would hide hold misses at the top. A scan input's arcs are related to the clock of the flop it feeds. In run 72's views ``scan_in[13]`` is therefore related to ``reg_clk``, because chain 13 begins on a register-domain flop, and the other fifteen scan inputs to ``core_clk``.
 
 The insertion delays of a rising clock in the views of run 72, at the smallest input slew, are these:
 
@@ -388,7 +392,8 @@ sign-off reports      the sign-off run read this layout's DEF and GDS and has se
 - two neighbouring west pins swapped in the pin order file, and ``return_data[7]`` left out of it,
 - two flops of chain 5 swapped in the scan description, and chain 4 given the phase of group 0,
 - a sign-off folder with a report missing, and a sign-off of another DEF,
-- a VDD tap moved 10 um in the list that feeds the IR reports.
+- a VDD tap moved 10 um in the list that feeds the IR reports,
+- for the grade alone, a layout folder without its spare cell list.
 
 On run 72's views every check passed and each of the 14 faults was caught. The Liberty check read these arcs:
 

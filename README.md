@@ -96,7 +96,7 @@ The test command, which CI runs from a clean checkout, is:
 
 It runs, in three lanes side by side, the sign-off command on the lock, the design description, the testbench, the mutants and coverage of release 1.0 and, in a lane of its own, of the patched copy of release 1.1, the four-state reset check, every project check against its bad input, the flow through global placement with the placed-design check, the equivalence proof of the placed netlist against the RTL, the early sign-off of the placed design in every mode and corner, and the floorplan and scan check.
 
-`make signoff` rebuilds everything from the RTL to both routed GDS files, release 1.0's with its timing ECO and then release 1.1's ECO on it, and runs the whole sign-off and the project's own checks on each: `signoff/kiowa_dbf.toml` into `build/signoff/full` and `signoff/kiowa_dbf-eco1.toml` into `build/signoff/eco1`. `SIGNOFF_ARGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars and compares each figure with that record; the sign-off command will not do both in one run. `make handoff` writes the views for chip integration (GDS, abstract, timing views at three corners, netlist, parasitics, the mode constraints, the chain file, the pin order, the scan description and sign-off's timing and IR reports) of release 1.0 into `build/handoff` and of release 1.1 into `build/eco/handoff`, each from its own sign-off folder, and checks them. `make drc-extra` and `make eco-drc-extra` run the kit's DRC with its extra rules on the GDS of release 1.0 and 1.1, which takes hours. `make eco-bench` runs the bench, mutants and coverage on the patched copy alone. Stages are redone when the content of their inputs changes. The flow runs at four threads by default, and a run repeats exactly at the same count.
+`make signoff` rebuilds everything from the RTL to both routed GDS files, release 1.0's with its timing ECO and then release 1.1's ECO on it, and runs the whole sign-off and the project's own checks on each: `signoff/kiowa_dbf.toml` into `build/signoff/full` and `signoff/kiowa_dbf-eco1.toml` into `build/signoff/eco1`. `SIGNOFF_ARGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars and compares each figure with that record; the sign-off command will not do both in one run. `make handoff` writes the views for chip integration (GDS, abstract, timing views at three corners, netlist, parasitics, the mode constraints, the chain file, the pin order, the scan description and sign-off's timing and IR reports) of release 1.0 into `build/handoff`, of release 1.1 into `build/eco/handoff` and of the 135 MHz grade, with its spare cell list, into `build/grade/handoff`, each from its own sign-off folder and constraints, and checks them. `make drc-extra` and `make eco-drc-extra` run the kit's DRC with its extra rules on the GDS of release 1.0 and 1.1, which takes hours. `make eco-bench` runs the bench, mutants and coverage on the patched copy alone. Stages are redone when the content of their inputs changes. The flow runs at four threads by default, and a run repeats exactly at the same count.
 
 The project needs the installed sign-off command (`signoff`, version 1.6d), OpenROAD-flow-scripts with the IHP SG13G2 platform, the IHP SG13G2 PDK, Verilator, OpenROAD, KLayout, ImageMagick (for the picture) and `patch`. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are given in [tools/README.rst](tools/README.rst).
 
