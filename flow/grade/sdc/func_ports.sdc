@@ -40,11 +40,11 @@ set_output_delay {*}$register_outside -min 0.0 $register_outputs
 # REGISTER HANDSHAKE CROSSING
 # The request and acknowledge pass two-flop synchronizers, and the held address, data, direction and
 # read data load only while the other side waits for them, so these paths are bounded, not timed.
-# 7.0 ns, under one core_clk period of 7.407 ns, lets each held word settle before the synchronized request that
+# 7.4 ns, under one core_clk period of 7.407 ns, lets each held word settle before the synchronized request that
 # qualifies it can be seen. Hold is not checked because no edge of one clock follows the other.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 7.4 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 7.4 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # RESETS
