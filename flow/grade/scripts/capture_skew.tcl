@@ -1,11 +1,15 @@
-# CAPTURE FLOPS CLOCKED LATER
+# LATER CLOCKS FOR CAPTURE ROWS AND THE PAIR COUNTER
 # The SRAM branch reaches the macros 0.4 to 0.6 ns before the register
 # leaves, not the planned 1 ns, and at 7.407 ns the read paths missed by up to
 # 0.11 ns after routing (run 87). The capture flops pass their data on with
 # more than 1 ns to spare, so those on each leaf get a buffer of their own in
-# front of their clock pins, which takes that leaf about 0.15 ns later.
+# front of their clock pins, which takes them 0.3 to 0.4 ns later.
+# The writer's pair counter gets the same. Its input ref_ready counts from the
+# mean clock arrival, 0.33 ns after the counter's own leaf, and missed by
+# 0.037 ns (run 89), while the counter feeds only itself and the register
+# file's bounded read.
 set leaves {}
-foreach cell [get_cells -quiet *.read_data*] {
+foreach cell [concat [get_cells -quiet *.read_data*] [get_cells -quiet u_filter.u_writer.pair_count*]] {
   if {![string match "sg13g2_sdfrbp*" [get_property $cell ref_name]]} {
     continue
   }
@@ -13,7 +17,7 @@ foreach cell [get_cells -quiet *.read_data*] {
   dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
 }
 if {[dict size $leaves] == 0} {
-  error "no capture flops found"
+  error "no capture or pair counter flops found"
 }
 
 set buffered 0
@@ -21,7 +25,7 @@ dict for {leaf pins} $leaves {
   insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins -buffer_name capture_skew -net_name capture_skew_clock
   incr buffered
 }
-puts "Capture skew: [dict size $leaves] leaves, $buffered buffers"
+puts "Later clocks: [dict size $leaves] leaves, $buffered buffers"
 
 global_connect
 detailed_placement

@@ -5,4 +5,3 @@ source [file join [file dirname [info script]] spare_cells.tcl]
 # RELEASE 1.0 STEPS
 source $::env(FLOW_DIR)/scripts/post_global_place.tcl
 source [file join [file dirname [info script]] capture_buffers.tcl]
-source [file join [file dirname [info script]] status_counter.tcl]
