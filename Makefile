@@ -14,7 +14,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
 PHONY_ECO := eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
-.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra eco-picture handoff handoff-1.0 eco-handoff grade-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
+.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra eco-picture grade-picture handoff handoff-1.0 eco-handoff grade-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
 
@@ -359,6 +359,13 @@ grade-cts: $(GRADE_RESULTS)/4_cts.odb
 grade-route: $(GRADE_RESULTS)/5_route.odb
 grade-layout: $(GRADE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.v
 
+
+# The picture of the grade's layout, with the spare cells in red
+grade-picture: $(GRADE_RESULTS)/6_final.def
+	mkdir -p $(PICTURE)
+	python3 scripts/eco_cells.py $(GRADE_RESULTS)/6_final.def spare_ > $(PICTURE)/spare_cells.txt
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(GRADE_RESULTS)/6_final.gds \
+	  -rd png=$(abspath $(PICTURE))/layout_grade.png -rd marks=$(PICTURE)/spare_cells.txt
 
 # GRADE CHECKS
 # The placed design, the equivalence of its netlist, the early sign-off and the floorplan and scan
