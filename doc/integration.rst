@@ -10,16 +10,16 @@ Release 1.1
 
 Release 1.1 is release 1.0 with one more register, ERROR_POSITION at 0x0030 (doc/interface.rst, Register port), made as an ECO on the routed layout of run 72 (runs/release_1_1.rst). Its layout is run 83, from a fresh clone, whose DEF and netlist are byte for byte those of run 82 and whose ECO log gives the figures of run 81; it is signed off by S13 (release bars) and S11 (record). For integration only the following changed:
 
-============================ ===================================================================== ==========
-item                         release 1.1 against 1.0                                               run
-============================ ===================================================================== ==========
-ports, pins, pin order       unchanged, 0 changes in the frozen check                              S13
-outline, grid, supply pins   unchanged, 0 changes in the frozen check                              S13
-registers                    ERROR_POSITION added, every other register unchanged                  eco/rtl.patch
-scan chains                  chain 5 has 802 flops and chain 13 has 810, the others 798 or 799     run 83
-timing at the ports          port budgets and skew as in 1.0 (core_clk port skew 0.149 ns, slow)  S13
-clock-pin slew, typical      87.4 ps at a new flop, against 54.5 ps                                S13
-============================ ===================================================================== ==========
+============================ ======================================================================= ==========
+item                         release 1.1 against 1.0                                                 run
+============================ ======================================================================= ==========
+ports, pins, pin order       unchanged, 0 changes in the frozen check                                S13
+outline, grid, supply pins   unchanged, 0 changes in the frozen check                                S13
+registers                    ERROR_POSITION added, every other register unchanged                    eco/rtl.patch
+scan chains                  chain 5 has 802 flops and chain 13 has 810, the others 798 or 799       run 83
+timing at the ports          port budgets and skew as in 1.0, core_clk port skew 0.149 ns at slow    S13
+clock-pin slew, typical      87.4 ps at a new flop, against 54.5 ps                                  S13
+============================ ======================================================================= ==========
 
 The tester must take the chain file and scan description of release 1.1, because chains 5 and 13 are longer and their order changed. A load then takes 810 x 40 ns = 32.4 us. The hand-off views of release 1.1 are written by ``make handoff`` into ``build/eco/handoff`` from the ECO's own sign-off run, beside those of 1.0 in ``build/handoff``. In the fresh clone of S12 and S13, ``make handoff`` at commit f89ca7d wrote both with 0 checks failed, and the checks caught all 14 planted faults for each release (runs/release_1_1.rst). The extra DRC rules passed on release 1.1's GDS (0 markers of 862 rules). Unless a table below says otherwise, its figures are those of release 1.0 on run 72, and the figures of 1.1 are in runs/release_1_1.rst.
 

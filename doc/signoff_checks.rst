@@ -200,7 +200,7 @@ shift skew     slow 0.246 to 0.358 ns, fast 0.104 to 0.156 ns over the four grou
 hold buffers   1,734 buffers, 19,868 um2, 1.35% of cell area                                 pass
 shift IR       42.60 mW; VDD 5.51 mV and VSS 4.53 mV at 1.25 times                           pass
 pin order      204 west, 65 notch, 98 south, 122 north, all on their sides                   pass
-floorplan      utilization 56.3% of the L, return register 44.43 um from its pin at worst,  pass
+floorplan      utilization 56.3% of the L, return register 44.43 um from its pin at worst,   pass
 and scan       16 chains of 798 to 810 flops
 ============== ============================================================================= =======
 
