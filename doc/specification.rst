@@ -575,13 +575,13 @@ The changed registers come from an equivalence job between the 1.0 netlist and t
 
 The patch, as synthesized:
 
-======================================== =======
-item                                     cells
-======================================== =======
-flops added                              14
-gates copied from the patched netlist    169
-gates of the old read multiplexer removed 80
-======================================== =======
+========================================== =======
+item                                       cells
+========================================== =======
+flops added                                14
+gates copied from the patched netlist      169
+gates of the old read multiplexer removed  80
+========================================== =======
 
 The ECO may touch only the following:
 
@@ -601,6 +601,54 @@ goal                target  source
 ``cells_moved``     0       every cell of release 1.0 is locked
 ``nets_rerouted``   600     about 300 nets with changed pins, twice for the router's rip-up
 =================== ======= ============================================================
+
+Release 1.2 speed grade
+-----------------------
+
+Release 1.2 is the function of release 1.1 closed at 135 MHz for a chip that clocks the encoder core faster. It is a new layout from synthesis with the outline, pin sides, pin order and macros of release 1.1, so it drops into the same place. Its sign-off configuration is signoff/kiowa_dbf_135.toml, which includes the locked limits signoff/kiowa_dbf_135.limits.toml. Releases 1.0 and 1.1 stay as they are, since the grade shares no changed file with any of their stages.
+
+================================== ================= =================
+item                               release 1.1       release 1.2
+================================== ================= =================
+core_clk                           8.333 ns          7.407 ns
+reg_clk, test_clk, phases          20, 10, 40 ns     the same
+data slew, every mode's SDC        Liberty, 2.5 ns   1.0 ns
+port budgets                       ns                the same ns
+register handshake bound           8.0 ns            7.4 ns
+lanes, cycles per pair             2, 438            the same
+spare cells                        none              629
+================================== ================= =================
+
+The port budgets stay in ns because the paths outside the block do not get shorter with its clock. At 7.407 ns this leaves 3.41 ns inside the block for prediction and residual, 3.86 ns for decisions, 4.16 ns for the return and 2.96 ns for the reference write. The handshake bound between core_clk and reg_clk stays under one core_clk period. The grade's constraints are in flow/grade/sdc and its flow settings in flow/grade/config.mk, which shares the hooks of flow/scripts.
+
+Synthesis, placement and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched copy of release 1.1 is synthesized with the frozen script at 7.407 ns: 68,012 cells, 12,793 registers and 2,697,550 um2 with macros, 0.4% more than at 8.333 ns. The lane count stays at 2, since 438 cycles meet 480.
+
+The grade places for timing. Before the tree the placement constraints give the macro clock pins the SRAM branch's planned advance of 1 ns as latency, and take it off when they are read again with the tree built. Buffers that the placer puts on DOUT wires move beside their pins with the capture rows.
+
+The routed SRAM branch leads the register leaves by 0.4 to 0.6 ns, not 1 ns, because the tree builder gives it seven levels for twelve pins spread over the die. With 7.407 ns this leaves too little for a read into its capture row, so after the tree the capture flops of each leaf, and the writer's pair counter, get one buffer in front of their clock pins, 0.3 to 0.4 ns of useful skew. The capture flops pass their data on with 0.77 ns or more to spare, and the pair counter feeds only itself and the register file's bounded read. runs/release_1_2.rst gives the runs that led to each of these.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells allow later metal-only changes. A cluster of two-input NAND and NOR, two inverters, a buffer, AOI21, OAI21, a 2:1 mux and two scan flops stands at every point of a 250 um grid over the standard-cell area that has room for it within 75 um. Four register-domain flops stand beside the register unit. The grade has 48 clusters and 629 cells (10,712 um2, about 0.9% of the cells, tie cells included), all named ``spare_*``.
+
+- Gate inputs are tied low and outputs left open. Gates and tie cells are dont_touch, so that repair and buffer removal keep them.
+- Each spare flop is a scan flop with reset (sg13g2_sdfrbpq_1). Its clock is an ungated leaf of its group after the group's clock mux, or of reg_clk for the four by the register unit, so that a change needs no clock edit. Its data is tied low, its reset is its domain's synchronized reset, and it is stitched into a chain of its group, so that a used spare is still on a chain. The chains hold 805 or 806 flops.
+
+doc/integration.rst says where they stand. The equivalence of the placed netlist takes them out after checking that each spare flop reaches only scan inputs (tools/README.rst).
+
+Utilization
+~~~~~~~~~~~
+
+The outline is fixed, so utilization at the floorplan follows from the netlist. The grade's floorplan holds 1.363 mm2 of cells with scan flops (54.3% of the 5.408 mm2 L core with 1.574 mm2 of macros), and the spares add 0.011 mm2, 54.5% in all (run 89). Release 1.0's floorplan held 54.0%. The 0.5 points above the 54% of the requirements stand in signoff/pending.
+
+Drop-in
+~~~~~~~
+
+A ``[frozen]`` table in the grade's configuration compares its ports, pin shapes, pin order and outline with release 1.1's final DEF, which make rebuilds. Macros, the street and the regions are those of release 1.0. The global route of the grade overflows by 15 tracks after the flow's repairs (run 92), against 17 in run 72, so DR-11 stays open for the grade too.
 
 Sign-off
 --------
