@@ -87,3 +87,23 @@ The register port crosses between ``reg_clk`` and ``core_clk`` by a four-phase h
 Both resets are asynchronous. In func they reach only the first stage of their synchronizer, and a bound of 4.0 ns, half a ``core_clk`` period, keeps that wire short. In shift and capture ``test_mode`` bypasses the synchronizers, and the tester drives each reset on ``test_clk`` with the 4.0 ns test budget, so recovery and removal are checked at every flop.
 
 No other path is false or multicycle.
+
+The 135 MHz grade
+-----------------
+
+Release 1.2 has its own constraints in ``flow/grade/sdc``, which source only each other. They are those of ``flow/sdc`` with these changes:
+
+====================================== ============================ ==============================================
+item                                   release 1.2                  reason
+====================================== ============================ ==============================================
+``core_clk`` period                    7.407 ns                     the grade's clock, 135 MHz
+data slew, ``set_max_transition``      1.0 ns in every mode         the grade's limit, about 13% of the period
+``reg_clk`` to ``core_clk`` and back   max 7.4 ns, no hold          still under one ``core_clk`` period
+macro clock pins before the tree       latency -1.0 ns              the SRAM branch's planned advance (G-3)
+====================================== ============================ ==============================================
+
+The port budgets, the derived budgets above, the drivers, loads, derates and the reset bound of 4.0 ns are unchanged, since the paths outside the block do not get shorter with its clock. The reset bound is no longer half a period, but in the layout SDC, where ``test_mode`` is free, it also bounds the bypass to every flop's reset pin, and the tester's own budget is 4.0 ns.
+
+The latency on the macro clock pins stands only in ``layout.sdc``, while ``clock_tree_built`` is unset. The tree stage reads the file again with the tree built, in the same session, and there it is taken off with ``unset_clock_latency``, so that the tree and global-route repairs time the pins by the branch. In run 87 it stayed in that session and the macro pins were timed as ideal after the tree.
+
+The handshake bound was first 7.0 ns. In func a scan input is timed against ``core_clk`` (Test ports), so a chain that begins on a register-domain flop puts its input path under the bound from ``core_clk`` to ``reg_clk``. With its input delay counted from the mean clock arrival, 7.0 ns left 0.65 ns inside the block, and chain 13's input missed by 0.096 ns in run 89. In the same way a chain that ends on a register-domain flop puts that flop on a scan output timed against ``core_clk``, which the grade's sign-off configuration lists as a crossing of scheme ``other`` (chain 12 in run 92). Neither is a functional path, because ``scan_en`` holds every scan mux in func.

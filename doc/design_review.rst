@@ -196,3 +196,43 @@ The ERROR_POSITION register and its ECO (doc/specification.rst, Release 1.1 ECO)
      - run 81
 
 Cases that held: a failure at the last pair of a row or picture (the counters move only at a pair end, so check and load see one count); a failure in the second header; the first word after a restart or a core reset (column 0, row 0, first header); a restart that takes effect in the failure cycle (the clear wins in both registers); a restart request in the failure cycle; a later mismatch during discard (no header is checked); a read sampled at the failure edge (returns 0, as STATUS does); a register reset alone, also in mid-access; a core reset before the access; the register reading 0 while ``header_error`` is 0; the bit map and ignored writes; 29 changed registers against the patch report; the new flops' groups, chains and chain lengths (806 against 798 in run 80, 810 in run 81, 1.5% apart); test mode, where the new resets come from the pin through the synchronizer bypass; and the frozen ``except`` list.
+
+Review of the 135 MHz grade plan
+--------------------------------
+
+The plan of release 1.2, the 135 MHz grade of release 1.1 as a new layout with spare cells, was read against the requirements, the plan and the figures of release 1.1 before any of its work, and five faults were fixed in it. The last column names the run or check that covers each fix, and runs/release_1_2.rst holds the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - G-1
+     - high
+     - Port budgets scaled with the period (3.333, 2.933, 2.667 and 3.733 ns) would deliver return data 0.333 ns late to a receiver that still needs 3.0 ns, and take 0.37 to 0.47 ns from the other ports, though no target may be relaxed.
+     - The budgets stay in ns (3.75, 3.3, 3.0 and 4.2 ns, 8 ns on the register port), which leaves 3.41, 3.86, 4.16 and 2.96 ns inside the block at 7.407 ns. The grade's locked limits and its mode constraints give them so.
+     - Sign-off's sdc and constrained checks on the grade (S16).
+   * - G-2
+     - medium
+     - A spare flop on any leaf and outside the chains stops with a gated unit, needs reg_clk for a register-domain change, and cannot be set or read by the tester once used.
+     - Spare flops are scan flops with reset on ungated leaves after their group's clock mux, with data tied low and stitched into a chain of their group. Four sit on reg_clk by the register unit. Chains stay within 5%.
+     - Scan flush through every chain with the 100 spare flops in it, and the chain table (805 or 806 flops, runs 89 and 92).
+   * - G-3
+     - medium
+     - Before the tree the SRAM clock pins are ideal and level with the registers, while the plan builds them about 1 ns early. An SRAM input path then reads about 1 ns better at placement than after the tree, and a read path about 1 ns worse, which draws needless repair.
+     - The planned advance is set as latency on the macro clock pins in the layout constraints before the tree, and taken off when they are read again with the tree built.
+     - Placed against routed slack of the SRAM input and read paths in runs/release_1_2.rst (run 92). The routed advance came out at 0.4 to 0.6 ns, not 1 ns.
+   * - G-4
+     - medium
+     - Release 1.0's floorplan holds 54.0% of the fixed L. The spare cells and any growth at 7.407 ns add to it, and the outline cannot grow.
+     - Growth is held at synthesis, with the frozen script and no change of effort. A figure that rounds above 54% stands in signoff/pending with its cause before the layout goes on.
+     - The floorplan check's utilization on the grade: 54.3% at the floorplan and 54.5% with the spare cells (run 89), listed as ``grade_utilization``.
+   * - G-5
+     - low
+     - CI took 27 minutes from a clean checkout of release 1.1, and the grade adds a flow lane and could add a bench lane.
+     - One bench lane for each distinct RTL, so the grade shares release 1.1's. Each lane is timed alone before the grade's lane is added.
+     - Clean-checkout CI time in the README.
