@@ -547,17 +547,20 @@ bench:
 eco-bench: $(ECO_SRC)/design.json
 	signoff run signoff/kiowa_dbf-eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco_bench
 
+# Each step's wall time and the load average at its end follow its verdict
 ci-lane-%:
 	@for step in $(CI_LANE_$*); do \
-	  echo "== $$step"; \
+	  echo "== $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then echo "== $$step passed"; else echo "== $$step failed"; fi; \
+	  echo "-- $$step: $$(( $$(date +%s) - start )) s, load $$(cut -d' ' -f1-3 /proc/loadavg)"; \
 	done
 
 ci:
 	@rm -rf $(BUILD)/ci
 	@mkdir -p $(BUILD)/ci
 	@for lane in 1 2 3; do \
-	  $(MAKE) --no-print-directory ci-lane-$$lane > $(BUILD)/ci/lane$$lane.log 2>&1 & \
+	  ( start=$$(date +%s); $(MAKE) --no-print-directory ci-lane-$$lane; \
+	    echo "-- lane $$lane: $$(( $$(date +%s) - start )) s" ) > $(BUILD)/ci/lane$$lane.log 2>&1 & \
 	done; \
 	wait
 	@cat $(BUILD)/ci/lane1.log $(BUILD)/ci/lane2.log $(BUILD)/ci/lane3.log
