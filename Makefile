@@ -530,15 +530,32 @@ eco-own-checks: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS) OWN_CHECKS="$(ECO_OWN_CHECKS)"
 
 # CONTINUOUS INTEGRATION
-# Three lanes run side by side at fixed core counts: the testbench, mutants and coverage of release
-# 1.0, the same of the ECO's patched copy, and the checks and flow up to placement. Every step runs,
-# and the summary line counts those that failed.
-CI_LANE_1 = bench
-CI_LANE_2 = eco-bench
-CI_LANE_3 = check-reset test-checks place check-placed equiv early check-floorplan
-CI_STEPS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
-# Cores of each bench lane; the flow lane runs at four threads, so the three lanes fill 15 cores
+# Lanes run side by side, each a list of steps in turn. Every step runs, and the summary line counts
+# those that failed. The bench, coverage and mutants of release 1.0, and the same of the ECO's
+# patched copy, run as three sign-off runs side by side, each in its own folder. Each of those
+# checks builds the bench in Verilator, and each build is one C++ compile of 8 to 16 minutes on one
+# core: the bench's main process, its tasks inlined, is one function of 45 MB (48 MB in the patched
+# copy, which takes a quarter longer). In one sign-off run the mutants' build waited for the cores
+# that the other two builds held. Then come the checks and flow of release 1.0 up to placement.
+CI_LANE_1 = bench-mutants
+CI_LANE_2 = eco-bench-mutants
+CI_LANE_3 = bench-coverage
+CI_LANE_4 = eco-bench-coverage
+CI_LANE_5 = bench-runs
+CI_LANE_6 = eco-bench-runs
+CI_LANE_7 = check-reset test-checks place check-placed equiv early check-floorplan
+CI_LANES = 1 2 3 4 5 6 7
+# The patched copy, which three lanes read, is made before they start, and they don't remake it.
+CI_LANE_0 = eco-src
+CI_KEEP = -o $(ECO_SRC)/design.json
+CI_STEPS = $(foreach lane,0 $(CI_LANES),$(CI_LANE_$(lane)))
+
+# Cores of each bench lane's sign-off runs, as -j. A build compiles on about one core whatever -j,
+# and the mutants' draws at the end run -j at a time.
 SIGNOFF_CORES ?= 6
+CI_CORES_runs ?= 2
+CI_CORES_coverage ?= 2
+CI_CORES_mutants ?= 6
 
 # Mutants run from the first testbench that passed on the RTL
 bench:
@@ -547,23 +564,37 @@ bench:
 eco-bench: $(ECO_SRC)/design.json
 	signoff run signoff/kiowa_dbf-eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco_bench
 
+# The same checks as bench and eco-bench, as three runs: lock, design and bench; coverage; mutants
+CI_ONLY_runs = lock,design,bench
+CI_ONLY_coverage = coverage
+CI_ONLY_mutants = mutants
+CI_BENCH_PARTS = $(foreach part,runs coverage mutants,bench-$(part) eco-bench-$(part))
+.PHONY: $(CI_BENCH_PARTS)
+
+$(filter bench-%,$(CI_BENCH_PARTS)): bench-%:
+	signoff run signoff/kiowa_dbf.toml -j $(CI_CORES_$*) --only $(CI_ONLY_$*) --out $(BUILD)/signoff/bench-$*
+
+$(filter eco-bench-%,$(CI_BENCH_PARTS)): eco-bench-%: $(ECO_SRC)/design.json
+	signoff run signoff/kiowa_dbf-eco1.toml -j $(CI_CORES_$*) --only $(CI_ONLY_$*) --out $(BUILD)/signoff/eco-bench-$*
+
 # Each step's wall time and the load average at its end follow its verdict
 ci-lane-%:
 	@for step in $(CI_LANE_$*); do \
 	  echo "== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then echo "== $$step passed"; else echo "== $$step failed"; fi; \
+	  if $(MAKE) --no-print-directory $(CI_KEEP) $$step; then echo "== $$step passed"; else echo "== $$step failed"; fi; \
 	  echo "-- $$step: $$(( $$(date +%s) - start )) s, load $$(cut -d' ' -f1-3 /proc/loadavg)"; \
 	done
 
 ci:
 	@rm -rf $(BUILD)/ci
 	@mkdir -p $(BUILD)/ci
-	@for lane in 1 2 3; do \
+	@$(MAKE) --no-print-directory ci-lane-0 CI_KEEP= > $(BUILD)/ci/lane0.log 2>&1; \
+	for lane in $(CI_LANES); do \
 	  ( start=$$(date +%s); $(MAKE) --no-print-directory ci-lane-$$lane; \
 	    echo "-- lane $$lane: $$(( $$(date +%s) - start )) s" ) > $(BUILD)/ci/lane$$lane.log 2>&1 & \
 	done; \
 	wait
-	@cat $(BUILD)/ci/lane1.log $(BUILD)/ci/lane2.log $(BUILD)/ci/lane3.log
+	@for lane in 0 $(CI_LANES); do cat $(BUILD)/ci/lane$$lane.log; done
 	@passed=$$(cat $(BUILD)/ci/lane*.log | grep -c '^== .* passed$$'); \
 	failed=$$(cat $(BUILD)/ci/lane*.log | grep -c '^== .* failed$$'); \
 	echo "$$passed passed, $$failed failed"; \
