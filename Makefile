@@ -536,7 +536,8 @@ eco-own-checks: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
 # checks builds the bench in Verilator, and each build is one C++ compile of 8 to 16 minutes on one
 # core: the bench's main process, its tasks inlined, is one function of 45 MB (48 MB in the patched
 # copy, which takes a quarter longer). In one sign-off run the mutants' build waited for the cores
-# that the other two builds held. Then come the checks and flow of release 1.0 up to placement.
+# that the other two builds held. Then come the checks and flow of release 1.0 up to placement, and
+# the same of the 135 MHz grade, which shares release 1.1's RTL and so its bench lanes.
 CI_LANE_1 = bench-mutants
 CI_LANE_2 = eco-bench-mutants
 CI_LANE_3 = bench-coverage
@@ -544,8 +545,9 @@ CI_LANE_4 = eco-bench-coverage
 CI_LANE_5 = bench-runs
 CI_LANE_6 = eco-bench-runs
 CI_LANE_7 = check-reset test-checks place check-placed equiv early check-floorplan
-CI_LANES = 1 2 3 4 5 6 7
-# The patched copy, which three lanes read, is made before they start, and they don't remake it.
+CI_LANE_8 = grade-place grade-check-placed grade-equiv grade-early grade-check-floorplan
+CI_LANES = 1 2 3 4 5 6 7 8
+# The patched copy, which four lanes read, is made before they start, and they don't remake it.
 CI_LANE_0 = eco-src
 CI_KEEP = -o $(ECO_SRC)/design.json
 CI_STEPS = $(foreach lane,0 $(CI_LANES),$(CI_LANE_$(lane)))
