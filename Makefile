@@ -552,8 +552,11 @@ CI_LANE_0 = eco-src
 CI_KEEP = -o $(ECO_SRC)/design.json
 CI_STEPS = $(foreach lane,0 $(CI_LANES),$(CI_LANE_$(lane)))
 
-# Cores of each bench lane's sign-off runs, as -j. A build compiles on about one core whatever -j,
-# and the mutants' draws at the end run -j at a time.
+# Cores of the sign-off runs (-j): bench and eco-bench are one run each at SIGNOFF_CORES. A run's
+# Verilator build holds min(4, -j) of its cores while the compile uses about one, and a wide job
+# starts once one core is free, so in one run at -j 6 two builds held 8 and the mutants' steps
+# waited. In CI the mutants' draws at the end run -j at a time. From a clean clone CI took 19 min
+# 11 s (load 7 to 19), ended by release 1.1's coverage (19 min 9 s), most of it one compile.
 SIGNOFF_CORES ?= 6
 CI_CORES_runs ?= 2
 CI_CORES_coverage ?= 2
