@@ -75,6 +75,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(DESIGN_DIR)/sdc/layout.sdc
 
 # ROUTING
+# Repair aims 10% under the 1.0 ns slew bar, since sign-off's extraction read
+# four nets repaired to the bar itself at up to 1.009 ns (run 95).
+export SLEW_MARGIN = 10
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export HOLD_SLACK_MARGIN = 0.1

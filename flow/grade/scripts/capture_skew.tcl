@@ -2,8 +2,10 @@
 # The SRAM branch reaches the macros 0.4 to 0.6 ns before the register
 # leaves, not the planned 1 ns, and at 7.407 ns the read paths missed by up to
 # 0.11 ns after routing (run 87). The capture flops pass their data on with
-# more than 1 ns to spare, so those on each leaf get a buffer of their own in
-# front of their clock pins, which takes them 0.3 to 0.4 ns later.
+# more than 1 ns to spare, so those on each leaf get two buffers of their own
+# in front of their clock pins, a weak one for delay and a strong one for the
+# 150 ps clock-pin slew. A single sg13g2_buf_1 took them 0.35 ns later but left
+# 301 clock pins at up to 271 ps at the typical corner (S16).
 # The writer's pair counter gets the same. Its input ref_ready counts from the
 # mean clock arrival, 0.33 ns after the counter's own leaf, and missed by
 # 0.037 ns (run 89), while the counter feeds only itself and the register
@@ -22,10 +24,13 @@ if {[dict size $leaves] == 0} {
 
 set buffered 0
 dict for {leaf pins} $leaves {
-  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins -buffer_name capture_skew -net_name capture_skew_clock
+  set drive [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name capture_skew_drive \
+    -net_name capture_skew_clock]
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list "[get_full_name $drive]/A"] \
+    -buffer_name capture_skew_delay -net_name capture_skew_delayed
   incr buffered
 }
-puts "Later clocks: [dict size $leaves] leaves, $buffered buffers"
+puts "Later clocks: [dict size $leaves] leaves, $buffered buffer pairs"
 
 global_connect
 detailed_placement
