@@ -230,7 +230,7 @@ The plan of release 1.2, the 135 MHz grade of release 1.1 as a new layout with s
      - medium
      - Release 1.0's floorplan holds 54.0% of the fixed L. The spare cells and any growth at 7.407 ns add to it, and the outline cannot grow.
      - Growth is held at synthesis, with the frozen script and no change of effort. A figure that rounds above 54% stands in signoff/pending with its cause before the layout goes on.
-     - The floorplan check's utilization on the grade: 54.3% at the floorplan and 54.5% with the spare cells (run 89), listed as ``grade_utilization``.
+     - The floorplan check's utilization on the grade: 54.2% at the floorplan and 54.4% with the spare cells (run 96), listed as ``grade_utilization``.
    * - G-5
      - low
      - CI took 27 minutes from a clean checkout of release 1.1, and the grade adds a flow lane and could add a bench lane.

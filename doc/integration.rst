@@ -23,6 +23,30 @@ clock-pin slew, typical      87.4 ps at a new flop, against 54.5 ps             
 
 The tester must take the chain file and scan description of release 1.1, because chains 5 and 13 are longer and their order changed. A load then takes 810 x 40 ns = 32.4 us. The hand-off views of release 1.1 are written by ``make handoff`` into ``build/eco/handoff`` from the ECO's own sign-off run, beside those of 1.0 in ``build/handoff``. In the fresh clone of S12 and S13, ``make handoff`` at commit f89ca7d wrote both with 0 checks failed, and the checks caught all 14 planted faults for each release (runs/release_1_1.rst). The extra DRC rules passed on release 1.1's GDS (0 markers of 862 rules). Unless a table below says otherwise, its figures are those of release 1.0 on run 72, and the figures of 1.1 are in runs/release_1_1.rst.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 135 MHz grade of release 1.1: the same function, ports, pins and outline, as a new layout from synthesis with core_clk at 7.407 ns (doc/specification.rst, Release 1.2 speed grade, and runs/release_1_2.rst). Its layout is run 96 and its sign-off S19. The chip takes it in the place of release 1.1 with these changes:
+
+============================ ======================================================================= ==========
+item                         release 1.2 against 1.1                                                 run
+============================ ======================================================================= ==========
+ports, pins, pin order       unchanged, 0 changes in the frozen check against 1.1's final DEF        S19
+outline, supply pins         unchanged, 0 changes in the frozen check                                S19
+registers                    those of release 1.1                                                    S19
+core_clk                     7.407 ns, with reg_clk, test_clk and the phases unchanged               S19
+port budgets                 the same ns as 1.1, so 0.926 ns less inside the block on each port      S19
+data slew                    1.0 ns at most on every pin, against the Liberty's 2.5 ns               S19
+scan chains                  805 or 806 flops each, 100 of them spare flops, new order               run 96
+spare cells                  629, listed with their places in ``kiowa_dbf_spare_cells.txt``          run 96
+============================ ======================================================================= ==========
+
+The timing views are new, at 7.407 ns, and their insertion delays and port arcs differ from 1.1's because the layout is new. The tester must take the grade's chain file and scan description, since every chain changed. A load takes 806 x 40 ns = 32.2 us.
+
+The spare cells stand in 48 clusters on a 250 um grid over the standard-cell area and by the register unit, each with two-input NAND and NOR, two inverters, a buffer, AOI21, OAI21, a 2:1 mux, two spare scan flops and tie cells. A later metal-only change uses them without moving any other cell. A spare flop is already on an ungated leaf of its group's clock (four of them on reg_clk) and on a chain of its group, so a change that uses it needs no clock edit, and the tester still sets and reads it. The chains that hold spare flops are 0 to 3, 5 to 9, 11 and 13 to 15.
+
+The hand-off views of the grade are written by ``make grade-handoff`` into ``build/grade/handoff`` from its own constraints and its sign-off run.
+
 Outline
 -------
 

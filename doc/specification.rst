@@ -628,7 +628,7 @@ The patched copy of release 1.1 is synthesized with the frozen script at 7.407 n
 
 The grade places for timing. Before the tree the placement constraints give the macro clock pins the SRAM branch's planned advance of 1 ns as latency, and take it off when they are read again with the tree built. Buffers that the placer puts on DOUT wires move beside their pins with the capture rows.
 
-The routed SRAM branch leads the register leaves by 0.4 to 0.6 ns, not 1 ns, because the tree builder gives it seven levels for twelve pins spread over the die. With 7.407 ns this leaves too little for a read into its capture row, so after the tree the capture flops of each leaf, and the writer's pair counter, get one buffer in front of their clock pins, 0.3 to 0.4 ns of useful skew. The capture flops pass their data on with 0.77 ns or more to spare, and the pair counter feeds only itself and the register file's bounded read. runs/release_1_2.rst gives the runs that led to each of these.
+The routed SRAM branch leads the register leaves by 0.4 to 0.6 ns, not 1 ns, because the tree builder gives it seven levels for twelve pins spread over the die. With 7.407 ns this leaves too little for a read into its capture row, so after the tree the capture flops of each leaf, and the writer's pair counter, get two buffers in front of their clock pins, a weak one for delay and a strong one that keeps the clock-pin slew under 150 ps. That is about 0.25 ns of useful skew. The capture flops pass their data on with 0.77 ns or more to spare, and the pair counter feeds only itself and the register file's bounded read. runs/release_1_2.rst gives the runs that led to each of these.
 
 Spare cells
 ~~~~~~~~~~~
@@ -643,12 +643,12 @@ doc/integration.rst says where they stand. The equivalence of the placed netlist
 Utilization
 ~~~~~~~~~~~
 
-The outline is fixed, so utilization at the floorplan follows from the netlist. The grade's floorplan holds 1.363 mm2 of cells with scan flops (54.3% of the 5.408 mm2 L core with 1.574 mm2 of macros), and the spares add 0.011 mm2, 54.5% in all (run 89). Release 1.0's floorplan held 54.0%. The 0.5 points above the 54% of the requirements stand in signoff/pending.
+The outline is fixed, so utilization at the floorplan follows from the netlist. The grade's floorplan holds 1.358 mm2 of cells with scan flops (54.2% of the 5.408 mm2 L core with 1.574 mm2 of macros), and the spares add 0.011 mm2, 54.4% in all (run 96). Release 1.0's floorplan held 54.0%. The 0.4 points above the 54% of the requirements stand in signoff/pending.
 
 Drop-in
 ~~~~~~~
 
-A ``[frozen]`` table in the grade's configuration compares its ports, pin shapes, pin order and outline with release 1.1's final DEF, which make rebuilds. Macros, the street and the regions are those of release 1.0. The global route of the grade overflows by 15 tracks after the flow's repairs (run 92), against 17 in run 72, so DR-11 stays open for the grade too.
+A ``[frozen]`` table in the grade's configuration compares its ports, pin shapes, pin order and outline with release 1.1's final DEF, which make rebuilds. Macros, the street and the regions are those of release 1.0. The global route of the grade overflows by 12 tracks after the flow's repairs (run 96), against 17 in run 72, so DR-11 stays open for the grade too.
 
 Sign-off
 --------

@@ -1,0 +1,119 @@
+Release 1.2: the 135 MHz grade
+==============================
+
+Release 1.2 is the function of release 1.1 closed at 135 MHz (core_clk 7.407 ns) as a new layout from synthesis, with the outline, pins and macros of release 1.1 and 629 spare cells. Its configuration is signoff/kiowa_dbf_135.toml, its constraints are in flow/grade/sdc and its flow variant is ``grade`` (flow/grade/config.mk), built by ``make grade-layout`` into ``build/grade``. No input of a 1.0 or 1.1 stage changed, so ``make`` still rebuilds runs 72 and 83.
+
+Synthesis
+---------
+
+The patched copy of release 1.1 was synthesized with the frozen script at 7.407 ns. The script reads ``flow/sdc/func.sdc`` from its working folder, so it runs in ``build/grade/sdc_root``, where that name is a link to the grade's constraints.
+
+=================================== ============= =============
+figure                              1.1 (8.333)   grade (7.407)
+=================================== ============= =============
+cells                               67,143        68,012
+registers                           12,793        12,793
+area with macros, um2               2,687,228     2,697,550
+synthesis estimate of the miss      none          0.14 ns
+=================================== ============= =============
+
+Runs
+----
+
+Setup is core_clk's at the slow corner. "Placed" is read on the placed database with the layout constraints and estimated wires, before the tree, with the SRAM branch's planned 1 ns advance as latency on the macro clock pins. "After the rounds" is the last timing round's own extraction. Overflow is the global router's after its repairs.
+
+===== ================================================================ =============== ================ ========= ==================================
+run   change                                                           placed WNS,     after the rounds overflow  result
+                                                                       TNS                                        
+===== ================================================================ =============== ================ ========= ==================================
+84    grade constraints and timing-driven placement                    -0.458, -19.8   not routed       not read  SRAM reads 800 um from their macros
+85    as 84 without timing-driven placement                            -2.338, -145.4  not routed       not read  placement only
+86    as 84 with the placer's DOUT buffers moved to their pins         -0.553, -4.2    not routed       not read  only five strength-table bits miss
+87    run 86 to the final layout                                       as 86           -0.111           12        S14: setup -0.065 ns, 10 SRAM input
+                                                                                                                  slews over the macros' limit
+88    the SRAM branch's latency taken off once the tree is built       as 86           -0.056           10        read paths alone miss; not signed
+89    spare cells, later clocks on the capture flops                   not read        -0.191           14        S15: setup -0.037 ns, electrical
+                                                                                                                  28 of 28
+90    handshake bound 7.4 ns                                           not read        +0.034           14        not signed
+91    pair counter moved beside the writer's port register             not read        -0.466           16        withdrawn
+92    later clock on the pair counter in place of the move             -0.350, -2.9    +0.109           15        S16: crossings and clock-pin slew
+                                                                                                                  fail, all else passes; S17
+93    run 92's tree, global route with 100 congestion iterations       not read        not routed       15        no change
+94    routability target 0.70 in place of 0.75                         not read        not routed       15        worse at global route (-0.297)
+95    two buffers for the later clocks, a weak one and a strong one    not read        +0.134           not read  S18: four data slews at 1.005 to
+                                                                                                                  1.009 ns
+96    repair aims 10% under the slew bar                               -0.347, -3.9    +0.082           12        S19
+===== ================================================================ =============== ================ ========= ==================================
+
+What each step found and fixed:
+
+- Run 84. Timing-driven placement buffered the long DOUT wires before the capture rows were moved to their macros, and those buffers stayed where the wires had been. The read into ``u_filter.g_above[2]`` then ran through an inverter pair 800 um out (0.17 pF, 0.72 ns). flow/grade/scripts/capture_buffers.tcl moves each buffer and inverter that sits alone on a DOUT net beside its pin (1,184 cells in run 86).
+- Run 85 shows why the grade places for timing: without it the placed slack was -2.34 ns.
+- Run 87. The SRAM branch's latency, set for placement, stayed in the tree stage's session, so the tree and global-route repairs timed the macro clock pins as ideal (CTS-0940). Every SRAM hold fix then fell to the timing rounds, which put 511 delay cells at the pins, and ten of them drove the inputs of ``g_pair_buffer[1]`` with slews up to 0.84 ns against the macro's 0.595 ns. The constraints now take the latency off when they are read again with the tree built (run 88: 48 pads).
+- Runs 87 and 88. The SRAM branch reaches the macros 0.4 to 0.6 ns before the register leaves, not the planned 1 ns. The tree builder gives it seven levels from group 0's mux (1.11 ns to ``g_above[4]``) against nine for the register tree. The reads missed by up to 0.111 ns, while the capture flops pass their data on with 0.77 ns or more to spare. flow/grade/scripts/capture_skew.tcl puts a buffer in front of the capture flops of each leaf after the tree, which takes them 0.3 to 0.4 ns later (run 89: 200 leaves). The worst read in run 92 has +0.129 ns with the flow's parasitics.
+- Run 89. Chain 13 begins on a register-domain spare flop, and in func its scan input is timed against core_clk, so the path falls under the handshake's bound from core_clk to reg_clk. With the input delay counted from the mean clock arrival (2.35 ns), 7.0 ns left 0.65 ns inside the block and it missed by 0.096 ns. The bound is now 7.4 ns, still under one core_clk period.
+- Run 89 also missed at sign-off on ``ref_ready`` into the writer's pair counter (-0.037 ns in S15), which the rounds had read as +0.034 ns. The counter's only reader is the register file, so the placer left it in the northwest, 1.8 mm from the reference port, and its leaf came 0.33 ns before the mean arrival that the input counts from. Moving the counter beside the writer's port register (run 91) put it on a leaf 0.7 ns before the mean and made it worse (-0.466 ns). Run 92 keeps run 90's placement and gives the counter's flops the same later clock as the capture flops. The counter feeds only itself and the register file's bounded read.
+
+- S16, the whole sign-off of run 92, passed 28 checks and failed two. In crossings, chain 12 ends on ``u_regs.held_data``, a register-domain flop, whose scan output is timed against core_clk in func, so the check found held data leaving the register domain with no qualifier. The grade's configuration now lists it as a crossing of scheme ``other``, with the reason that scan_en holds every scan mux in func and nothing samples the scan outputs, and S17 (crossings alone on run 92) passed 9 of 9. In clocks, the single ``sg13g2_buf_1`` in front of each leaf of later clocks left 301 clock pins at up to 271 ps at the typical corner, against 150 ps. Run 95 puts a ``sg13g2_buf_4`` after it, and S18 passed clocks 36 of 36.
+- S18 failed electrical on four data pins at 1.005 to 1.009 ns against the 1.0 ns bar, on nets that the flow had repaired to the bar itself with its own estimates. Run 96 repairs to 10% under the bar (``SLEW_MARGIN``).
+
+Stage slack against release 1.1
+-------------------------------
+
+Release 1.1 keeps run 72's stages, so its column is run 72's. The tree and global-route figures are the repair's own, with estimated wires.
+
+===================================== ==================== ====================
+stage                                 run 72 (8.333 ns)    run 96 (7.407 ns)
+===================================== ==================== ====================
+placed, ideal clocks                  -3.271 ns            -0.347 ns
+after the tree stage's repair         +0.395 ns            -0.327 ns
+after global route's repair           +0.546 ns            -0.092 ns
+after the timing rounds               not recorded         +0.082 ns
+sign-off, func, slow                  +0.363 ns (S7)       see S19
+===================================== ==================== ====================
+
+Run 72 placed without timing-driven mode and with the 2.5 ns slew limit of the Liberty, so its placed figure says little. In run 96 the worst path at the tree and global-route stages is ``ref_ready`` into the pair counter. The tree stage's figure is read before the later clocks are added, and the rounds repair what is left on extracted wires.
+
+SRAM paths, placed and routed
+-----------------------------
+
+The plan's advance of 1 ns is set as latency on the macro clock pins before the tree (flow/grade/sdc/layout.sdc). Slow corner, worst of each kind:
+
+=========================== ============== ============== ============== ==============
+path                        run 92 placed  run 92 routed  run 96 placed  run 96 routed
+=========================== ============== ============== ============== ==============
+into an SRAM (``A_DIN``)    +2.991 ns      +3.757 ns      +3.046 ns      +3.465 ns
+SRAM read into its capture  +0.564 ns      +0.129 ns      +0.562 ns      +0.368 ns
+=========================== ============== ============== ============== ==============
+
+Routed figures are the flow's final parasitics in func. The routed advance is 0.4 to 0.6 ns, so placement read the SRAM inputs about 0.5 ns too short and the reads about 0.5 ns too long, and the later capture clocks give back part of the read's loss: 0.3 to 0.4 ns with one weak buffer (run 92) and about 0.25 ns with the pair of run 96, whose capture flops are clocked 2.32 to 2.72 ns after the clock pin.
+
+Global route
+------------
+
+Run 96 overflows by 12 tracks after the flow's repairs, split by scripts/route_regions.py: street 6, elsewhere 6 (run 92: 15, with 3 in the upright channels). Every overflowing gcell edge has one to three tracks too many against the adjusted capacity, and the router reports free tracks on all of them. The street's share is at the west column's northeast corner, as in run 72 (17 tracks). Two attempts were made in this grade: 100 congestion iterations in place of 30 on run 92's tree (run 93) left the router at 15 tracks, the same sequence pass for pass, and a routability target of 0.70 in place of 0.75 (run 94) left 15 tracks and worse slack at global route (-0.297 against -0.192 ns). DR-11 stays open with the figure of run 96. Detailed routing ended with no violation in every grade run.
+
+Spare cells
+-----------
+
+flow/grade/scripts/spare_cells.tcl places the spares after global placement. 48 of the 96 points of a 250 um grid have room for a cluster within 75 um (8 of them in the street); the others fall on macros and their halos, the notch, the corridor, the cell-free strip and the regions. Four register-domain flops stand beside the register unit.
+
+=============== ====================================== =====
+kind            cell                                   count
+=============== ====================================== =====
+NAND, NOR       sg13g2_nand2_1, sg13g2_nor2_1          48 each
+inverter        sg13g2_inv_1                           96
+buffer          sg13g2_buf_1                           48
+AOI21, OAI21    sg13g2_a21oi_1, sg13g2_o21ai_1         48 each
+2:1 mux         sg13g2_mux2_1                          48
+scan flop       sg13g2_sdfrbpq_1                       100
+tie low         sg13g2_tielo                           145
+=============== ====================================== =====
+
+The 629 cells take 10,712 um2. Each spare flop is on an ungated leaf of its group (or of reg_clk for the four by the register unit), with its data tied low and its reset on its domain's synchronized reset, and is stitched into a chain of its group. The chains hold 805 or 806 flops.
+
+What was not done
+-----------------
+
+- DR-11: the two attempts above did not clear the overflow.
+- Runs 84 to 86, 88, 90, 91, 93 and 94 were read only with the flow's own figures; sign-off ran on runs 87 (S14), 89 (S15), 92 (S16, S17), 95 (S18) and 96 (S19).
