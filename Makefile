@@ -376,6 +376,17 @@ grade-check-placed: $(GRADE_RESULTS)/3_place.odb
 grade-equiv: $(GRADE_RESULTS)/3_place.v
 	EQUIV_SPARE_FLOPS=1 $(EQUIVALENCE) $< $(GRADE)/equiv $(LANES) $(GRADE_SYNTH)/stages $(ECO_RTL)
 
+# The step's own test: a spare flop's output moved onto a NAND input must fail it before any proof
+grade-equiv-bad: $(GRADE_RESULTS)/3_place.v
+	rm -rf $(GRADE)/equiv_bad
+	mkdir -p $(GRADE)/equiv_bad/netlist
+	cp $(GRADE_RESULTS)/1_2_yosys.v $(GRADE)/equiv_bad/netlist/
+	python3 tests/cases/spare_flop_rewired.py $< $(GRADE)/equiv_bad/netlist/3_place.v
+	EQUIV_SPARE_FLOPS=1 $(EQUIVALENCE) $(GRADE)/equiv_bad/netlist/3_place.v $(GRADE)/equiv_bad/work $(LANES) \
+	  $(GRADE_SYNTH)/stages $(ECO_RTL) > $(GRADE)/equiv_bad/equiv.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "MISSED the equivalence step passed a spare flop that drives logic"; exit 1; fi
+	grep "spare flop .* drives" $(GRADE)/equiv_bad/equiv.log
+
 grade-early: $(GRADE_RESULTS)/3_place.def $(GRADE_DESIGN)
 	signoff run signoff/kiowa_dbf_135.toml -j 4 --early $< --out $(BUILD)/signoff/grade_early
 
@@ -545,7 +556,7 @@ CI_LANE_4 = eco-bench-coverage
 CI_LANE_5 = bench-runs
 CI_LANE_6 = eco-bench-runs
 CI_LANE_7 = check-reset test-checks place check-placed equiv early check-floorplan
-CI_LANE_8 = grade-place grade-check-placed grade-equiv grade-early grade-check-floorplan
+CI_LANE_8 = grade-place grade-check-placed grade-equiv grade-equiv-bad grade-early grade-check-floorplan
 CI_LANES = 1 2 3 4 5 6 7 8
 # The patched copy, which four lanes read, is made before they start, and they don't remake it.
 CI_LANE_0 = eco-src
