@@ -209,6 +209,14 @@ if [ "${HANDOFF_SPARE_CELLS:-0}" = 1 ]; then
   done
   expect_failure spare_cells_missing "spare_cells.txt is missing" \
     env HANDOFF_SHIFT_IR="$shift_ir" sh scripts/handoff.sh "$case_dir/layout" "$case_dir/views" "$signoff"
+
+  # A spare gate left out of the views' list: its open output must then count as a fault.
+  fresh spare_cell_unlisted
+  rm "$case_dir/${name}_spare_cells.txt"
+  unlisted=$(awk '!/^#/ && $2 !~ /sdfrbpq|tielo|tiehi/ {print $1; exit}' "$good/${name}_spare_cells.txt")
+  awk -v cell="$unlisted" '$1 != cell' "$good/${name}_spare_cells.txt" > "$case_dir/${name}_spare_cells.txt"
+  expect_fault spare_cell_unlisted "has no net and is not a listed spare cell" flow/scripts/handoff_check_netlist.tcl \
+    HANDOFF_MODE=func
 fi
 
 echo "$missed faults missed"

@@ -19,19 +19,45 @@ read_verilog $folder/$name.v
 link_design $name
 read_spef $folder/${name}_nominal.spef
 
-# A driver whose net has no load (an unread SRAM output) has no wire and so no parasitics.
+# A driver whose net has no load (an unread SRAM output) has no wire and so no parasitics. A spare
+# gate's output is left open, with no net at all; that is allowed only for a cell in the views' list
+# of spare cells, where the layout has one.
+set spare_cells {}
+set spare_list $folder/${name}_spare_cells.txt
+if {[file exists $spare_list]} {
+  set file [open $spare_list]
+  foreach line [split [read -nonewline $file] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    dict set spare_cells [lindex $line 0] 1
+  }
+  close $file
+}
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found ([0-9]+) unannotated drivers\.\n(.*)Found ([0-9]+) partially} $annotation -> unannotated listed partial]} {
   error "report_parasitic_annotation gave no counts: $annotation"
 }
 set unloaded 0
+set open_spares 0
 foreach pin_name [split [string trim $listed] \n] {
   set pin [get_pins -quiet [string trim $pin_name]]
   if {![llength $pin]} {
     lappend faults "unannotated driver $pin_name not found"
     continue
   }
-  set net [get_nets -of_objects $pin]
+  # For a pin with no net the timer gives the object NULL, on which no pin stands.
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net] || ![llength [get_pins -quiet -of_objects $net]]} {
+    set instance [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $spare_cells $instance]} {
+      incr unloaded
+      incr open_spares
+    } else {
+      lappend faults "$pin_name has no net and is not a listed spare cell"
+    }
+    continue
+  }
   set loads [expr {[llength [get_pins -of_objects $net]] - 1 + [llength [get_ports -quiet -of_objects $net]]}]
   if {$loads} {
     lappend faults "$pin_name drives $loads loads and has no parasitics"
@@ -42,7 +68,7 @@ foreach pin_name [split [string trim $listed] \n] {
 if {$unloaded != $unannotated || $partial != 0} {
   lappend faults "$unannotated drivers without parasitics, $unloaded of them unloaded, $partial in part"
 }
-puts "parasitics: $unannotated drivers without, $unloaded of them unloaded"
+puts "parasitics: $unannotated drivers without, $unloaded of them unloaded, $open_spares of those spare outputs with no net"
 
 # CONSTRAINTS
 set sdc $folder/${name}_$mode.sdc
