@@ -14,7 +14,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
 PHONY_ECO := eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
-.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra eco-picture grade-picture handoff handoff-1.0 eco-handoff grade-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
+.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra grade-drc-extra eco-picture grade-picture handoff handoff-1.0 eco-handoff grade-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
 
@@ -437,7 +437,17 @@ eco-drc-extra: $(ECO_RESULTS)/6_final.def
 	  signoff/kiowa_dbf-eco1.toml > $(BUILD)/signoff/kiowa_dbf-eco1_drc_extra.toml
 	signoff run $(BUILD)/signoff/kiowa_dbf-eco1_drc_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(ECO_DRC_EXTRA)/run
 
-# The picture of the ECO's layout, with the cells that the ECO added in red; runs/layout.png is a copy
+# The same extra DRC rules on the GDS of the 135 MHz grade, with the ECO's doubled time-outs
+GRADE_DRC_EXTRA := $(BUILD)/signoff/grade_drc_extra
+grade-drc-extra: $(GRADE_RESULTS)/6_final.def $(GRADE_DESIGN)
+	mkdir -p $(GRADE_DRC_EXTRA)
+	grep -q '^extra_rules = false$$' signoff/kiowa_dbf_135.toml
+	grep -q '^patience = 3$$' signoff/kiowa_dbf_135.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 6/' \
+	  signoff/kiowa_dbf_135.toml > $(BUILD)/signoff/kiowa_dbf_135_drc_extra.toml
+	signoff run $(BUILD)/signoff/kiowa_dbf_135_drc_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(GRADE_DRC_EXTRA)/run
+
+# The picture of the ECO's layout, with the cells that the ECO added in red; runs/layout_1_1.png is a copy
 PICTURE := $(BUILD)/picture
 eco-picture: $(ECO_RESULTS)/6_final.def
 	mkdir -p $(PICTURE)
