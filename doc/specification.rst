@@ -643,17 +643,17 @@ doc/integration.rst says where they stand. The equivalence of the placed netlist
 Utilization
 ~~~~~~~~~~~
 
-The outline is fixed, so utilization at the floorplan follows from the netlist. The grade's floorplan holds 1.358 mm2 of cells with scan flops (54.2% of the 5.408 mm2 L core with 1.574 mm2 of macros), and the spares add 0.011 mm2, 54.4% in all (run 96). Release 1.0's floorplan held 54.0%. The 0.4 points above the 54% of the requirements stand in signoff/pending.
+The outline is fixed, so utilization at the floorplan follows from the netlist. The grade's floorplan holds 1.358 mm2 of cells with scan flops (54.2% of the 5.408 mm2 L core with 1.574 mm2 of macros), and the spares add 0.011 mm2, 54.4% in all (runs 96 and 97). Release 1.0's floorplan held 54.0%. The 0.4 points above the 54% of the requirements stand in signoff/pending.
 
 Drop-in
 ~~~~~~~
 
-A ``[frozen]`` table in the grade's configuration compares its ports, pin shapes, pin order and outline with release 1.1's final DEF, which make rebuilds. Macros, the street and the regions are those of release 1.0. The global route of the grade overflows by 12 tracks after the flow's repairs (run 96), against 17 in run 72, so DR-11 stays open for the grade too.
+A ``[frozen]`` table in the grade's configuration compares its ports, pin shapes, pin order and outline with release 1.1's final DEF, which make rebuilds. Macros, the street and the regions are those of release 1.0. The global route of the grade overflows by 12 tracks after the flow's repairs (runs 96 and 97), against 17 in run 72, so DR-11 stays open for the grade too.
 
 Sign-off
 --------
 
-The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S7 passed all 29 checks that apply on run 72, and S8 all 30 with the release bars (SIGNOFF PASS, runs/release_1_0.rst). Release 1.1's ECO has its own configuration, signoff/kiowa_dbf-eco1.toml, which includes the same limits and adds the frozen table and the ECO's goals. S11 passed all 30 of its checks that apply on run 82 with the record, and S13 all 31 with the release bars on run 83, in the same ``make signoff`` from a fresh clone as S12 for release 1.0 (runs/release_1_1.rst). In S13 the ECO added 199 cells, moved none and rerouted 598 nets, against the goals of 300, 0 and 600. Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges, pin sides and the return register's distance from its pins. The checks of doc/signoff_checks.rst pass on run 72 (Final layout), the floorplan check's return rule among them (Reconstruction). Run 33 fails that rule, with every return flop over 1 mm from its pin. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
+The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S7 passed all 29 checks that apply on run 72, and S8 all 30 with the release bars (SIGNOFF PASS, runs/release_1_0.rst). Release 1.1's ECO has its own configuration, signoff/kiowa_dbf-eco1.toml, which includes the same limits and adds the frozen table and the ECO's goals. S11 passed all 30 of its checks that apply on run 82 with the record, and S13 all 31 with the release bars on run 83, in the same ``make signoff`` from a fresh clone as S12 for release 1.0 (runs/release_1_1.rst). In S13 the ECO added 199 cells, moved none and rerouted 598 nets, against the goals of 300, 0 and 600. The 135 MHz grade's configuration, signoff/kiowa_dbf_135.toml, includes its own locked limits and adds a frozen table against release 1.1's final DEF. S20 passed all 30 of its checks that apply on run 97 with the record, and S23 repeated it with the release bars from a fresh clone (runs/release_1_2.rst). Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges, pin sides and the return register's distance from its pins. The checks of doc/signoff_checks.rst pass on run 72 (Final layout), on the ECO's run 83 and on the grade's run 97, the floorplan check's return rule among them (Reconstruction). Run 33 fails that rule, with every return flop over 1 mm from its pin. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
 
 Open points
 -----------
@@ -661,3 +661,4 @@ Open points
 - The Makefile builds with ``LANES`` 2, as Units gives. No four-lane synthesis is recorded in runs/.
 - The strip arrangement routes with no detailed-routing violation, and the GDS of run 72 passes DRC and LVS (runs S7 and S8). Its global route overflowed by 1,344 tracks (run 32). The committed flow now opens the street north beside the notch, and after the flow's repairs its global route overflows by 17 tracks, 14 of them in the street (run 72), so DR-11 stays open. Holding the transpose's above rows at the street's north end made it far worse (runs 75 to 77). Runs 71 and 72 of this arrangement were detail-routed with no violation, and run 72 is signed off (S7, S8).
 - The worst setup path at sign-off is the schedule's ``slot_issue`` into the transpose's ``gather_p``, at +0.363 ns after the timing ECO (run S7).
+- In the 135 MHz grade the worst setup path at sign-off is the strength unit's ``read_turn`` into the writer's ``base_top``, at +0.136 ns (S20), and the core_clk port skew is 0.462 ns against 0.5 ns, from the later capture clocks. Its floorplan holds 54.4% with the spare cells, against 54% (signoff/pending).

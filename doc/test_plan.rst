@@ -424,3 +424,8 @@ Weaknesses of the new checks
 - A read whose data is still on its way to ``reg_rdata`` when a core reset begins can return part of the register and part of 0 (doc/interface.rst, Resets). No run was written to start a core reset in that window, and the bench has no wire delays, so it cannot show this. It holds for every register of release 1.0 as well.
 - The register is compared with the model only after STATUS has shown ``header_error``, and must read 0 before that. The cycle in which the block sets it is checked only by the edge sweep of ``restart``, on one failing word.
 - The check in ``reg_reset`` that its discard is still running at the core reset was not seen to fail on its own (see Bad inputs).
+
+Release 1.2
+-----------
+
+The 135 MHz grade runs the locked bench and model of release 1.1, unchanged, on the patched copy: the grade has no RTL of its own. Its sign-off configuration gives the design a core_clk period of 7.407 ns, which the bench takes as ``+period_ns``: each run logs a period of 7.407 ns, and sign-off's clock item read 7.408 ns as the period the runs applied and passed it against 7.407 ns. Since the cycles per pair and the return latency are counted in core_clk cycles, the bench's figures do not change with the period. In S20 on run 97 (runs/release_1_2.rst) the bench passed 17 of 17 with 438 cycles per pair, the gate-level runs 24 of 24, the mutants 28 of 30 and 19 of 20 with the same three survivors as release 1.1 (20, 31 and 92), and coverage reached 99.83% of lines and 99.13% of branches. The workload's activity for the power and IR figures comes from the run at 7.407 ns. No new check was written for the grade: its function is release 1.1's, and what is new (spare cells, later clocks) is covered by the equivalence of the placed netlist with the spare flops taken out after their check, by the scan flush through the chains that hold the spare flops, and by sign-off's timing.

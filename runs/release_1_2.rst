@@ -42,7 +42,8 @@ run   change                                                           placed WN
 94    routability target 0.70 in place of 0.75                         not read        not routed       15        worse at global route (-0.297)
 95    two buffers for the later clocks, a weak one and a strong one    not read        +0.134           not read  S18: four data slews at 1.005 to
                                                                                                                   1.009 ns
-96    repair aims 10% under the slew bar                               -0.347, -3.9    +0.082           12        S19
+96    repair aims 10% under the slew bar                               -0.347, -3.9    +0.082           12        S19, cut off
+97    run 96 rebuilt at 5fe2141 from an empty build folder             -0.35, -3.87    +0.082           12        S20: SIGNOFF PASS
 ===== ================================================================ =============== ================ ========= ==================================
 
 What each step found and fixed:
@@ -63,16 +64,16 @@ Stage slack against release 1.1
 Release 1.1 keeps run 72's stages, so its column is run 72's. The tree and global-route figures are the repair's own, with estimated wires.
 
 ===================================== ==================== ====================
-stage                                 run 72 (8.333 ns)    run 96 (7.407 ns)
+stage                                 run 72 (8.333 ns)    run 97 (7.407 ns)
 ===================================== ==================== ====================
-placed, ideal clocks                  -3.271 ns            -0.347 ns
+placed, ideal clocks                  -3.271 ns            -0.35 ns
 after the tree stage's repair         +0.395 ns            -0.327 ns
 after global route's repair           +0.546 ns            -0.092 ns
 after the timing rounds               not recorded         +0.082 ns
-sign-off, func, slow                  +0.363 ns (S7)       see S19
+sign-off, func, slow                  +0.363 ns (S7)       +0.136 ns (S20)
 ===================================== ==================== ====================
 
-Run 72 placed without timing-driven mode and with the 2.5 ns slew limit of the Liberty, so its placed figure says little. In run 96 the worst path at the tree and global-route stages is ``ref_ready`` into the pair counter. The tree stage's figure is read before the later clocks are added, and the rounds repair what is left on extracted wires.
+Run 97's figures are the flow's own reports and logs (placed: its detailed placement report, which gives two decimals; run 96 read -0.347 ns there with a timing script that is not in the repository). Run 72 placed without timing-driven mode and with the 2.5 ns slew limit of the Liberty, so its placed figure says little. In runs 96 and 97 the worst path at the tree and global-route stages is ``ref_ready`` into the pair counter. The tree stage's figure is read before the later clocks are added, and the rounds repair what is left on extracted wires.
 
 SRAM paths, placed and routed
 -----------------------------
@@ -91,7 +92,7 @@ Routed figures are the flow's final parasitics in func. The routed advance is 0.
 Global route
 ------------
 
-Run 96 overflows by 12 tracks after the flow's repairs, split by scripts/route_regions.py: street 6, elsewhere 6 (run 92: 15, with 3 in the upright channels). Every overflowing gcell edge has one to three tracks too many against the adjusted capacity, and the router reports free tracks on all of them. The street's share is at the west column's northeast corner, as in run 72 (17 tracks). Two attempts were made in this grade: 100 congestion iterations in place of 30 on run 92's tree (run 93) left the router at 15 tracks, the same sequence pass for pass, and a routability target of 0.70 in place of 0.75 (run 94) left 15 tracks and worse slack at global route (-0.297 against -0.192 ns). DR-11 stays open with the figure of run 96. Detailed routing ended with no violation in every grade run.
+Runs 96 and 97 overflow by 12 tracks after the flow's repairs, split by scripts/route_regions.py: street 6, elsewhere 6 (run 92: 15, with 3 in the upright channels). Every overflowing gcell edge has one to three tracks too many against the adjusted capacity, and the router reports free tracks on all of them. The street's share is at the west column's northeast corner, as in run 72 (17 tracks). Two attempts were made in this grade: 100 congestion iterations in place of 30 on run 92's tree (run 93) left the router at 15 tracks, the same sequence pass for pass, and a routability target of 0.70 in place of 0.75 (run 94) left 15 tracks and worse slack at global route (-0.297 against -0.192 ns). DR-11 stays open with the figure of run 97. Detailed routing ended with no violation in every grade run.
 
 Spare cells
 -----------
@@ -112,8 +113,69 @@ tie low         sg13g2_tielo                           145
 
 The 629 cells take 10,712 um2. Each spare flop is on an ungated leaf of its group (or of reg_clk for the four by the register unit), with its data tied low and its reset on its domain's synchronized reset, and is stitched into a chain of its group. The chains hold 805 or 806 flops.
 
+Sign-off of run 97
+------------------
+
+Run 96's sign-off (S19) was cut off when the machine was replaced, after 21 of its checks had passed, and its files went with it. On the new machine ``make grade-layout`` at commit 5fe2141 rebuilt the grade from an empty build folder (run 97), and ``make final`` and ``make eco-layout`` rebuilt releases 1.0 and 1.1 beside it, in about six minutes in all at four threads each. Run 97's stage figures are run 96's: placed -0.35 ns and -3.87 ns, -0.327 ns after the tree stage, -0.092 ns after global route, +0.082 ns after the timing rounds, 12 tracks of overflow. ``make grade-signoff SIGNOFF_ARGS=--record`` on run 97 (S20) took 18 minutes, and its closing line was::
+
+    SIGNOFF PASS kiowa_dbf_135: 30 passed; not applicable: rebuilt, levels, faults, record
+
+============================== ===================================================================
+check                          S20 on run 97
+============================== ===================================================================
+slack                          63 of 63; setup +0.136 ns (func, slow, ``u_decision.u_strength.read_turn``
+                               into ``u_filter.u_writer.base_top[63]``), hold +0.035 ns (func, fast,
+                               into ``g_above[1]``'s ``A_DIN[16]``), removal +0.155 ns (shift, fast)
+electrical                     28 of 28; worst data slew 0.886 ns at slow against 1.0 ns
+clocks                         36 of 36; clock-pin slew 79.9 ps at typical, core_clk port skew
+                               0.462 ns at slow against 0.5 ns
+frozen                         4 of 4; ports, pins, pin order and outline: 0 changes against
+                               release 1.1's final DEF
+crossings                      9 of 9, with the held data entry of S17
+equiv, rtl                     6 of 6, 7 of 7; 56 of 12,839 registers' next states in the rtl check
+                               rest on 64 random runs of 20,000 cycles, not on a proof
+bench, gatesim                 17 of 17 at 7.407 ns, 24 of 24
+mutants, coverage              28 of 30 and 19 of 20; 99.83% lines and 99.13% branches
+power, ir                      103.80 mW; VDD 1.035% (12.4 mV), VSS 0.781% (9.37 mV)
+drc, lvs, antenna, routing     590 rules with no marker, 11 of 11, 1 of 1, 6 of 6
+============================== ===================================================================
+
+The project's own checks then passed on run 97 (``make grade-own-checks``, inside ``make grade-signoff``):
+
+============== ============================================================================= =======
+check          figures                                                                       result
+============== ============================================================================= =======
+reset          no control output unknown after reset, on the patched RTL                     pass
+scan flush     16 chains of 805 and 806 flops with the 100 spare flops, 902 shifts each,     pass
+               every bit back
+clock edges    5 group and register clocks and 16 chain ends through shift, capture, shift,  pass
+               capture
+shift skew     slow 0.434 to 0.493 ns, fast 0.186 to 0.210 ns over the four groups           pass
+hold buffers   2,361 buffers, 24,362 um2, 1.62% of cell area                                 pass
+shift IR       42.50 mW; VDD 5.74 mV and VSS 4.84 mV at 1.25 times                           pass
+pin order      204 west, 65 notch, 98 south, 122 north, all on their sides                   pass
+floorplan      final DEF: utilization 56.9% with fill and repairs, return register 44.43 um  pass
+and scan       from its pin at worst, 16 chains of 805 and 806 flops
+============== ============================================================================= =======
+
+The floorplan check on run 97's floorplan and placed DEF (``make grade-check-floorplan``) read 54.2% at the floorplan and 55.4% after placement and its repairs, and the return register 47.85 um from its pin at worst after placement.
+
+Release run from a fresh clone
+------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran in a fresh clone of commit ee5f072, with an empty build folder and an empty HOME, from 21:36 to 23:09 UTC. It rebuilt releases 1.0 and 1.1 (runs 72 and 83) and the grade (run 98), and signed off each with the release bars and its record. The closing lines were::
+
+    SIGNOFF PASS kiowa_dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kiowa_dbf-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS kiowa_dbf_135: 31 passed; not applicable: rebuilt, levels, faults
+
+These are S21, S22 and S23, and each record check passed 16 of 16. The project's own checks passed on all three layouts. The final DEF and netlist of every layout in the clone equal those of the main build byte for byte, so run 98 is run 97. The GDS files of runs 97 and 98 are the same size and differ in 1,746 bytes, all of them in the header records of the library and its cells, which carry the time of writing. ``make handoff`` in the same clone then wrote and checked the hand-off views of all three releases: 0 checks failed for each, and the hand-off tests caught all of their planted faults, 14 for release 1.0, 14 for 1.1 and 16 for the grade, whose extra two are a missing and an incomplete spare cell list.
+
+Before this, a first try in a clone outside the project's parent folder found no locked files to compare and gave the lock check as not applicable, so it was stopped during release 1.0's sign-off and made again in the parent folder, where the lock check passed 3 of 3 in each run.
+
+
 What was not done
 -----------------
 
 - DR-11: the two attempts above did not clear the overflow.
-- Runs 84 to 86, 88, 90, 91, 93 and 94 were read only with the flow's own figures; sign-off ran on runs 87 (S14), 89 (S15), 92 (S16, S17), 95 (S18) and 96 (S19).
+- Runs 84 to 86, 88, 90, 91, 93 and 94 were read only with the flow's own figures; sign-off ran on runs 87 (S14), 89 (S15), 92 (S16, S17), 95 (S18), 96 (S19, cut off) and 97 (S20), and the release run S23 on run 98 of a fresh clone.
