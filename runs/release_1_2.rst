@@ -174,6 +174,31 @@ These are S21, S22 and S23, and each record check passed 16 of 16. The project's
 Before this, a first try in a clone outside the project's parent folder found no locked files to compare and gave the lock check as not applicable, so it was stopped during release 1.0's sign-off and made again in the parent folder, where the lock check passed 3 of 3 in each run.
 
 
+Extra DRC rules
+---------------
+
+``make grade-drc-extra`` ran sign-off's DRC with the kit's extra rules and doubled time-outs on run 97's GDS, from 21:35 to 22:47 UTC, beside the fresh clone's release runs: 862 rules, no marker, and every part of the deck ended, the longest two in 67 and 59 minutes. It read the GDS that sign-off S20 read.
+
+CI
+--
+
+Release 1.1's CI took 27 minutes from a clean checkout, set by the patched copy's lane. Each lane log now gives every step's wall time and the load average at its end. Timed that way, the lanes' time went to the sign-off command's bench, mutants and coverage checks: each builds the bench in Verilator, one C++ compile of 8 to 16 minutes on one core on the machine of that time (the bench's main process is one function of 45 MB, 48 MB in the patched copy), and in one sign-off run the mutants' build waited for the cores that the other two builds held. CI now runs the three checks of each RTL as three sign-off runs side by side, each in its own folder, and the grade shares release 1.1's bench lanes, since it has no RTL of its own. From a clean clone of 80b521f this took 19 minutes 11 seconds on that machine (load 7 to 19), ended by release 1.1's coverage lane.
+
+That machine was replaced during this release. From a clean clone of ee5f072 with an empty HOME, on the new machine and with nothing else running, ``.ci/run`` passed 20 of 20 steps in 524 s (8 min 44 s), load average 2.3 at the start and 3.1 at the end:
+
+=================================================================== ==========
+lane                                                                ended after
+=================================================================== ==========
+release 1.0: mutants, coverage, bench runs (three lanes)            398, 417, 255 s
+release 1.1 and the grade: mutants, coverage, bench runs            458, 523, 309 s
+release 1.0: reset check, check tests, placement, placed-design     238 s
+check, equivalence, early sign-off, floorplan and scan check
+the grade: the same flow checks and the equivalence step's bad      254 s
+input
+=================================================================== ==========
+
+The new machine is faster throughout: the whole sign-off of the grade took 18 minutes here, against about 50 before. The CI time depends on the machine, and 19 minutes 11 seconds on the earlier one left little margin.
+
 What was not done
 -----------------
 
