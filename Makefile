@@ -331,9 +331,12 @@ GRADE_ECO_MARGINS ?= $(ECO_MARGINS)
 $(STAMPS)/grade_eco.hash: $(GRADE_RESULTS)/5_route.odb FORCE
 	$(call content_stamp,$(GRADE_RESULTS)/5_route.odb $(GRADE_SETTINGS),$(GRADE_ECO_ROUNDS) $(GRADE_ECO_MARGINS))
 
+# First, any return flop that a stage moved beyond the floorplan target goes back beside its pin.
 $(GRADE_RESULTS)/5_4_eco.odb: $(STAMPS)/grade_eco.hash
 	rm -f $(GRADE_RESULTS)/5_4_* $(GRADE_RESULTS)/6_*
-	cp $(GRADE_RESULTS)/5_route.odb $(GRADE_RESULTS)/5_4_eco_input.odb
+	$(GRADE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/grade/scripts/eco_return.tcl RUN_LOG_NAME_STEM=5_4_eco_return \
+	  ECO_INPUT=$(CURDIR)/$(GRADE_RESULTS)/5_route.odb ECO_OUTPUT=$(CURDIR)/$(GRADE_RESULTS)/5_4_eco_input.odb \
+	  ECO_WORK=$(CURDIR)/$(GRADE_FLOW_WORK)/objects/eco > /dev/null
 	for round in $(GRADE_ECO_ROUNDS); do \
 	  set -- $$(echo $$round | tr / ' '); \
 	  $(GRADE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/grade/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_$$1_$$2 \
