@@ -89,14 +89,6 @@ from = ["u_regs.request", "u_regs.acknowledge"]
 modes = ["func"]
 reason = "The four-phase register handshake: the request enters the core domain and the acknowledge the register domain through two-flop synchronizers."
 
-# Chains are stitched by location at every placement, and in run 92 chain 12 ends on a held data flop
-[[crossing]]
-scheme = "other"
-from = ["u_regs.held_data"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "In func mode scan_en holds every scan mux on its functional input and nothing samples the scan outputs, which keep a test budget against core_clk only so that every port has a delay; a chain that ends on a register-domain flop puts that flop on its scan output."
-
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_write", "u_regs.held_word", "u_regs.held_data", "u_regs.held_read_data"]
