@@ -215,22 +215,22 @@ The plan of release 1.2, the 135 MHz grade of release 1.1 as a new layout with s
      - high
      - Port budgets scaled with the period (3.333, 2.933, 2.667 and 3.733 ns) would deliver return data 0.333 ns late to a receiver that still needs 3.0 ns, and take 0.37 to 0.47 ns from the other ports, though no target may be relaxed.
      - The budgets stay in ns (3.75, 3.3, 3.0 and 4.2 ns, 8 ns on the register port), which leaves 3.41, 3.86, 4.16 and 2.96 ns inside the block at 7.407 ns. The grade's locked limits and its mode constraints give them so.
-     - Sign-off's sdc and constrained checks on the grade: sdc 34 of 34 and constrained 26 of 26 in S16 and S20.
+     - Sign-off's sdc and constrained checks on the grade: sdc 34 of 34 and constrained 26 of 26 in S16, S20 and S25.
    * - G-2
      - medium
      - A spare flop on any leaf and outside the chains stops with a gated unit, needs reg_clk for a register-domain change, and cannot be set or read by the tester once used.
      - Spare flops are scan flops with reset on ungated leaves after their group's clock mux, with data tied low and stitched into a chain of their group. Four sit on reg_clk by the register unit. Chains stay within 5%.
-     - Scan flush through every chain with the 100 spare flops in it, and the chain table (805 or 806 flops, runs 89, 92 and 97).
+     - Scan flush through every chain with the 100 spare flops in it, and the chain table (805 or 806 flops, runs 89, 92, 97 and 103, the last with the chains in rows).
    * - G-3
      - medium
      - Before the tree the SRAM clock pins are ideal and level with the registers, while the plan builds them about 1 ns early. An SRAM input path then reads about 1 ns better at placement than after the tree, and a read path about 1 ns worse, which draws needless repair.
      - The planned advance is set as latency on the macro clock pins in the layout constraints before the tree, and taken off when they are read again with the tree built.
-     - Placed against routed slack of the SRAM input and read paths in runs/release_1_2.rst (runs 92 and 96). The routed advance came out at 0.4 to 0.6 ns, not 1 ns.
+     - Placed against routed slack of the SRAM input and read paths in runs/release_1_2.rst (runs 92 and 96). The routed advance came out at 0.4 to 0.6 ns, not 1 ns. Run 103 was not measured this way.
    * - G-4
      - medium
      - Release 1.0's floorplan holds 54.0% of the fixed L. The spare cells and any growth at 7.407 ns add to it, and the outline cannot grow.
      - Growth is held at synthesis, with the frozen script and no change of effort. A figure that rounds above 54% stands in signoff/pending with its cause before the layout goes on.
-     - The floorplan check's utilization on the grade: 54.2% at the floorplan and 54.4% with the spare cells (runs 96 and 97), listed as ``grade_utilization``.
+     - The floorplan check's utilization on the grade: 54.2% at the floorplan and 54.4% with the spare cells (runs 96, 97 and 103), listed as ``grade_utilization``.
    * - G-5
      - low
      - CI took 27 minutes from a clean checkout of release 1.1, and the grade adds a flow lane and could add a bench lane.

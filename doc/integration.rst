@@ -26,30 +26,30 @@ The tester must take the chain file and scan description of release 1.1, because
 Release 1.2
 -----------
 
-Release 1.2 is the 135 MHz grade of release 1.1: the same function, ports, pins and outline, as a new layout from synthesis with core_clk at 7.407 ns (doc/specification.rst, Release 1.2 speed grade, and runs/release_1_2.rst). Its layout is run 97, signed off with the record in S20 and with the release bars in S23 (runs/release_1_2.rst). The chip takes it in the place of release 1.1 with these changes:
+Release 1.2 is the 135 MHz grade of release 1.1: the same function, ports, pins and outline, as a new layout from synthesis with core_clk at 7.407 ns (doc/specification.rst, Release 1.2 speed grade, and runs/release_1_2.rst). Its layout is run 103, signed off with the record in S25 and with the release bars in S28 (runs/release_1_2.rst). The chip takes it in the place of release 1.1 with these changes:
 
 ============================ ======================================================================= ==========
 item                         release 1.2 against 1.1                                                 run
 ============================ ======================================================================= ==========
-ports, pins, pin order       unchanged, 0 changes in the frozen check against 1.1's final DEF        S20
-outline, supply pins         unchanged, 0 changes in the frozen check                                S20
-registers                    those of release 1.1                                                    S20
-core_clk                     7.407 ns, with reg_clk, test_clk and the phases unchanged               S20
-port budgets                 the same ns as 1.1, so 0.926 ns less inside the block on each port      S20
-data slew                    1.0 ns at most on every pin, against the Liberty's 2.5 ns               S20
-scan chains                  805 or 806 flops each, 100 of them spare flops, new order               run 97
-timing at the ports          core_clk port skew 0.462 ns at slow against 1.1's 0.149 ns (limit 0.5)   S20
-clock-pin slew, typical      79.9 ps, against 87.4 ps in 1.1                                         S20
-spare cells                  629, listed with their places in ``kiowa_dbf_spare_cells.txt``          run 97
+ports, pins, pin order       unchanged, 0 changes in the frozen check against 1.1's final DEF        S25
+outline, supply pins         unchanged, 0 changes in the frozen check                                S25
+registers                    those of release 1.1                                                    S25
+core_clk                     7.407 ns, with reg_clk, test_clk and the phases unchanged               S25
+port budgets                 the same ns as 1.1, so 0.926 ns less inside the block on each port      S25
+data slew                    1.0 ns at most on every pin, against the Liberty's 2.5 ns               S25
+scan chains                  805 or 806 flops each, 100 of them spare flops, new order, in rows      run 103
+timing at the ports          core_clk port skew 0.287 ns at slow against 1.1's 0.149 ns (limit 0.5)   S25
+clock-pin slew, typical      81.8 ps, against 87.4 ps in 1.1                                         S25
+spare cells                  629, listed with their places in ``kiowa_dbf_spare_cells.txt``          run 103
 ============================ ======================================================================= ==========
 
 The timing views are new, at 7.407 ns, and their insertion delays and port arcs differ from 1.1's because the layout is new. The tester must take the grade's chain file and scan description, since every chain changed. A load takes 806 x 40 ns = 32.2 us.
 
 The spare cells stand in 48 clusters on a 250 um grid over the standard-cell area and by the register unit, each with two-input NAND and NOR, two inverters, a buffer, AOI21, OAI21, a 2:1 mux, two spare scan flops and tie cells. A later metal-only change uses them without moving any other cell. A spare flop is already on an ungated leaf of its group's clock (four of them on reg_clk) and on a chain of its group, so a change that uses it needs no clock edit, and the tester still sets and reads it. The chains that hold spare flops are 0 to 3, 5 to 9, 11 and 13 to 15.
 
-The port skew grows because the SRAM capture rows, which stand on the scan outputs of their chains and so count as port registers, are clocked up to 0.46 ns after the mean arrival at the slow corner (the later capture clocks, doc/specification.rst, Synthesis, placement and clocks). The functional ports' budgets are met with it: sign-off read every port's delay from the grade's constraints (sdc 34 of 34, S20).
+The port skew grows because the writer's pair counter, a port register of ``ref_ready``, has a later clock through two buffers, 0.29 ns after the mean arrival at the slow corner (the later clocks, doc/specification.rst, Synthesis, placement and clocks). In run 97, whose chains ended on SRAM capture flops with the same later clocks, those flops stood on scan outputs as port registers and gave 0.462 ns; no chain in rows ends on one. The functional ports' budgets are met with it: sign-off read every port's delay from the grade's constraints (sdc 34 of 34, S25).
 
-The hand-off views of the grade are written by ``make grade-handoff`` into ``build/grade/handoff`` from its own constraints, its sign-off run S20 and its own shift IR check, with ``kiowa_dbf_spare_cells.txt`` beside them. On run 97 in the main build it wrote them with 0 checks failed and caught all 16 planted faults, among them a spare cell list without one spare gate, whose open output is then a fault. In the fresh clone of the release runs S21 to S23, ``make handoff`` at commit ee5f072 wrote and checked the views of all three releases the same way, with 0 checks failed and 14, 14 and 16 planted faults caught. The hand-off netlist check of the views read worst port slacks of +0.937 ns setup and +0.347 ns hold at slow, +1.668 and +0.256 ns at typical and +1.913 and +0.167 ns at fast in func.
+The hand-off views of the grade are written by ``make grade-handoff`` into ``build/grade/handoff`` from its own constraints, its sign-off run and its own shift IR check, with ``kiowa_dbf_spare_cells.txt`` beside them. In the fresh clone of the release runs S26 to S28, ``make handoff`` at commit 2dc4d0c wrote and checked the views of all three releases, the grade's from run 104 and S28, with 0 checks failed and 14, 14 and 16 planted faults caught; the grade's two extra faults are a missing spare cell list and one without a spare gate, whose open output is then a fault. The hand-off timing of the grade's views read worst port slacks of +0.895 ns setup and +0.299 ns hold at slow, +1.743 and +0.228 ns at typical and +2.006 and +0.156 ns at fast. The views of run 97 at commit ee5f072 passed the same checks (S23).
 
 Outline
 -------

@@ -209,7 +209,7 @@ Three hold buffers of run 72 fed only the old read multiplexer and were removed 
 Release 1.2 layout
 ~~~~~~~~~~~~~~~~~~
 
-``make grade-own-checks`` runs the same checks on the 135 MHz grade's layout, with its chain file, the reset check on the patched RTL (the grade has no RTL of its own), the grade's shift constraints for the skew and IR checks, and the floorplan and scan targets on its final DEF with the grade's flow settings. Each writes into ``build/grade/checks``, and ``make grade-signoff`` and ``make signoff`` run them after the grade's sign-off. The figures below are from run 97, inside ``make grade-signoff`` after S20 (runs/release_1_2.rst).
+``make grade-own-checks`` runs the same checks on the 135 MHz grade's layout, with its chain file, the reset check on the patched RTL (the grade has no RTL of its own), the grade's shift constraints for the skew and IR checks, and the floorplan and scan targets on its final DEF with the grade's flow settings. Each writes into ``build/grade/checks``, and ``make grade-signoff`` and ``make signoff`` run them after the grade's sign-off. The figures below are from run 103, inside ``make grade-signoff`` after S25 (runs/release_1_2.rst); run 97's are there too.
 
 ============== ============================================================================= =======
 check          figures                                                                       result
@@ -219,15 +219,15 @@ scan flush     16 chains of 805 and 806 flops, the 100 spare flops among them, 9
                each, every bit back
 clock edges    5 group and register clocks and 16 chain ends through shift, capture, shift,  pass
                capture
-shift skew     slow 0.434 to 0.493 ns, fast 0.186 to 0.210 ns over the four groups           pass
-hold buffers   2,361 buffers, 24,362 um2, 1.62% of cell area                                 pass
-shift IR       42.50 mW; VDD 5.74 mV and VSS 4.84 mV at 1.25 times                           pass
+shift skew     slow 0.359 to 0.449 ns, fast 0.149 to 0.191 ns over the four groups           pass
+hold buffers   2,267 buffers, 23,375 um2, 1.56% of cell area                                 pass
+shift IR       42.60 mW; VDD 5.69 mV and VSS 4.75 mV at 1.25 times                           pass
 pin order      204 west, 65 notch, 98 south, 122 north, all on their sides                   pass
-floorplan      utilization 56.9% of the L in the final DEF, return register 44.43 um from    pass
+floorplan      utilization 56.8% of the L in the final DEF, return register 56.13 um from    pass
 and scan       its pin at worst, 16 chains of 805 and 806 flops
 ============== ============================================================================= =======
 
-The skew within a group is higher than in release 1.1 (0.493 against 0.358 ns at slow), because the capture flops and the pair counter have later clocks through two buffers, and still within 0.6 ns. The checks are the scripts of release 1.0 with the grade's files named on the command line, and their tests on bad inputs are those of ``make test-checks``, which CI runs. The floorplan check at the floorplan itself, on run 97's ``2_floorplan.def`` (``make grade-check-floorplan``, which CI runs), reads 54.2%, and the 629 spare cells placed after global placement add 0.011 mm2, 54.4% in all, which stands in signoff/pending as ``grade_utilization``.
+The skew within a group is higher than in release 1.1 (0.449 against 0.358 ns at slow; 0.493 in run 97), because the capture flops and the pair counter have later clocks through two buffers, and still within 0.6 ns. The return register stands within its 60 um only because the grade's return ECO (flow/grade/scripts/eco_return.tcl) moved one flop back beside its pin after routing in run 103; without it the check failed on run 99 at 68.49 um. The checks are the scripts of release 1.0 with the grade's files named on the command line, and their tests on bad inputs are those of ``make test-checks``, which CI runs. The floorplan check at the floorplan itself, on run 103's ``2_floorplan.def`` (``make grade-check-floorplan``, which CI runs), reads 54.2%, as on run 97's, and the 629 spare cells placed after global placement add 0.011 mm2, 54.4% in all, which stands in signoff/pending as ``grade_utilization``.
 
 Kit decks
 ~~~~~~~~~

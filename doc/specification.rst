@@ -630,6 +630,13 @@ The grade places for timing. Before the tree the placement constraints give the 
 
 The routed SRAM branch leads the register leaves by 0.4 to 0.6 ns, not 1 ns, because the tree builder gives it seven levels for twelve pins spread over the die. With 7.407 ns this leaves too little for a read into its capture row, so after the tree the capture flops of each leaf, and the writer's pair counter, get two buffers in front of their clock pins, a weak one for delay and a strong one that keeps the clock-pin slew under 150 ps. That is about 0.25 ns of useful skew. The capture flops pass their data on with 0.77 ns or more to spare, and the pair counter feeds only itself and the register file's bounded read. runs/release_1_2.rst gives the runs that led to each of these.
 
+Scan order and return register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 stitches each chain in 60 um upright strips (Scan). Where a strip crosses a macro column, it joins flops on either side of a macro, and since the SRAMs block both upright routing layers, Metal2 and Metal4, each such link runs round the macro's end, through the channel mouths and corners where the global route is tightest. The grade stitches its chains again in 60 um rows after release 1.0's step, with the same flops, groups, ports and lengths and the same rule for the last flop (flow/grade/scripts/scan_order.tcl). Of 143 links that went round a macro's end in run 103's placement, 2 are left. The chain file of the hand-off gives the order.
+
+A stage after placement can still move a return flop. In the grade, an ECO on the routed database, ahead of the timing rounds, sets each return flop farther than 60 um from its pin level with it again, legalizes it with every other cell locked and routes only its nets again (flow/grade/scripts/eco_return.tcl). In run 103 it moved one flop, which the tree stage had taken to 68.49 um, to 28.77 um.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -643,17 +650,17 @@ doc/integration.rst says where they stand. The equivalence of the placed netlist
 Utilization
 ~~~~~~~~~~~
 
-The outline is fixed, so utilization at the floorplan follows from the netlist. The grade's floorplan holds 1.358 mm2 of cells with scan flops (54.2% of the 5.408 mm2 L core with 1.574 mm2 of macros), and the spares add 0.011 mm2, 54.4% in all (runs 96 and 97). Release 1.0's floorplan held 54.0%. The 0.4 points above the 54% of the requirements stand in signoff/pending.
+The outline is fixed, so utilization at the floorplan follows from the netlist. The grade's floorplan holds 1.358 mm2 of cells with scan flops (54.2% of the 5.408 mm2 L core with 1.574 mm2 of macros), and the spares add 0.011 mm2, 54.4% in all (runs 96, 97 and 103). Release 1.0's floorplan held 54.0%. The 0.4 points above the 54% of the requirements stand in signoff/pending.
 
 Drop-in
 ~~~~~~~
 
-A ``[frozen]`` table in the grade's configuration compares its ports, pin shapes, pin order and outline with release 1.1's final DEF, which make rebuilds. Macros, the street and the regions are those of release 1.0. The global route of the grade overflows by 12 tracks after the flow's repairs (runs 96 and 97), against 17 in run 72, so DR-11 stays open for the grade too.
+A ``[frozen]`` table in the grade's configuration compares its ports, pin shapes, pin order and outline with release 1.1's final DEF, which make rebuilds. Macros, the street and the regions are those of release 1.0. With the chains in rows, the global route of the grade overflows by 7 tracks after the flow's repairs (run 103), against 12 with release 1.0's chain order (run 97) and 17 in run 72, so DR-11 stays open for the grade too (runs/release_1_2.rst, Global route).
 
 Sign-off
 --------
 
-The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S7 passed all 29 checks that apply on run 72, and S8 all 30 with the release bars (SIGNOFF PASS, runs/release_1_0.rst). Release 1.1's ECO has its own configuration, signoff/kiowa_dbf-eco1.toml, which includes the same limits and adds the frozen table and the ECO's goals. S11 passed all 30 of its checks that apply on run 82 with the record, and S13 all 31 with the release bars on run 83, in the same ``make signoff`` from a fresh clone as S12 for release 1.0 (runs/release_1_1.rst). In S13 the ECO added 199 cells, moved none and rerouted 598 nets, against the goals of 300, 0 and 600. The 135 MHz grade's configuration, signoff/kiowa_dbf_135.toml, includes its own locked limits and adds a frozen table against release 1.1's final DEF. S20 passed all 30 of its checks that apply on run 97 with the record, and S23 repeated it with the release bars from a fresh clone (runs/release_1_2.rst). Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges, pin sides and the return register's distance from its pins. The checks of doc/signoff_checks.rst pass on run 72 (Final layout), on the ECO's run 83 and on the grade's run 97, the floorplan check's return rule among them (Reconstruction). Run 33 fails that rule, with every return flop over 1 mm from its pin. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
+The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S7 passed all 29 checks that apply on run 72, and S8 all 30 with the release bars (SIGNOFF PASS, runs/release_1_0.rst). Release 1.1's ECO has its own configuration, signoff/kiowa_dbf-eco1.toml, which includes the same limits and adds the frozen table and the ECO's goals. S11 passed all 30 of its checks that apply on run 82 with the record, and S13 all 31 with the release bars on run 83, in the same ``make signoff`` from a fresh clone as S12 for release 1.0 (runs/release_1_1.rst). In S13 the ECO added 199 cells, moved none and rerouted 598 nets, against the goals of 300, 0 and 600. The 135 MHz grade's configuration, signoff/kiowa_dbf_135.toml, includes its own locked limits and adds a frozen table against release 1.1's final DEF. S25 passed all 30 of its checks that apply on run 103 with the record, and S28 repeated it with the release bars from a fresh clone (runs/release_1_2.rst); S20 and S23 did the same on run 97, the grade's layout before its chains were stitched in rows. Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges, pin sides and the return register's distance from its pins. The checks of doc/signoff_checks.rst pass on run 72 (Final layout), on the ECO's run 83 and on the grade's run 103, the floorplan check's return rule among them (Reconstruction). Run 33 fails that rule, with every return flop over 1 mm from its pin. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
 
 Open points
 -----------
@@ -661,4 +668,4 @@ Open points
 - The Makefile builds with ``LANES`` 2, as Units gives. No four-lane synthesis is recorded in runs/.
 - The strip arrangement routes with no detailed-routing violation, and the GDS of run 72 passes DRC and LVS (runs S7 and S8). Its global route overflowed by 1,344 tracks (run 32). The committed flow now opens the street north beside the notch, and after the flow's repairs its global route overflows by 17 tracks, 14 of them in the street (run 72), so DR-11 stays open. Holding the transpose's above rows at the street's north end made it far worse (runs 75 to 77). Runs 71 and 72 of this arrangement were detail-routed with no violation, and run 72 is signed off (S7, S8).
 - The worst setup path at sign-off is the schedule's ``slot_issue`` into the transpose's ``gather_p``, at +0.363 ns after the timing ECO (run S7).
-- In the 135 MHz grade the worst setup path at sign-off is the strength unit's ``read_turn`` into the writer's ``base_top``, at +0.136 ns (S20), and the core_clk port skew is 0.462 ns against 0.5 ns, from the later capture clocks. Its floorplan holds 54.4% with the spare cells, against 54% (signoff/pending).
+- In the 135 MHz grade the worst setup path at sign-off is ``ref_ready`` into the writer's pair counter, at +0.178 ns (S25), and the core_clk port skew is 0.287 ns against 0.5 ns, from the pair counter's later clock. In run 97, whose chains ended on SRAM capture flops, it was 0.462 ns. Its floorplan holds 54.4% with the spare cells, against 54% (signoff/pending).

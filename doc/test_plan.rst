@@ -428,4 +428,4 @@ Weaknesses of the new checks
 Release 1.2
 -----------
 
-The 135 MHz grade runs the locked bench and model of release 1.1, unchanged, on the patched copy: the grade has no RTL of its own. Its sign-off configuration gives the design a core_clk period of 7.407 ns, which the bench takes as ``+period_ns``: each run logs a period of 7.407 ns, and sign-off's clock item read 7.408 ns as the period the runs applied and passed it against 7.407 ns. Since the cycles per pair and the return latency are counted in core_clk cycles, the bench's figures do not change with the period. In S20 on run 97 (runs/release_1_2.rst) the bench passed 17 of 17 with 438 cycles per pair, the gate-level runs 24 of 24, the mutants 28 of 30 and 19 of 20 with the same three survivors as release 1.1 (20, 31 and 92), and coverage reached 99.83% of lines and 99.13% of branches. The workload's activity for the power and IR figures comes from the run at 7.407 ns. No new check was written for the grade: its function is release 1.1's, and what is new (spare cells, later clocks) is covered by the equivalence of the placed netlist with the spare flops taken out after their check, by the scan flush through the chains that hold the spare flops, and by sign-off's timing.
+The 135 MHz grade runs the locked bench and model of release 1.1, unchanged, on the patched copy: the grade has no RTL of its own. Its sign-off configuration gives the design a core_clk period of 7.407 ns, which the bench takes as ``+period_ns``: each run logs a period of 7.407 ns, and sign-off's clock item read 7.408 ns as the period the runs applied and passed it against 7.407 ns. Since the cycles per pair and the return latency are counted in core_clk cycles, the bench's figures do not change with the period. In S20 on run 97 and in S25 on run 103 (runs/release_1_2.rst) the bench passed 17 of 17 with 438 cycles per pair, the gate-level runs 24 of 24, the mutants 28 of 30 and 19 of 20 with the same three survivors as release 1.1 (20, 31 and 92), and coverage reached 99.83% of lines and 99.13% of branches. The workload's activity for the power and IR figures comes from the run at 7.407 ns. No new check was written for the grade: its function is release 1.1's, and what is new (spare cells, later clocks, chains in rows) is covered by the equivalence of the placed netlist with the spare flops taken out after their check, by the scan flush through the chains that hold the spare flops, and by sign-off's timing.

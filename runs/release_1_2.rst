@@ -44,6 +44,13 @@ run   change                                                           placed WN
                                                                                                                   1.009 ns
 96    repair aims 10% under the slew bar                               -0.347, -3.9    +0.082           12        S19, cut off
 97    run 96 rebuilt at 5fe2141 from an empty build folder             -0.35, -3.87    +0.082           12        S20: SIGNOFF PASS
+99    chains stitched again in 60 um rows                              -0.35, -3.69    +0.166           7         S24: crossings and the floorplan
+                                                                                                                  check fail
+100   as 99, spare clusters kept 40 um off every side of a macro       -0.35, -2.97    not routed       12        first routes 17,880 tracks
+101   as 99, upright pairs' channels 120 um wide                       -0.47, -8.38    not routed       10        worse placed timing
+102   as 99, return flops held FIRM from the tree stage on             -0.35, -3.69    +0.112           15        not signed off
+103   as 99, return flops beyond 60 um moved back by an ECO after      -0.35, -3.69    +0.166           7         S25
+      routing
 ===== ================================================================ =============== ================ ========= ==================================
 
 What each step found and fixed:
@@ -57,23 +64,28 @@ What each step found and fixed:
 
 - S16, the whole sign-off of run 92, passed 28 checks and failed two. In crossings, chain 12 ends on ``u_regs.held_data``, a register-domain flop, whose scan output is timed against core_clk in func, so the check found held data leaving the register domain with no qualifier. The grade's configuration now lists it as a crossing of scheme ``other``, with the reason that scan_en holds every scan mux in func and nothing samples the scan outputs, and S17 (crossings alone on run 92) passed 9 of 9. In clocks, the single ``sg13g2_buf_1`` in front of each leaf of later clocks left 301 clock pins at up to 271 ps at the typical corner, against 150 ps. Run 95 puts a ``sg13g2_buf_4`` after it, and S18 passed clocks 36 of 36.
 - S18 failed electrical on four data pins at 1.005 to 1.009 ns against the 1.0 ns bar, on nets that the flow had repaired to the bar itself with its own estimates. Run 96 repairs to 10% under the bar (``SLEW_MARGIN``).
+- Run 99. Release 1.0's chain step snakes each chain through its band in 60 um upright strips. The SRAMs obstruct Metal1 to Metal4, so where a strip crosses a macro column it joins two flops on either side of a macro, and that link runs round the macro's end, through the channel mouths and round the west column's corners, where the overflow stands. flow/grade/scripts/scan_order.tcl, sourced after release 1.0's post-placement steps, stitches each chain again in 60 um rows from the north, west to east and back, with the same flops, group and ports and the same rule for the last flop. Its count of links whose two L-shaped routes both run upright through a macro fell from 143 to 2 in run 99's placement. Run 99 was made first in a trial folder and then in the main build, with the same figures. What it did to the global route is under Global route.
+- S24, the whole sign-off of run 99 with the record, passed 29 checks and failed crossings. Its one failed item was the configuration's entry for ``u_regs.held_data`` onto the scan outputs, written for the chain 12 of run 92 that ended on that flop. No chain in rows ends there, so the entry matched no crossing, and it is taken out. The project's floorplan check then failed on ``u_recon.return_data[60]``, 68.49 um from its pin against 60 um: after detailed placement it stood level with its pin (y 1,568.70 um), and the tree stage moved it to y 1,508.22 um (run 97: 1,561.14 um throughout). The tree stage's repair moves cells along late paths and off the supply rails that sag most; which of the two moved it was not traced.
+- Run 102 held the 65 return flops FIRM from the tree stage on. The flop stayed beside its pin, but the tree stage's repairs then ran differently and the global route ended with 15 tracks (Global route), so the change was not kept.
+- Run 103 keeps run 99's stages and puts flow/grade/scripts/eco_return.tcl ahead of the timing rounds: on the routed database each return flop farther than 60 um from its pin is set level with it again and legalized with every other cell locked, and only its nets are routed again. It moved one flop, to 28.77 um from its pin, routed 6 nets again with no violation, and the rounds ended as in run 99 (+0.166 ns in func at slow).
 
 Stage slack against release 1.1
 -------------------------------
 
 Release 1.1 keeps run 72's stages, so its column is run 72's. The tree and global-route figures are the repair's own, with estimated wires.
 
-===================================== ==================== ====================
-stage                                 run 72 (8.333 ns)    run 97 (7.407 ns)
-===================================== ==================== ====================
-placed, ideal clocks                  -3.271 ns            -0.35 ns
-after the tree stage's repair         +0.395 ns            -0.327 ns
-after global route's repair           +0.546 ns            -0.092 ns
-after the timing rounds               not recorded         +0.082 ns
-sign-off, func, slow                  +0.363 ns (S7)       +0.136 ns (S20)
-===================================== ==================== ====================
+===================================== ==================== ==================== ====================
+stage                                 run 72 (8.333 ns)    run 97 (7.407 ns)    run 103 (7.407 ns)
+===================================== ==================== ==================== ====================
+placed, ideal clocks                  -3.271 ns            -0.35 ns             -0.35 ns
+after the tree stage's first repair   +0.395 ns            -0.327 ns            -0.350 ns
+after its second, with later clocks   no second repair     -0.092 ns            -0.109 ns
+after global route's repair           +0.546 ns            +0.134 ns            +0.109 ns
+after the timing rounds               not recorded         +0.082 ns            +0.166 ns
+sign-off, func, slow                  +0.363 ns (S7)       +0.136 ns (S20)      +0.178 ns (S25)
+===================================== ==================== ==================== ====================
 
-Run 97's figures are the flow's own reports and logs (placed: its detailed placement report, which gives two decimals; run 96 read -0.347 ns there with a timing script that is not in the repository). Run 72 placed without timing-driven mode and with the 2.5 ns slew limit of the Liberty, so its placed figure says little. In runs 96 and 97 the worst path at the tree and global-route stages is ``ref_ready`` into the pair counter. The tree stage's figure is read before the later clocks are added, and the rounds repair what is left on extracted wires.
+The figures are the flow's own reports and logs: placed from its detailed placement report, which gives two decimals (run 96 read -0.347 ns there with a timing script that is not in the repository); the tree stage's two repairs from their closing lines in 4_1_cts.log; global route from the stage's closing figure in 5_1_grt.json; the rounds from the last round in func at slow. Until this record, the row after global route held -0.092 ns for run 97, which is the tree stage's second repair: global route's own repair ended at +0.134 ns. Run 72 placed without timing-driven mode and with the 2.5 ns slew limit of the Liberty, so its placed figure says little, and its tree stage has one repair. In runs 96, 97 and 103 the worst path at the tree stage is ``ref_ready`` into the pair counter. The first repair runs before the later clocks are added, and the rounds repair what is left on extracted wires.
 
 SRAM paths, placed and routed
 -----------------------------
@@ -92,7 +104,23 @@ Routed figures are the flow's final parasitics in func. The routed advance is 0.
 Global route
 ------------
 
-Runs 96 and 97 overflow by 12 tracks after the flow's repairs, split by scripts/route_regions.py: street 6, elsewhere 6 (run 92: 15, with 3 in the upright channels). Every overflowing gcell edge has one to three tracks too many against the adjusted capacity, and the router reports free tracks on all of them. The street's share is at the west column's northeast corner, as in run 72 (17 tracks). Two attempts were made in this grade: 100 congestion iterations in place of 30 on run 92's tree (run 93) left the router at 15 tracks, the same sequence pass for pass, and a routability target of 0.70 in place of 0.75 (run 94) left 15 tracks and worse slack at global route (-0.297 against -0.192 ns). DR-11 stays open with the figure of run 97. Detailed routing ended with no violation in every grade run.
+Runs 96 and 97 overflow by 12 tracks after the flow's repairs, split by scripts/route_regions.py: street 6, elsewhere 6 (run 92: 15, with 3 in the upright channels). Every overflowing gcell edge has one to three tracks too many against the adjusted capacity, and the router reports free tracks on all of them. The street's share is at the west column's northeast corner, as in run 72 (17 tracks). Two attempts were made in this grade: 100 congestion iterations in place of 30 on run 92's tree (run 93) left the router at 15 tracks, the same sequence pass for pass, and a routability target of 0.70 in place of 0.75 (run 94) left 15 tracks and worse slack at global route (-0.297 against -0.192 ns). Detailed routing ended with no violation in every grade run.
+
+Runs 99 to 103 take the scan chains off the macros' ends (flow/grade/scripts/scan_order.tcl). The router's overflow, in tracks, after its first routes and after the flow's repairs:
+
+===== ================================================ ============ ============= ============================
+run   change                                           first routes after repairs split by route_regions.py
+===== ================================================ ============ ============= ============================
+97    release 1.0's chain order                        23,932       12            street 6, elsewhere 6
+99    chains in rows                                   19,280       7             as run 103
+100   as 99, spares 40 um off every side of a macro    17,880       12            not split
+101   as 99, upright channels 120 um wide              19,474       10            not split
+102   as 99, return flops FIRM from the tree stage on  16,361       15            not split
+103   as 99, return flops moved back after routing     19,280       7             street 2, upright channels 3,
+                                                                                  elsewhere 2
+===== ================================================ ============ ============= ============================
+
+The rows cut the first routes' overflow by 19% to 32% in every run. After the repairs the residue moved between 7 and 15 tracks with changes that touch neither the rows nor the congested spots, and in every run it stood at the same three places: along the west column's northeast corner (x 1,685 to 1,714 um, y 1,073 to 1,181 um), where the macro covers 3 um of the corner gcell and leaves it 8 tracks; west of decision1's southwest corner, at the decision channel's west mouth (x 886 to 907 um, y 338 to 346 um); and in the upright pairs' channels, in all runs in the staging pair's (x 468 to 561 um, y 655 to 785 um) and in runs 99 and 103 also at one edge of the pair buffers' (y 1,627 um). Run 100 kept the spare clusters 40 um off every side of a macro and not only off its pin edges, since the cluster ``spare_3_1`` stands at the decision mouth's corner: 12 tracks. Run 101 widened the upright pairs' channels from 100 to 120 um: the staging channel's spot moved north with the macros, 10 tracks, and placed slack fell to -0.47 ns. Neither was kept. The grade keeps run 103 at 7 tracks, and DR-11 stays open with that figure. Every overflowing gcell edge in these runs is 1 to 3 tracks over the adjusted capacity, and the router reports free tracks on all of them.
 
 Spare cells
 -----------
@@ -116,7 +144,7 @@ The 629 cells take 10,712 um2. Each spare flop is on an ungated leaf of its grou
 Sign-off of run 97
 ------------------
 
-Run 96's sign-off (S19) was cut off when the machine was replaced, after 21 of its checks had passed, and its files went with it. On the new machine ``make grade-layout`` at commit 5fe2141 rebuilt the grade from an empty build folder (run 97), and ``make final`` and ``make eco-layout`` rebuilt releases 1.0 and 1.1 beside it, in about six minutes in all at four threads each. Run 97's stage figures are run 96's: placed -0.35 ns and -3.87 ns, -0.327 ns after the tree stage, -0.092 ns after global route, +0.082 ns after the timing rounds, 12 tracks of overflow. ``make grade-signoff SIGNOFF_ARGS=--record`` on run 97 (S20) took 18 minutes, and its closing line was::
+Run 96's sign-off (S19) was cut off when the machine was replaced, after 21 of its checks had passed, and its files went with it. On the new machine ``make grade-layout`` at commit 5fe2141 rebuilt the grade from an empty build folder (run 97), and ``make final`` and ``make eco-layout`` rebuilt releases 1.0 and 1.1 beside it, in about six minutes in all at four threads each. Run 97's stage figures are run 96's: placed -0.35 ns and -3.87 ns, -0.327 ns and -0.092 ns after the tree stage's two repairs, +0.134 ns after global route, +0.082 ns after the timing rounds, 12 tracks of overflow. ``make grade-signoff SIGNOFF_ARGS=--record`` on run 97 (S20) took 18 minutes, and its closing line was::
 
     SIGNOFF PASS kiowa_dbf_135: 30 passed; not applicable: rebuilt, levels, faults, record
 
@@ -160,8 +188,74 @@ and scan       from its pin at worst, 16 chains of 805 and 806 flops
 
 The floorplan check on run 97's floorplan and placed DEF (``make grade-check-floorplan``) read 54.2% at the floorplan and 55.4% after placement and its repairs, and the return register 47.85 um from its pin at worst after placement.
 
+Sign-off of run 103
+-------------------
+
+S24, ``make grade-signoff SIGNOFF_ARGS=--record`` on run 99 at commit 5371515, took 24 minutes and ended::
+
+    SIGNOFF FAIL kiowa_dbf_135 (not signed off): 29 passed; failed: crossings; not applicable: rebuilt, levels, faults, record
+
+and the project's floorplan check failed on the return register (Runs, runs 99 and 103). Its record was not kept. S25 is the same command on run 103 at commit aceb770, 24 minutes, and its closing line was::
+
+    SIGNOFF PASS kiowa_dbf_135: 30 passed; not applicable: rebuilt, levels, faults, record
+
+============================== ===================================================================
+check                          S25 on run 103
+============================== ===================================================================
+slack                          63 of 63; setup +0.178 ns (func, slow, ``ref_ready`` into
+                               ``u_filter.u_writer.pair_count[14]``), hold +0.052 ns (shift and
+                               capture, fast, ``decision_data[21]`` into ``u_decision.buffer_data``;
+                               func, fast, +0.053 ns, a spare flop into a pair buffer capture flop's
+                               SCD), removal +0.169 ns (shift and capture, fast)
+electrical                     28 of 28; worst data slew 0.756 ns at slow against 1.0 ns
+clocks                         36 of 36; clock-pin slew 81.8 ps at typical, core_clk port skew
+                               0.287 ns at slow against 0.5 ns (the writer's pair counter)
+frozen                         4 of 4; ports, pins, pin order and outline: 0 changes against
+                               release 1.1's final DEF
+crossings                      8 of 8, without the held data entry of S17
+equiv, rtl                     6 of 6, 7 of 7; 57 of 12,839 registers' next states in the rtl check
+                               rest on 64 random runs of 20,000 cycles, not on a proof
+bench, gatesim                 17 of 17 at 7.407 ns, 24 of 24
+mutants, coverage              28 of 30 and 19 of 20; 99.83% lines and 99.13% branches
+power, ir                      103.39 mW; VDD 1.003% (12.0 mV), VSS 0.756% (9.07 mV)
+drc, lvs, antenna, routing     590 rules with no marker, 11 of 11, 1 of 1, 6 of 6
+size, wire                     1.497 mm2 of cells (1.501 in S20), 6.725 m of wire (6.766 m)
+============================== ===================================================================
+
+Against S20 on run 97, setup gained 0.042 ns, hold 0.017 ns, and the core_clk port skew fell from 0.462 to 0.287 ns, because no chain now ends on an SRAM capture flop, whose later clock had set it. The rtl check's count of registers that rest on random runs rose from 56 to 57; the netlist is the same synthesis, and the check was not traced further.
+
+The project's own checks passed on run 103 (``make grade-own-checks``, inside ``make grade-signoff``):
+
+============== ============================================================================= =======
+check          figures                                                                       result
+============== ============================================================================= =======
+reset          no control output unknown after reset, on the patched RTL                     pass
+scan flush     16 chains of 805 and 806 flops with the 100 spare flops, 902 shifts each,     pass
+               every bit back
+clock edges    5 group and register clocks and 16 chain ends through shift, capture, shift,  pass
+               capture
+shift skew     slow 0.359 to 0.449 ns, fast 0.149 to 0.191 ns over the four groups           pass
+hold buffers   2,267 buffers, 23,375 um2, 1.56% of cell area                                 pass
+shift IR       42.60 mW; VDD 5.69 mV and VSS 4.75 mV at 1.25 times                           pass
+pin order      204 west, 65 notch, 98 south, 122 north, all on their sides                   pass
+floorplan      final DEF: utilization 56.8% with fill and repairs, return register 56.13 um  pass
+and scan       from its pin at worst (``return_data[61]``), 16 chains of 805 and 806 flops
+============== ============================================================================= =======
+
+The floorplan check on run 103's floorplan and placed DEF read 54.2% at the floorplan and 55.4% after placement, as in run 97, and the return register 44.01 um from its pin at worst after placement. The worst return flop in the final DEF, ``return_data[61]`` at 56.13 um, is within the target without the ECO: the tree stage moved it as well, less far.
+
 Release run from a fresh clone
 ------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran in a fresh clone of commit 2dc4d0c in the project's parent folder, with an empty build folder and an empty HOME, from 01:26 to 03:02 UTC on 22 December (96 minutes, with the extra DRC rules running beside it). It rebuilt releases 1.0 and 1.1 (runs 72 and 83) and the grade (run 104), and signed off each with the release bars and its record. The closing lines were::
+
+    SIGNOFF PASS kiowa_dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kiowa_dbf-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS kiowa_dbf_135: 31 passed; not applicable: rebuilt, levels, faults
+
+These are S26, S27 and S28, and each record check passed 16 of 16. The project's own checks passed on all three layouts. The final DEF and netlist of every layout and the grade's chain file in the clone equal those of the main build byte for byte, so run 104 is run 103. ``make handoff`` in the same clone then wrote and checked the hand-off views of all three releases from 03:04 to 03:10 UTC: 0 checks failed for each, and the hand-off tests caught all 44 of their planted faults (14, 14 and 16), with none missed. The grade's chain file and scan description in the views give the chains in rows, and the scan description check traced all 16 chains, 12,891 flops, in the netlist's shift order.
+
+The release runs of the earlier candidate, commit ee5f072 with run 97, follow.
 
 ``make signoff SIGNOFF_ARGS=--release`` ran in a fresh clone of commit ee5f072, with an empty build folder and an empty HOME, from 21:36 to 23:09 UTC. It rebuilt releases 1.0 and 1.1 (runs 72 and 83) and the grade (run 98), and signed off each with the release bars and its record. The closing lines were::
 
@@ -177,7 +271,9 @@ Before this, a first try in a clone outside the project's parent folder found no
 Extra DRC rules
 ---------------
 
-``make grade-drc-extra`` ran sign-off's DRC with the kit's extra rules and doubled time-outs on run 97's GDS, from 21:35 to 22:47 UTC, beside the fresh clone's release runs: 862 rules, no marker, and every part of the deck ended, the longest two in 67 and 59 minutes. It read the GDS that sign-off S20 read.
+``make grade-drc-extra`` ran sign-off's DRC with the kit's extra rules and doubled time-outs on run 103's GDS, from 01:26 to 02:38 UTC on 22 December, beside the fresh clone's release runs of commit 2dc4d0c: 862 rules, no marker, in 4,314 s, and every part of the deck ended, the longest two in 72 and 66 minutes. It read the GDS that sign-off S25 read.
+
+Before that, the same command on run 97's GDS, from 21:35 to 22:47 UTC on 21 December, beside the fresh clone's release runs of ee5f072, also gave 862 rules and no marker, the longest two parts in 67 and 59 minutes.
 
 CI
 --
@@ -202,5 +298,7 @@ The new machine is faster throughout: the whole sign-off of the grade took 18 mi
 What was not done
 -----------------
 
-- DR-11: the two attempts above did not clear the overflow.
-- Runs 84 to 86, 88, 90, 91, 93 and 94 were read only with the flow's own figures; sign-off ran on runs 87 (S14), 89 (S15), 92 (S16, S17), 95 (S18), 96 (S19, cut off) and 97 (S20), and the release run S23 on run 98 of a fresh clone.
+- DR-11: none of the attempts above cleared the overflow. The chains in rows took it from 12 to 7 tracks; the three places that remain were not reworked, and a floorplan change for them (a new macro placement, with its own sign-off) was not tried.
+- Runs 100 and 101 were stopped at global route and run 102 was not signed off, each with one setting on run 99's flow, so the spread of 7 to 15 tracks after the repairs rests on these few runs.
+- The SRAM input and read paths were not measured placed against routed on run 103 (G-3 rests on runs 92 and 96).
+- Runs 84 to 86, 88, 90, 91, 93, 94 and 100 to 102 were read only with the flow's own figures; sign-off ran on runs 87 (S14), 89 (S15), 92 (S16, S17), 95 (S18), 96 (S19, cut off), 97 (S20), 99 (S24) and 103 (S25), and the release runs S23 on run 98 and S28 on run 104 of fresh clones.
