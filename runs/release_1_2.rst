@@ -295,6 +295,21 @@ input
 
 The new machine is faster throughout: the whole sign-off of the grade took 18 minutes here, against about 50 before. The CI time depends on the machine, and 19 minutes 11 seconds on the earlier one left little margin.
 
+From a clean clone of 999a707, the documents' commit after the release runs of 2dc4d0c, with an empty HOME and nothing else started beside it, ``.ci/run`` passed 20 of 20 steps in 624 s (10 min 24 s), load average 0.01 at the start, 11.8 at its highest step end and 2.4 at the end:
+
+=================================================================== ==========
+lane                                                                ended after
+=================================================================== ==========
+release 1.0: mutants, coverage, bench runs (three lanes)            464, 496, 309 s
+release 1.1 and the grade: mutants, coverage, bench runs            525, 623, 380 s
+release 1.0: reset check, check tests, placement, placed-design     294 s
+check, equivalence, early sign-off, floorplan and scan check
+the grade: the same flow checks and the equivalence step's bad      313 s
+input
+=================================================================== ==========
+
+Every lane took 15% to 95% longer than at ee5f072, the bench lanes too, whose inputs did not change; the cause was not traced. The grade's lane now also stitches the chains in rows, inside its placement.
+
 What was not done
 -----------------
 
