@@ -14,7 +14,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
 PHONY_ECO := eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
-.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra grade-drc-extra eco-picture grade-picture handoff handoff-1.0 eco-handoff grade-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
+.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra grade-drc-extra eco-picture grade-picture grade-sram-paths handoff handoff-1.0 eco-handoff grade-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
 
@@ -398,6 +398,19 @@ grade-check-floorplan: $(GRADE_RESULTS)/2_floorplan.def $(GRADE_RESULTS)/3_place
 	python3 scripts/check_floorplan.py --def $(GRADE_RESULTS)/2_floorplan.def --stage floorplan --config flow/grade/config.mk $(LAYOUT_LEFS)
 	python3 scripts/check_floorplan.py --def $(GRADE_RESULTS)/3_place.def --config flow/grade/config.mk \
 	  --chains $(GRADE_RESULTS)/scan_chains.txt $(LAYOUT_LEFS)
+
+# SRAM input and read paths, placed against routed (design review G-3). A record for the run table,
+# not a check with a limit: each session must time both kinds of path, or the target fails.
+grade-sram-paths: $(GRADE_RESULTS)/3_place.odb $(GRADE_RESULTS)/6_final.odb
+	mkdir -p $(GRADE_CHECKS)
+	SRAM_STAGE=placed SRAM_DATABASE=$(GRADE_RESULTS)/3_place.odb SRAM_SDC=flow/grade/sdc/layout.sdc \
+	  $(LAYOUT_RUN) scripts/sram_paths.tcl > $(GRADE_CHECKS)/sram_placed.log 2>&1
+	SRAM_STAGE=routed SRAM_DATABASE=$(GRADE_RESULTS)/6_final.odb SRAM_SDC=flow/grade/sdc/func.sdc \
+	  SRAM_SPEF=$(GRADE_RESULTS)/6_final.spef $(LAYOUT_RUN) scripts/sram_paths.tcl > $(GRADE_CHECKS)/sram_routed.log 2>&1
+	grep -h -E "^(placed|routed) (input|read) " $(GRADE_CHECKS)/sram_placed.log $(GRADE_CHECKS)/sram_routed.log \
+	  > $(GRADE_CHECKS)/sram_paths.txt
+	test $$(wc -l < $(GRADE_CHECKS)/sram_paths.txt) -eq 4
+	cat $(GRADE_CHECKS)/sram_paths.txt
 
 # The project's checks on the grade's final layout, with the patched RTL and the grade's settings
 GRADE_CHECKS := $(GRADE)/checks
