@@ -229,6 +229,11 @@ and scan       its pin at worst, 16 chains of 805 and 806 flops
 
 The skew within a group is higher than in release 1.1 (0.449 against 0.358 ns at slow; 0.493 in run 97), because the capture flops and the pair counter have later clocks through two buffers, and still within 0.6 ns. The return register stands within its 60 um only because the grade's return ECO (flow/grade/scripts/eco_return.tcl) moved one flop back beside its pin after routing in run 103; without it the check failed on run 99 at 68.49 um. The checks are the scripts of release 1.0 with the grade's files named on the command line, and their tests on bad inputs are those of ``make test-checks``, which CI runs. The floorplan check at the floorplan itself, on run 103's ``2_floorplan.def`` (``make grade-check-floorplan``, which CI runs), reads 54.2%, as on run 97's, and the 629 spare cells placed after global placement add 0.011 mm2, 54.4% in all, which stands in signoff/pending as ``grade_utilization``.
 
+SRAM paths, placed and routed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-sram-paths`` runs ``scripts/sram_paths.tcl`` on the grade's placed and final databases, one database a session at the slow corner, and writes the worst setup slack of the paths into the SRAMs' inputs and of the reads through their outputs to ``build/grade/checks/sram_paths.txt`` (review row G-3). It is a record for the run table, not a check with a limit, so it stands outside ``make grade-own-checks`` and has no case in ``tests/cases``. The placed reading uses the layout constraints, whose SRAM clock pins carry the branch's planned advance, with ideal clocks and placement's wire estimates; the routed one the func constraints with the tree built, propagated clocks and the flow's ``6_final.spef``. The script stops with an error on a database with unplaced cells, on a routed reading of a database without wires, on a SPEF that it cannot read and on a path kind with no timed path, and the target fails unless all four lines are written. The first three were each run once by hand on such an input (run 103's floorplan database, its placed database read as routed, a missing SPEF) and failed. On run 103 it read inputs +3.153 ns placed and +3.943 ns routed, reads +0.564 ns placed and +0.291 ns routed (runs/release_1_2.rst).
+
 Kit decks
 ~~~~~~~~~
 

@@ -92,14 +92,14 @@ SRAM paths, placed and routed
 
 The plan's advance of 1 ns is set as latency on the macro clock pins before the tree (flow/grade/sdc/layout.sdc). Slow corner, worst of each kind:
 
-=========================== ============== ============== ============== ==============
-path                        run 92 placed  run 92 routed  run 96 placed  run 96 routed
-=========================== ============== ============== ============== ==============
-into an SRAM (``A_DIN``)    +2.991 ns      +3.757 ns      +3.046 ns      +3.465 ns
-SRAM read into its capture  +0.564 ns      +0.129 ns      +0.562 ns      +0.368 ns
-=========================== ============== ============== ============== ==============
+=========================== ============== ============== ============== ============== ============== ==============
+path                        run 92 placed  run 92 routed  run 96 placed  run 96 routed  run 103 placed run 103 routed
+=========================== ============== ============== ============== ============== ============== ==============
+into an SRAM (``A_DIN``)    +2.991 ns      +3.757 ns      +3.046 ns      +3.465 ns      +3.153 ns      +3.943 ns
+SRAM read into its capture  +0.564 ns      +0.129 ns      +0.562 ns      +0.368 ns      +0.564 ns      +0.291 ns
+=========================== ============== ============== ============== ============== ============== ==============
 
-Routed figures are the flow's final parasitics in func. The routed advance is 0.4 to 0.6 ns, so placement read the SRAM inputs about 0.5 ns too short and the reads about 0.5 ns too long, and the later capture clocks give back part of the read's loss: 0.3 to 0.4 ns with one weak buffer (run 92) and about 0.25 ns with the pair of run 96, whose capture flops are clocked 2.32 to 2.72 ns after the clock pin.
+Routed figures are the flow's final parasitics in func. The figures of runs 92 and 96 were read with a timing script that is not in the repository. Run 103's come from ``make grade-sram-paths`` (scripts/sram_paths.tcl), which times the placed database with the layout constraints, ideal clocks and placement's wire estimates, and the final database with the func constraints, propagated clocks and the flow's ``6_final.spef``, one database a session at the slow corner. Its worst paths are ``u_filter.above_data_in[39]`` into ``g_above[0]``'s ``A_DIN[39]`` placed and ``above_data_in[36]`` into ``A_DIN[36]`` routed, and the reads of ``g_above[5]``'s ``A_DOUT[26]`` placed and ``g_above[0]``'s ``A_DOUT[12]`` routed, each into its capture flop. The script stops with an error on a database with unplaced cells, on a routed reading of a database without wires and on a SPEF that it cannot read; each of the three was run once on such an input (the floorplan database, the placed database, a missing file) and failed. In run 103 the inputs gained 0.79 ns from placement to routing and the reads lost 0.27 ns. The routed advance is 0.4 to 0.6 ns, so placement read the SRAM inputs about 0.5 ns too short and the reads about 0.5 ns too long, and the later capture clocks give back part of the read's loss: 0.3 to 0.4 ns with one weak buffer (run 92) and about 0.25 ns with the pair of run 96, whose capture flops are clocked 2.32 to 2.72 ns after the clock pin.
 
 Global route
 ------------
@@ -121,6 +121,36 @@ run   change                                           first routes after repair
 ===== ================================================ ============ ============= ============================
 
 The rows cut the first routes' overflow by 19% to 32% in every run. After the repairs the residue moved between 7 and 15 tracks with changes that touch neither the rows nor the congested spots, and in every run it stood at the same three places: along the west column's northeast corner (x 1,685 to 1,714 um, y 1,073 to 1,181 um), where the macro covers 3 um of the corner gcell and leaves it 8 tracks; west of decision1's southwest corner, at the decision channel's west mouth (x 886 to 907 um, y 338 to 346 um); and in the upright pairs' channels, in all runs in the staging pair's (x 468 to 561 um, y 655 to 785 um) and in runs 99 and 103 also at one edge of the pair buffers' (y 1,627 um). Run 100 kept the spare clusters 40 um off every side of a macro and not only off its pin edges, since the cluster ``spare_3_1`` stands at the decision mouth's corner: 12 tracks. Run 101 widened the upright pairs' channels from 100 to 120 um: the staging channel's spot moved north with the macros, 10 tracks, and placed slack fell to -0.47 ns. Neither was kept. The grade keeps run 103 at 7 tracks, and DR-11 stays open with that figure. Every overflowing gcell edge in these runs is 1 to 3 tracks over the adjusted capacity, and the router reports free tracks on all of them.
+
+Runs 105 to 111 were trials up to global route after release 1.2, each in a clone of commit cc8e05b under the build cache with the grade's synthesis copied in, to see whether a change to the floorplan clears what run 103 leaves. A clone of bdc5ecb, whose flow is the same, gave run 103's figures again with the committed flow (19,280 tracks at the first routes, 7 after the repairs). The scripts of the trials are not in the repository, and none of them was kept.
+
+First, the nets at run 103's overflowing gcell edges were traced to their drivers and loads on its global-route database. At the decision channel's west mouth they are the filter's ``above_data_in`` register, which the placer leaves west of the decision strips beside its source, the staging capture rows, and whose 64 nets each run north along the column's west edge to the chroma channel and on to the luma strips; the decision unit's SRAM write data, whose drivers stand 700 to 1,700 um west of their flops; and the decision strips' read data on its way to the decision logic west of the column. At the west column's northeast corner they are the chroma strips' read data, addresses and scan enables between the chroma channel and the transpose rows just north of the column. In the staging channel they are the staging write data, whose flops stand north of the pair and whose nets run down the channel to their pins, scan-enable and reset nets whose loads lie 400 um apart along the channel, and decision registers that the placer had put inside the channel.
+
+===== =================================================== ============ ============= ================ ==========
+run   change                                              first routes after repairs placed WNS, TNS  setup at
+                                                                                                      global route
+===== =================================================== ============ ============= ================ ==========
+105   the west column's pairs exchanged: decision strips  23,664       320           -0.835, -9.49    +0.241 ns
+      on top, chroma strips below
+106   as 105, the placer's seed 2                         21,897       205           -0.594, -24.53   +0.355 ns
+107   run 103's flow, the placer's seed 2                 22,386       6             -0.433, -1.91    +0.128 ns
+108   upright channels capped at 10% during global        14,840       25            -0.412, -3.48    +0.113 ns
+      placement, as the strip channels are
+109   as 108, the placer's seed 2                         15,270       14            -0.603, -3.17    -0.012 ns
+110   as 108, the west column 3.36 um further west, so    13,224       15            -0.452, -6.33    +0.199 ns
+      that both its edges lie on the router's gcell grid
+111   as 110, the placer's seed 2                         16,192       20            -0.375, -1.56    +0.218 ns
+===== =================================================== ============ ============= ================ ==========
+
+The seed is the global placer's ``-random_seed``, given in ``GLOBAL_PLACEMENT_ARGS``; the same seed given to the tool in the environment changed nothing. What each trial showed:
+
+- Runs 105 and 106 put the decision strips beside the decision logic and the chroma strips beside the ``above_data_in`` register. The band between the pair buffers and the west column's top then overflowed by 200 to 320 tracks, and placed slack fell to -0.84 and -0.59 ns.
+- Runs 103 and 107 differ only in the seed: 7 and 6 tracks. In run 107 the staging channel and the west column's northeast corner remain, and the decision mouth is clear.
+- Runs 108 and 109 keep decision logic out of the upright channels until global placement ends, as 1.0 does for the strip channels. The first routes fell by 23% and 21%, and the staging channel's spot was gone with both seeds, but the residue grew at the west column's corners and at the decision mouth, where the capacity of a gcell that a macro edge cuts (8 tracks at the northeast corner, 1 to 4 beside the staging strips' outer edge) stood out.
+- Runs 110 and 111 add the west column on the gcell grid, which gives the northeast corner's gcell its 17 tracks. That gcell was then clear, and the residue moved into the halo beside it and to the column's northwest corner.
+- The global router without timing weights (``-critical_nets_percentage 0``) on the trees of runs 103, 107, 108 and 109 left 8, 5, 28 and 29 tracks.
+
+Across these trials the overflow after the repairs stayed between 6 and 29 tracks wherever the macros stay, always one or two tracks over the adjusted capacity on each edge, at the west column's corners, the channel mouths and the upright channels. Every change moved it between these places and none cleared it, so the grade keeps run 103.
 
 Spare cells
 -----------
@@ -313,7 +343,7 @@ Every lane took 15% to 95% longer than at ee5f072, the bench lanes too, whose in
 What was not done
 -----------------
 
-- DR-11: none of the attempts above cleared the overflow. The chains in rows took it from 12 to 7 tracks; the three places that remain were not reworked, and a floorplan change for them (a new macro placement, with its own sign-off) was not tried.
-- Runs 100 and 101 were stopped at global route and run 102 was not signed off, each with one setting on run 99's flow, so the spread of 7 to 15 tracks after the repairs rests on these few runs.
-- The SRAM input and read paths were not measured placed against routed on run 103 (G-3 rests on runs 92 and 96).
-- Runs 84 to 86, 88, 90, 91, 93, 94 and 100 to 102 were read only with the flow's own figures; sign-off ran on runs 87 (S14), 89 (S15), 92 (S16, S17), 95 (S18), 96 (S19, cut off), 97 (S20), 99 (S24) and 103 (S25), and the release runs S23 on run 98 and S28 on run 104 of fresh clones.
+- DR-11: none of the attempts above cleared the overflow. The chains in rows took it from 12 to 7 tracks. Runs 105 to 111 tried a new macro placement (the west column's pairs exchanged), caps on the upright channels and the west column on the gcell grid, up to global route only, and none came below 6 tracks. A floorplan with other macro positions, which would need its own sign-off, was not designed.
+- Runs 100, 101 and 105 to 111 were stopped at global route and run 102 was not signed off. Only runs 103 and 107 compare two seeds of one flow, so the spread of 6 to 15 tracks after the repairs in the grade's committed floorplan rests on these few runs.
+- The SRAM input and read paths of run 103 were measured after its release, by ``make grade-sram-paths`` on the databases of the main build (SRAM paths, placed and routed); they were not measured in the fresh clone's run 104.
+- Runs 84 to 86, 88, 90, 91, 93, 94, 100 to 102 and 105 to 111 were read only with the flow's own figures; sign-off ran on runs 87 (S14), 89 (S15), 92 (S16, S17), 95 (S18), 96 (S19, cut off), 97 (S20), 99 (S24) and 103 (S25), and the release runs S23 on run 98 and S28 on run 104 of fresh clones.

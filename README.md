@@ -98,7 +98,7 @@ Closed in release 1.2:
 
 Open:
 
-- DR-11 (`channel_overflow` in `signoff/pending`): the global route overflows after the flow's repairs, by 17 tracks in run 72 (kept by the ECO) and by 7 tracks in the grade's run 103 (street 2, upright channels 3, elsewhere 2), at the west column's northeast corner, where the strip buses from the street turn west to the transpose, at the decision channel's west mouth and in the staging pair's channel. Opening the street north beside the notch took it from 1,401 tracks (run 32), and detailed routing ends with no violation. Soft blockages at the corner, the column's edge on the router's gcell grid and the above rows held at the street's north end did not clear the rest in release 1.0 (runs/channel_overflow.rst), nor did 100 congestion iterations or a lower routability target in the grade (runs/release_1_2.rst, runs 93 and 94). In the grade the chains in rows cut the router's first routes from 23,932 to 19,280 tracks and the residue from 12 to 7 (run 103 against run 97); spare clusters kept off every macro side, upright channels 120 um wide and return flops held from the tree stage on left 10 to 15 tracks at the same places (runs 100 to 102). The grade keeps release 1.0's macros and street.
+- DR-11 (`channel_overflow` in `signoff/pending`): the global route overflows after the flow's repairs, by 17 tracks in run 72 (kept by the ECO) and by 7 tracks in the grade's run 103 (street 2, upright channels 3, elsewhere 2), at the west column's northeast corner, where the strip buses from the street turn west to the transpose, at the decision channel's west mouth and in the staging pair's channel. Opening the street north beside the notch took it from 1,401 tracks (run 32), and detailed routing ends with no violation. Soft blockages at the corner, the column's edge on the router's gcell grid and the above rows held at the street's north end did not clear the rest in release 1.0 (runs/channel_overflow.rst), nor did 100 congestion iterations or a lower routability target in the grade (runs/release_1_2.rst, runs 93 and 94). In the grade the chains in rows cut the router's first routes from 23,932 to 19,280 tracks and the residue from 12 to 7 (run 103 against run 97); spare clusters kept off every macro side, upright channels 120 um wide and return flops held from the tree stage on left 10 to 15 tracks at the same places (runs 100 to 102). Later trials up to global route, with the west column's pairs exchanged, the upright channels capped during global placement and the west column on the router's gcell grid, left 14 to 320 tracks, and run 103's flow with a second placer seed left 6 (runs 105 to 111). The grade keeps release 1.0's macros and street.
 - `grade_utilization` in `signoff/pending`: the grade's floorplan holds 54.2% of the L core, 54.4% with the spare cells, against the requirements' 54%. The outline is fixed, so the figure follows from the netlist: synthesis at 7.407 ns gave 0.4% more cell area than at 8.333 ns, and the spares add 0.2 points.
 - Three mutants (20, 31 and 92) survive, in every release. By our reading no stream that follows the interface can show them at the ports, but neither a test nor the equivalence checker has settled them (doc/test_plan.rst). The sign-off's draw holds no mutant in the lines that the ECO's patch adds.
 - Sign-off's rtl check, which compares the RTL with the synthesized netlist, passes in every release, but 55 to 57 registers' next states of about 12,800 (the filter lanes' strong-filter stages among them) rest on 64 random runs of 20,000 cycles rather than on a proof, as its note says (S26, S27, S25). The equivalence of the layout netlist with the synthesized one is proved in full.
@@ -114,7 +114,7 @@ The test command, which CI runs from a clean checkout, is:
 
 It runs eight lanes side by side, each in its own folder: the sign-off command's bench, mutants and coverage of release 1.0, each a sign-off run of its own, and the same three of the patched copy of release 1.1, which the grade shares since it has no RTL of its own; release 1.0's four-state reset check, every project check against its bad input, the flow through global placement with the placed-design check, the equivalence proof of the placed netlist, the early sign-off of the placed design in every mode and corner and the floorplan and scan check; and the same flow checks of the 135 MHz grade, with the equivalence step run once more on a copy of the placed netlist in which a spare flop's output drives logic, which it must refuse. The sign-off lock and design checks run in each sign-off run.
 
-`make signoff` rebuilds everything from the RTL to the three routed GDS files, release 1.0's with its timing ECO, release 1.1's ECO on it and the 135 MHz grade's new layout, and runs the whole sign-off and the project's own checks on each: `signoff/kiowa_dbf.toml` into `build/signoff/full`, `signoff/kiowa_dbf-eco1.toml` into `build/signoff/eco1` and `signoff/kiowa_dbf_135.toml` into `build/signoff/grade`. `make grade-layout` and `make grade-signoff` build and sign off the grade alone. `SIGNOFF_ARGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars and compares each figure with that record; the sign-off command will not do both in one run. `make handoff` writes the views for chip integration (GDS, abstract, timing views at three corners, netlist, parasitics, the mode constraints, the chain file, the pin order, the scan description and sign-off's timing and IR reports) of release 1.0 into `build/handoff`, of release 1.1 into `build/eco/handoff` and of the 135 MHz grade, with its spare cell list, into `build/grade/handoff`, each from its own sign-off folder and constraints, and checks them. `make drc-extra` and `make eco-drc-extra` run the kit's DRC with its extra rules on the GDS of release 1.0 and 1.1, which takes hours. `make eco-bench` runs the bench, mutants and coverage on the patched copy alone, and `make grade-picture` draws the grade's layout with its spare cells. Stages are redone when the content of their inputs changes. The flow runs at four threads by default, and a run repeats exactly at the same count.
+`make signoff` rebuilds everything from the RTL to the three routed GDS files, release 1.0's with its timing ECO, release 1.1's ECO on it and the 135 MHz grade's new layout, and runs the whole sign-off and the project's own checks on each: `signoff/kiowa_dbf.toml` into `build/signoff/full`, `signoff/kiowa_dbf-eco1.toml` into `build/signoff/eco1` and `signoff/kiowa_dbf_135.toml` into `build/signoff/grade`. `make grade-layout` and `make grade-signoff` build and sign off the grade alone. `SIGNOFF_ARGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars and compares each figure with that record; the sign-off command will not do both in one run. `make handoff` writes the views for chip integration (GDS, abstract, timing views at three corners, netlist, parasitics, the mode constraints, the chain file, the pin order, the scan description and sign-off's timing and IR reports) of release 1.0 into `build/handoff`, of release 1.1 into `build/eco/handoff` and of the 135 MHz grade, with its spare cell list, into `build/grade/handoff`, each from its own sign-off folder and constraints, and checks them. `make drc-extra` and `make eco-drc-extra` run the kit's DRC with its extra rules on the GDS of release 1.0 and 1.1, which takes hours. `make eco-bench` runs the bench, mutants and coverage on the patched copy alone, `make grade-picture` draws the grade's layout with its spare cells, and `make grade-sram-paths` times the grade's worst SRAM input and read paths on its placed and its final database (review row G-3). Stages are redone when the content of their inputs changes. The flow runs at four threads by default, and a run repeats exactly at the same count.
 
 The project needs the installed sign-off command (`signoff`, version 1.6d), OpenROAD-flow-scripts with the IHP SG13G2 platform, the IHP SG13G2 PDK, Verilator, OpenROAD, KLayout, ImageMagick (for the picture) and `patch`. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are given in [tools/README.rst](tools/README.rst).
 
