@@ -20,7 +20,7 @@ Two items of the project's own stay open in `signoff/pending`. For every release
 
 ## Targets and results
 
-Release 1.2's figures come from run 103 and its sign-off with the record S25, and the release run S28 on run 104 of the fresh clone, whose final DEF and netlist equal run 103's byte for byte, repeated them (record 16 of 16), unless a row says otherwise. Release 1.1's come from run 83 and its release sign-off S13, which equal those of S11 and S27, and release 1.0's from run 72 and S7, which S12 and S26 repeated with the release bars. Release 1.2's limits are those of 1.1 with core_clk at 7.407 ns and a data slew of 1.0 ns (signoff/kiowa_dbf_135.limits.toml). CI is the test command run from a clean clone of commit 999a707, the documents after the release runs, with an empty HOME: 20 of 20 steps passed in 10 minutes 24 seconds on the machine of the release runs, with nothing else started beside it (runs/release_1_2.rst, CI).
+Release 1.2's figures come from run 103 and its sign-off with the record S25, and the release run S28 on run 104 of the fresh clone, whose final DEF and netlist equal run 103's byte for byte, repeated them (record 16 of 16), unless a row says otherwise. Release 1.1's come from run 83 and its release sign-off S13, which equal those of S11 and S27, and release 1.0's from run 72 and S7, which S12 and S26 repeated with the release bars. Release 1.2's limits are those of 1.1 with core_clk at 7.407 ns and a data slew of 1.0 ns (signoff/kiowa_dbf_135.limits.toml). CI is the test command run from a clean clone of commit 999a707, the documents after the release runs, with an empty HOME: 20 of 20 steps passed in 10 minutes 24 seconds on the machine of the release runs, with nothing else started beside it, and from a clean clone of b365da4, the records of runs 105 to 111, in 10 minutes 29 seconds with global-route trials running beside it (runs/release_1_2.rst, CI).
 
 | target | limit | release 1.2 (135 MHz) | release 1.1 | release 1.0 | runs |
 |---|---|---|---|---|---|
@@ -94,17 +94,17 @@ Closed in release 1.2:
 - SIGNOFF PASS with the record (S25) and with the release bars (S28, from a fresh clone), the drop-in against release 1.1's final DEF with 0 changes, and the project's own checks on the grade's layout (run 103; run 97 before the chains were stitched in rows passed the same, S20 and S23).
 - The grade's hand-off views with the spare cell list (`make grade-handoff`), written and checked, and each hand-off check seen to fail on its planted fault.
 - The kit's extra DRC rules on the grade's GDS: 862 rules with no marker (`make grade-drc-extra` on run 103, and on run 97 before it).
-- CI with the grade's placed-design check, equivalence and early sign-off, and the bench, mutants and coverage of each distinct RTL as three sign-off runs side by side: 10 minutes 24 seconds from a clean clone of 999a707, 8 minutes 44 seconds at ee5f072 (19 minutes 11 seconds at 80b521f on the earlier machine).
+- CI with the grade's placed-design check, equivalence and early sign-off, and the bench, mutants and coverage of each distinct RTL as three sign-off runs side by side: 10 minutes 24 seconds from a clean clone of 999a707 and 10 minutes 29 seconds at b365da4, 8 minutes 44 seconds at ee5f072 (19 minutes 11 seconds at 80b521f on the earlier machine).
 
 Open:
 
-- DR-11 (`channel_overflow` in `signoff/pending`): the global route overflows after the flow's repairs, by 17 tracks in run 72 (kept by the ECO) and by 7 tracks in the grade's run 103 (street 2, upright channels 3, elsewhere 2), at the west column's northeast corner, where the strip buses from the street turn west to the transpose, at the decision channel's west mouth and in the staging pair's channel. Opening the street north beside the notch took it from 1,401 tracks (run 32), and detailed routing ends with no violation. Soft blockages at the corner, the column's edge on the router's gcell grid and the above rows held at the street's north end did not clear the rest in release 1.0 (runs/channel_overflow.rst), nor did 100 congestion iterations or a lower routability target in the grade (runs/release_1_2.rst, runs 93 and 94). In the grade the chains in rows cut the router's first routes from 23,932 to 19,280 tracks and the residue from 12 to 7 (run 103 against run 97); spare clusters kept off every macro side, upright channels 120 um wide and return flops held from the tree stage on left 10 to 15 tracks at the same places (runs 100 to 102). Later trials up to global route, with the west column's pairs exchanged, the upright channels capped during global placement and the west column on the router's gcell grid, left 14 to 320 tracks, and run 103's flow with a second placer seed left 6 (runs 105 to 111). The grade keeps release 1.0's macros and street.
+- DR-11 (`channel_overflow` in `signoff/pending`): the global route overflows after the flow's repairs, by 17 tracks in run 72 (kept by the ECO) and by 7 tracks in the grade's run 103 (street 2, upright channels 3, elsewhere 2), at the west column's northeast corner, where the strip buses from the street turn west to the transpose, at the decision channel's west mouth and in the staging pair's channel. Opening the street north beside the notch took it from 1,401 tracks (run 32), and detailed routing ends with no violation. Soft blockages at the corner, the column's edge on the router's gcell grid and the above rows held at the street's north end did not clear the rest in release 1.0 (runs/channel_overflow.rst), nor did 100 congestion iterations or a lower routability target in the grade (runs/release_1_2.rst, runs 93 and 94). In the grade the chains in rows cut the router's first routes from 23,932 to 19,280 tracks and the residue from 12 to 7 (run 103 against run 97); spare clusters kept off every macro side, upright channels 120 um wide and return flops held from the tree stage on left 10 to 15 tracks at the same places (runs 100 to 102). Later trials up to global route, with the west column's pairs exchanged, the upright channels and the west column's top sides capped during global placement and the west column on the router's gcell grid, left 9 to 320 tracks, and run 103's flow with a second placer seed left 6 (runs 105 to 115). The grade keeps release 1.0's macros and street.
 - `grade_utilization` in `signoff/pending`: the grade's floorplan holds 54.2% of the L core, 54.4% with the spare cells, against the requirements' 54%. The outline is fixed, so the figure follows from the netlist: synthesis at 7.407 ns gave 0.4% more cell area than at 8.333 ns, and the spares add 0.2 points.
 - Three mutants (20, 31 and 92) survive, in every release. By our reading no stream that follows the interface can show them at the ports, but neither a test nor the equivalence checker has settled them (doc/test_plan.rst). The sign-off's draw holds no mutant in the lines that the ECO's patch adds.
 - Sign-off's rtl check, which compares the RTL with the synthesized netlist, passes in every release, but 55 to 57 registers' next states of about 12,800 (the filter lanes' strong-filter stages among them) rest on 64 random runs of 20,000 cycles rather than on a proof, as its note says (S26, S27, S25). The equivalence of the layout netlist with the synthesized one is proved in full.
 - The kit's extra DRC rules have a verdict for releases 1.1 and 1.2 (no marker on the GDS of runs 82, 97 and 103, runs/release_1_1.rst and runs/release_1_2.rst), but not for release 1.0, on whose GDS two parts were stopped after three hours (runs/release_1_0.rst). Both runs with a verdict shared the machine with sign-off runs.
 - A read whose data is on its way to `reg_rdata` when a core reset begins returns undefined data, in every release (doc/interface.rst, Resets; design review E2). The bench cannot show it.
-- CI time depends on the machine. It was 19 minutes 11 seconds from a clean clone of 80b521f on the machine that was replaced during release 1.2 (load 7 to 19), close to the 20 minutes of the requirements, and 8 minutes 44 seconds at ee5f072 and 10 minutes 24 seconds at 999a707 on the present one, where every lane of the later run was slower, for a cause that was not traced.
+- CI time depends on the machine. It was 19 minutes 11 seconds from a clean clone of 80b521f on the machine that was replaced during release 1.2 (load 7 to 19), close to the 20 minutes of the requirements, and 8 minutes 44 seconds at ee5f072, 10 minutes 24 seconds at 999a707 and 10 minutes 29 seconds at b365da4 on the present one, where every lane of the later runs was slower than at ee5f072, for a cause that was not traced.
 
 ## Building and testing
 
