@@ -150,11 +150,15 @@ early: $(RESULTS)/3_place.def
 
 # The kit's DRC with its extra rules on the final GDS, which the sign-off run leaves out at this size
 DRC_EXTRA := $(BUILD)/signoff/drc_extra
+# Every time-out is doubled, as for releases 1.1 and 1.2: at the configuration's own, two parts of the
+# deck were stopped after three hours on release 1.0's GDS.
 drc-extra: $(RESULTS)/6_final.def
 	mkdir -p $(DRC_EXTRA)
 	grep -q '^extra_rules = false$$' signoff/kiowa_dbf.toml
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/kiowa_dbf.toml > $(BUILD)/signoff/kiowa_dbf_drc_extra.toml
-	signoff run $(BUILD)/signoff/kiowa_dbf_drc_extra.toml --only drc --out $(DRC_EXTRA)/run
+	grep -q '^patience = 3$$' signoff/kiowa_dbf.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 6/' \
+	  signoff/kiowa_dbf.toml > $(BUILD)/signoff/kiowa_dbf_drc_extra.toml
+	signoff run $(BUILD)/signoff/kiowa_dbf_drc_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_EXTRA)/run
 
 
 # RELEASE 1.1 ECO
