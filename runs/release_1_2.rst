@@ -122,7 +122,7 @@ run   change                                           first routes after repair
 
 The rows cut the first routes' overflow by 19% to 32% in every run. After the repairs the residue moved between 7 and 15 tracks with changes that touch neither the rows nor the congested spots, and in every run it stood at the same three places: along the west column's northeast corner (x 1,685 to 1,714 um, y 1,073 to 1,181 um), where the macro covers 3 um of the corner gcell and leaves it 8 tracks; west of decision1's southwest corner, at the decision channel's west mouth (x 886 to 907 um, y 338 to 346 um); and in the upright pairs' channels, in all runs in the staging pair's (x 468 to 561 um, y 655 to 785 um) and in runs 99 and 103 also at one edge of the pair buffers' (y 1,627 um). Run 100 kept the spare clusters 40 um off every side of a macro and not only off its pin edges, since the cluster ``spare_3_1`` stands at the decision mouth's corner: 12 tracks. Run 101 widened the upright pairs' channels from 100 to 120 um: the staging channel's spot moved north with the macros, 10 tracks, and placed slack fell to -0.47 ns. Neither was kept. The grade keeps run 103 at 7 tracks, and DR-11 stays open with that figure. Every overflowing gcell edge in these runs is 1 to 3 tracks over the adjusted capacity, and the router reports free tracks on all of them.
 
-Runs 105 to 115 were trials up to global route after release 1.2, each in a clone of commit cc8e05b under the build cache with the grade's synthesis copied in, to see whether a change to the floorplan clears what run 103 leaves. A clone of bdc5ecb, whose flow is the same, gave run 103's figures again with the committed flow (19,280 tracks at the first routes, 7 after the repairs). The scripts of the trials are not in the repository, and none of them was kept.
+Runs 105 to 118 were trials up to global route after release 1.2, each in a clone of commit cc8e05b under the build cache with the grade's synthesis copied in, to see whether a change to the floorplan clears what run 103 leaves. A clone of bdc5ecb, whose flow is the same, gave run 103's figures again with the committed flow (19,280 tracks at the first routes, 7 after the repairs). The scripts of the trials are not in the repository, and none of them was kept.
 
 First, the nets at run 103's overflowing gcell edges were traced to their drivers and loads on its global-route database. At the decision channel's west mouth they are the filter's ``above_data_in`` register, which the placer leaves west of the decision strips beside its source, the staging capture rows, and whose 64 nets each run north along the column's west edge to the chroma channel and on to the luma strips; the decision unit's SRAM write data, whose drivers stand 700 to 1,700 um west of their flops; and the decision strips' read data on its way to the decision logic west of the column. At the west column's northeast corner they are the chroma strips' read data, addresses and scan enables between the chroma channel and the transpose rows just north of the column. In the staging channel they are the staging write data, whose flops stand north of the pair and whose nets run down the channel to their pins, scan-enable and reset nets whose loads lie 400 um apart along the channel, and decision registers that the placer had put inside the channel.
 
@@ -145,6 +145,10 @@ run   change                                              first routes after rep
 113   as 112, the placer's seed 2                         13,817       10            -0.532, -4.33    +0.098 ns
 114   as 112, the west column on the gcell grid           13,532       22            -0.351, -1.03    +0.422 ns
 115   as 114, the placer's seed 2                         16,525       9             -0.502, -4.72    +0.060 ns
+116   the chroma top strip turned (MX) so that its pins   21,801       24            -0.514, -5.81    -0.365 ns
+      face north, to the transpose rows that read it
+117   as 116, with the upright channels capped as in 108  19,224       45            -0.455, -2.74    +0.264 ns
+118   as 117, the placer's seed 2                         15,148       24            -0.482, -2.48    +0.119 ns
 ===== =================================================== ============ ============= ================ ==========
 
 The seed is the global placer's ``-random_seed``, given in ``GLOBAL_PLACEMENT_ARGS``; the same seed given to the tool in the environment changed nothing. What each trial showed:
@@ -154,10 +158,11 @@ The seed is the global placer's ``-random_seed``, given in ``GLOBAL_PLACEMENT_AR
 - Runs 108 and 109 keep decision logic out of the upright channels until global placement ends, as 1.0 does for the strip channels. The first routes fell by 23% and 21%, and the staging channel's spot was gone with both seeds, but the residue grew at the west column's corners and at the decision mouth, where the capacity of a gcell that a macro edge cuts (8 tracks at the northeast corner, 1 to 4 beside the staging strips' outer edge) stood out.
 - Runs 110 and 111 add the west column on the gcell grid, which gives the northeast corner's gcell its 17 tracks. That gcell was then clear, and the residue moved into the halo beside it and to the column's northwest corner.
 - Runs 112 and 113 cap the 40 um beside the west column's top strip, on both sides, at half density during global placement, so that the channel's nets to the north have tracks beside the column. The northwest corner was then clear with both seeds, and the northeast corner's cut gcell, the decision mouth and a gcell that staging's outer edge cuts remained (12 and 10 tracks). Runs 114 and 115 add the gcell grid to them: 22 and 9 tracks, at the same places.
+- Runs 116 to 118 turn the chroma top strip so that its reads leave northward, straight to the transpose rows, and do not go round the column's corners from the channel. Its write data and addresses then come round the corners instead, and the northeast corner overflowed by more (24 to 45 tracks).
 - The global router without timing weights (``-critical_nets_percentage 0``) on the trees of runs 103, 107, 108 and 109 left 8, 5, 28 and 29 tracks.
 - Metal2's reduction set to the other layers' 0.15 inside every macro's halo (``set_global_routing_region_adjustment`` before global route), where no cell needs pin access, on the trees of runs 108 and 109, raised the first routes and left 32 and 28 tracks: the command cuts a region's capacity further rather than lifting the layer's reduction. It would have changed the measure rather than the layout in any case, and it was not pursued.
 
-Across these trials the overflow after the repairs stayed between 6 and 29 tracks wherever the macros stay (320 with the pairs exchanged), always one or two tracks over the adjusted capacity on each edge, at the west column's corners, the channel mouths and the upright channels. Every change moved it between these places and none cleared it, so the grade keeps run 103.
+Across these trials the overflow after the repairs stayed between 6 and 29 tracks wherever the macros stay (45 with the chroma top strip turned, 320 with the pairs exchanged), always one or two tracks over the adjusted capacity on each edge, at the west column's corners, the channel mouths and the upright channels. Every change moved it between these places and none cleared it, so the grade keeps run 103.
 
 Spare cells
 -----------
@@ -352,7 +357,7 @@ From a clean clone of b365da4, the records of runs 105 to 111, with an empty HOM
 What was not done
 -----------------
 
-- DR-11: none of the attempts above cleared the overflow. The chains in rows took it from 12 to 7 tracks. Runs 105 to 115 tried a new macro placement (the west column's pairs exchanged), caps on the upright channels and beside the west column's top strip, and the west column on the gcell grid, up to global route only, and none came below 6 tracks. A floorplan with other macro positions, which would need its own sign-off, was not designed.
-- Runs 100, 101 and 105 to 115 were stopped at global route and run 102 was not signed off. Runs 103 and 107 are the only two seeds of the committed flow, so the spread of 6 to 15 tracks after the repairs in the grade's committed floorplan rests on these few runs.
+- DR-11: none of the attempts above cleared the overflow. The chains in rows took it from 12 to 7 tracks. Runs 105 to 118 tried a new macro placement (the west column's pairs exchanged, the chroma top strip turned north), caps on the upright channels and beside the west column's top strip, and the west column on the gcell grid, up to global route only, and none came below 6 tracks. A floorplan with other macro positions, which would need its own sign-off, was not designed.
+- Runs 100, 101 and 105 to 118 were stopped at global route and run 102 was not signed off. Runs 103 and 107 are the only two seeds of the committed flow, so the spread of 6 to 15 tracks after the repairs in the grade's committed floorplan rests on these few runs.
 - The SRAM input and read paths of run 103 were measured after its release, by ``make grade-sram-paths`` on the databases of the main build (SRAM paths, placed and routed); they were not measured in the fresh clone's run 104.
-- Runs 84 to 86, 88, 90, 91, 93, 94, 100 to 102 and 105 to 115 were read only with the flow's own figures; sign-off ran on runs 87 (S14), 89 (S15), 92 (S16, S17), 95 (S18), 96 (S19, cut off), 97 (S20), 99 (S24) and 103 (S25), and the release runs S23 on run 98 and S28 on run 104 of fresh clones.
+- Runs 84 to 86, 88, 90, 91, 93, 94, 100 to 102 and 105 to 118 were read only with the flow's own figures; sign-off ran on runs 87 (S14), 89 (S15), 92 (S16, S17), 95 (S18), 96 (S19, cut off), 97 (S20), 99 (S24) and 103 (S25), and the release runs S23 on run 98 and S28 on run 104 of fresh clones.
