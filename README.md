@@ -104,7 +104,7 @@ Open:
 - Sign-off's rtl check, which compares the RTL with the synthesized netlist, passes in every release, but 55 to 57 registers' next states of about 12,800 (the filter lanes' strong-filter stages among them) rest on 64 random runs of 20,000 cycles rather than on a proof, as its note says (S26, S27, S25). The equivalence of the layout netlist with the synthesized one is proved in full.
 - The kit's extra DRC rules have a verdict for releases 1.1 and 1.2 (no marker on the GDS of runs 82, 97 and 103, runs/release_1_1.rst and runs/release_1_2.rst), but not for release 1.0, on whose GDS two parts were stopped after three hours (runs/release_1_0.rst). Both runs with a verdict shared the machine with sign-off runs.
 - A read whose data is on its way to `reg_rdata` when a core reset begins returns undefined data, in every release (doc/interface.rst, Resets; design review E2). The bench cannot show it.
-- CI time depends on the machine. It was 19 minutes 11 seconds from a clean clone of 80b521f on the machine that was replaced during release 1.2 (load 7 to 19), close to the 20 minutes of the requirements, and 8 minutes 44 seconds at ee5f072, 10 minutes 24 seconds at 999a707 and 10 minutes 29 seconds at b365da4 on the present one, where every lane of the later runs was slower than at ee5f072, for a cause that was not traced.
+- CI time depends on the machine. It was 19 minutes 11 seconds from a clean clone of 80b521f on the machine that was replaced during release 1.2 (load 7 to 19), close to the 20 minutes of the requirements, and 8 minutes 44 seconds at ee5f072, 10 minutes 24 seconds at 999a707 and 10 minutes 29 seconds at b365da4 on the present one, where every lane and every step within it of the later runs took 15% to 24% longer than at ee5f072 with the same inputs, which points at the machine's speed at the time rather than at the project, although that was not measured.
 
 ## Building and testing
 
