@@ -350,7 +350,7 @@ the grade: the same flow checks and the equivalence step's bad      313 s
 input
 =================================================================== ==========
 
-Every lane took 15% to 24% longer than at ee5f072 (this record gave 15% to 95% until the lanes were compared again after release 1.2), the bench lanes too, whose inputs did not change. The lane logs give every step's time, and every step took longer by about as much: release 1.0's placement 49 s against 62 s, its equivalence step 14 against 18 s, its early sign-off 169 against 206 s, release 1.0's mutants 398 against 464 s. A slowdown of the same share in single-threaded steps of four different tools, with the same inputs, points at the machine's speed at the time of the runs rather than at any lane, but the machine's clock and its other load were not measured, so the cause is not settled. The grade's lane now also stitches the chains in rows, inside its placement.
+Every lane took 15% to 24% longer than at ee5f072 (this record gave 15% to 95% until the lanes were compared again after release 1.2), the bench lanes too, whose inputs did not change. The lane logs give every step's time, and every step took longer by about as much: release 1.0's placement 49 s against 62 s, its equivalence step 14 against 18 s, its early sign-off 169 against 206 s, release 1.0's mutants 398 against 464 s. A slowdown of the same share in steps of four different tools, with the same inputs, points at the machine's speed at the time of the runs rather than at any lane, but the machine's clock and its other load were not measured, so the cause is not settled. The grade's lane now also stitches the chains in rows, inside its placement.
 
 From a clean clone of b365da4, the records of runs 105 to 111, with an empty HOME, ``.ci/run`` passed 20 of 20 steps in 629 s (10 min 29 s), from 04:07 to 04:18 UTC on 22 December, while global-route trials of runs 112 and 113 and the router trials on runs 108 and 109, at 4 threads each, ran beside it for most of that time (load average 0.76 at the start, 3.0 at the end). Its lanes ended after 464, 487 and 306 s (release 1.0's mutants, coverage and bench runs), 544, 628 and 372 s (release 1.1's and the grade's), 296 s (release 1.0's flow checks) and 326 s (the grade's), within 10% of those at 999a707 lane for lane.
 
