@@ -237,7 +237,7 @@ SRAM paths, placed and routed
 Kit decks
 ~~~~~~~~~
 
-Sign-off runs the kit's DRC with its main rules. At over 10,000 cells a release leaves the extra rules out, and with them the deck had not ended after an hour on run S1's GDS, so ``signoff/kiowa_dbf.toml`` leaves them out too. ``make drc-extra`` runs the same sign-off DRC with ``extra_rules = true`` on the final GDS, in its own folder (``build/signoff/drc_extra``). ``make eco-drc-extra`` does the same on the GDS of release 1.1, with every time-out doubled, in ``build/signoff/eco_drc_extra``. On run 82 it passed: 862 rules, 0 markers, in 3 hours 18 minutes, the latch-up part and the front-end part of the extra rules taking about three hours each (runs/release_1_1.rst). On release 1.0's GDS those two parts were stopped after three hours and have no verdict. ``make grade-drc-extra`` does the same on the 135 MHz grade's GDS, in ``build/signoff/grade_drc_extra``. On run 97 it passed: 862 rules, no marker, every part ended, in 1 hour 11 minutes, while other sign-off runs shared the machine (runs/release_1_2.rst).
+Sign-off runs the kit's DRC with its main rules. At over 10,000 cells a release leaves the extra rules out, and with them the deck had not ended after an hour on run S1's GDS, so ``signoff/kiowa_dbf.toml`` leaves them out too. ``make drc-extra`` runs the same sign-off DRC with ``extra_rules = true`` on the final GDS, in its own folder (``build/signoff/drc_extra``). ``make eco-drc-extra`` does the same on the GDS of release 1.1, with every time-out doubled, in ``build/signoff/eco_drc_extra``. On run 82 it passed: 862 rules, 0 markers, in 3 hours 18 minutes, the latch-up part and the front-end part of the extra rules taking about three hours each (runs/release_1_1.rst). On release 1.0's GDS those two parts were stopped after three hours at the configuration's own time-outs; ``make drc-extra`` now doubles them too, and on run 72's GDS it passed: 862 rules, no marker, every part ended, in 1 hour 17 minutes on the present machine (runs/release_1_0.rst). ``make grade-drc-extra`` does the same on the 135 MHz grade's GDS, in ``build/signoff/grade_drc_extra``. On run 97 it passed: 862 rules, no marker, every part ended, in 1 hour 11 minutes, while other sign-off runs shared the machine (runs/release_1_2.rst).
 
 The sign-off command's closing notes give a stricter copy of the kit's antenna deck for blocks whose abstracts carry no antenna values, since the kit's deck passes a gate that only a higher metal joins to its driver. Both SRAM LEFs carry antenna values on their pins (``ANTENNAGATEAREA`` and the area ratios on 285 and 283 pins, ``ANTENNADIFFAREA`` on the 64 outputs), and the design has no other abstract, so the flow's antenna repair and sign-off's antenna check already count the gate area behind every SRAM input. The stricter deck is therefore not needed here, and we have not run it.
 

@@ -110,6 +110,24 @@ extra4     05:22            not ended        -
 
 Parts extra0 and extra4 had not ended at 08:25 UTC, after three hours, and were stopped, so the check has no verdict. The same two parts had not ended after 83 minutes on run 33's GDS either.
 
+After release 1.2, ``make drc-extra`` was given the doubled time-outs of the other releases' extra runs (commit 6e93069) and ran on the GDS of run 72 in the main build, whose final DEF and netlist equal run 72's byte for byte (rebuilt on 21 December for release 1.2), from 04:24 to 05:41 UTC on 22 December. Global-route trials of the grade ran beside it for part of that time. It passed: 862 rules, no marker, in 4,590 s, and every part ended:
+
+========== ================ ================ ========
+part       started (UTC)    ended (UTC)      markers
+========== ================ ================ ========
+extra1     04:29            04:42            0
+extra2     04:29            04:44            0
+wells      04:42            04:50            0
+front      04:44            04:51            0
+back       04:50            04:58            0
+extra5     04:52            05:00            0
+extra3     04:58            05:14            0
+extra4     04:29            05:33            0
+extra0     04:29            05:41            0
+========== ================ ================ ========
+
+The starts are the times at which each part's command was written and the ends those of its marker file. On the machine of this run the two long parts took 64 and 72 minutes, against more than three hours on the machine of the first try.
+
 CI
 --
 

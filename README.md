@@ -42,7 +42,7 @@ Release 1.2's figures come from run 103 and its sign-off with the record S25, an
 | static IR drop, func | 1.6% per rail | 1.00% VDD (12.0 mV), 0.76% VSS (9.07 mV) | 0.90% VDD (10.8 mV), 0.70% VSS (8.41 mV) | 0.88% VDD (10.6 mV), 0.69% VSS (8.33 mV) | S25; S13; S7 |
 | static IR drop, shift | 24 mV at 1.25 times the shift power | 5.69 mV VDD, 4.75 mV VSS (42.60 mW) | 5.51 mV VDD, 4.53 mV VSS (42.60 mW) | 5.50 mV VDD, 4.51 mV VSS (42.50 mW) | own check on run 103; on run 83; S7 |
 | DRC (kit's main rules), LVS, antenna | clean | 590 rules with no marker, LVS 11 of 11, antenna pass | 0 markers of 590 rules, LVS 11 of 11, antenna pass | the same | S25; S13; S7 |
-| DRC, kit's extra rules | clean, run once on the final GDS | 862 rules with no marker, every part ended (1 h 12 min) | 0 markers of 862 rules, every part ended (3 h 18 min) | two of six extra-rule parts had not ended after three hours | `make grade-drc-extra` on run 103; `make eco-drc-extra` on run 82; run 72 |
+| DRC, kit's extra rules | clean, run once on the final GDS | 862 rules with no marker, every part ended (1 h 12 min) | 0 markers of 862 rules, every part ended (3 h 18 min) | 862 rules with no marker, every part ended (1 h 17 min, with doubled time-outs; at the first try two parts had not ended after three hours) | `make grade-drc-extra` on run 103; `make eco-drc-extra` on run 82; `make drc-extra` on run 72 |
 | router violations, opens, shorts | none | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | S25; S13; S7 |
 | skew within a shift group | 0.6 ns | 0.449 ns (group 0, slow) | 0.358 ns (group 1, slow) | 0.358 ns (group 1, slow) | own checks on run 103; run 83; S7 |
 | hold buffers | under 8% of cell area | 1.56% (2,267 buffers) | 1.35% (three hold buffers of run 72 removed with the old read multiplexer) | 1.35% | own checks |
@@ -96,13 +96,18 @@ Closed in release 1.2:
 - The kit's extra DRC rules on the grade's GDS: 862 rules with no marker (`make grade-drc-extra` on run 103, and on run 97 before it).
 - CI with the grade's placed-design check, equivalence and early sign-off, and the bench, mutants and coverage of each distinct RTL as three sign-off runs side by side: 10 minutes 24 seconds from a clean clone of 999a707 and 10 minutes 29 seconds at b365da4, 8 minutes 44 seconds at ee5f072 (19 minutes 11 seconds at 80b521f on the earlier machine).
 
+Closed after release 1.2, with no change to any release's design or layout:
+
+- The kit's extra DRC rules on release 1.0's GDS, which had no verdict: 862 rules with no marker, every part ended, with doubled time-outs (`make drc-extra` on run 72 after release 1.2, runs/release_1_0.rst). Every release now has a verdict from the extra rules.
+- Review row G-3 on run 103: its SRAM input and read paths placed against routed, by `make grade-sram-paths` (runs/release_1_2.rst, SRAM paths, placed and routed).
+- Trials up to global route of a new macro placement and of caps in the channels and beside the west column (runs 105 to 118), recorded under DR-11 below.
+
 Open:
 
 - DR-11 (`channel_overflow` in `signoff/pending`): the global route overflows after the flow's repairs, by 17 tracks in run 72 (kept by the ECO) and by 7 tracks in the grade's run 103 (street 2, upright channels 3, elsewhere 2), at the west column's northeast corner, where the strip buses from the street turn west to the transpose, at the decision channel's west mouth and in the staging pair's channel. Opening the street north beside the notch took it from 1,401 tracks (run 32), and detailed routing ends with no violation. Soft blockages at the corner, the column's edge on the router's gcell grid and the above rows held at the street's north end did not clear the rest in release 1.0 (runs/channel_overflow.rst), nor did 100 congestion iterations or a lower routability target in the grade (runs/release_1_2.rst, runs 93 and 94). In the grade the chains in rows cut the router's first routes from 23,932 to 19,280 tracks and the residue from 12 to 7 (run 103 against run 97); spare clusters kept off every macro side, upright channels 120 um wide and return flops held from the tree stage on left 10 to 15 tracks at the same places (runs 100 to 102). Later trials up to global route, with the west column's pairs exchanged or its chroma top strip turned to face north, the upright channels and the west column's top sides capped during global placement and the west column on the router's gcell grid, left 9 to 320 tracks, and run 103's flow with a second placer seed left 6 (runs 105 to 118). The grade keeps release 1.0's macros and street.
 - `grade_utilization` in `signoff/pending`: the grade's floorplan holds 54.2% of the L core, 54.4% with the spare cells, against the requirements' 54%. The outline is fixed, so the figure follows from the netlist: synthesis at 7.407 ns gave 0.4% more cell area than at 8.333 ns, and the spares add 0.2 points.
 - Three mutants (20, 31 and 92) survive, in every release. By our reading no stream that follows the interface can show them at the ports, but neither a test nor the equivalence checker has settled them (doc/test_plan.rst). The sign-off's draw holds no mutant in the lines that the ECO's patch adds.
 - Sign-off's rtl check, which compares the RTL with the synthesized netlist, passes in every release, but 55 to 57 registers' next states of about 12,800 (the filter lanes' strong-filter stages among them) rest on 64 random runs of 20,000 cycles rather than on a proof, as its note says (S26, S27, S25). The equivalence of the layout netlist with the synthesized one is proved in full.
-- The kit's extra DRC rules have a verdict for releases 1.1 and 1.2 (no marker on the GDS of runs 82, 97 and 103, runs/release_1_1.rst and runs/release_1_2.rst), but not for release 1.0, on whose GDS two parts were stopped after three hours (runs/release_1_0.rst). Both runs with a verdict shared the machine with sign-off runs.
 - A read whose data is on its way to `reg_rdata` when a core reset begins returns undefined data, in every release (doc/interface.rst, Resets; design review E2). The bench cannot show it.
 - CI time depends on the machine. It was 19 minutes 11 seconds from a clean clone of 80b521f on the machine that was replaced during release 1.2 (load 7 to 19), close to the 20 minutes of the requirements, and 8 minutes 44 seconds at ee5f072, 10 minutes 24 seconds at 999a707 and 10 minutes 29 seconds at b365da4 on the present one, where every lane and every step within it of the later runs took 15% to 24% longer than at ee5f072 with the same inputs, which points at the machine's speed at the time rather than at the project, although that was not measured.
 
@@ -114,7 +119,7 @@ The test command, which CI runs from a clean checkout, is:
 
 It runs eight lanes side by side, each in its own folder: the sign-off command's bench, mutants and coverage of release 1.0, each a sign-off run of its own, and the same three of the patched copy of release 1.1, which the grade shares since it has no RTL of its own; release 1.0's four-state reset check, every project check against its bad input, the flow through global placement with the placed-design check, the equivalence proof of the placed netlist, the early sign-off of the placed design in every mode and corner and the floorplan and scan check; and the same flow checks of the 135 MHz grade, with the equivalence step run once more on a copy of the placed netlist in which a spare flop's output drives logic, which it must refuse. The sign-off lock and design checks run in each sign-off run.
 
-`make signoff` rebuilds everything from the RTL to the three routed GDS files, release 1.0's with its timing ECO, release 1.1's ECO on it and the 135 MHz grade's new layout, and runs the whole sign-off and the project's own checks on each: `signoff/kiowa_dbf.toml` into `build/signoff/full`, `signoff/kiowa_dbf-eco1.toml` into `build/signoff/eco1` and `signoff/kiowa_dbf_135.toml` into `build/signoff/grade`. `make grade-layout` and `make grade-signoff` build and sign off the grade alone. `SIGNOFF_ARGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars and compares each figure with that record; the sign-off command will not do both in one run. `make handoff` writes the views for chip integration (GDS, abstract, timing views at three corners, netlist, parasitics, the mode constraints, the chain file, the pin order, the scan description and sign-off's timing and IR reports) of release 1.0 into `build/handoff`, of release 1.1 into `build/eco/handoff` and of the 135 MHz grade, with its spare cell list, into `build/grade/handoff`, each from its own sign-off folder and constraints, and checks them. `make drc-extra` and `make eco-drc-extra` run the kit's DRC with its extra rules on the GDS of release 1.0 and 1.1, which takes hours. `make eco-bench` runs the bench, mutants and coverage on the patched copy alone, `make grade-picture` draws the grade's layout with its spare cells, and `make grade-sram-paths` times the grade's worst SRAM input and read paths on its placed and its final database (review row G-3). Stages are redone when the content of their inputs changes. The flow runs at four threads by default, and a run repeats exactly at the same count.
+`make signoff` rebuilds everything from the RTL to the three routed GDS files, release 1.0's with its timing ECO, release 1.1's ECO on it and the 135 MHz grade's new layout, and runs the whole sign-off and the project's own checks on each: `signoff/kiowa_dbf.toml` into `build/signoff/full`, `signoff/kiowa_dbf-eco1.toml` into `build/signoff/eco1` and `signoff/kiowa_dbf_135.toml` into `build/signoff/grade`. `make grade-layout` and `make grade-signoff` build and sign off the grade alone. `SIGNOFF_ARGS=--record` writes the runs' figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars and compares each figure with that record; the sign-off command will not do both in one run. `make handoff` writes the views for chip integration (GDS, abstract, timing views at three corners, netlist, parasitics, the mode constraints, the chain file, the pin order, the scan description and sign-off's timing and IR reports) of release 1.0 into `build/handoff`, of release 1.1 into `build/eco/handoff` and of the 135 MHz grade, with its spare cell list, into `build/grade/handoff`, each from its own sign-off folder and constraints, and checks them. `make drc-extra`, `make eco-drc-extra` and `make grade-drc-extra` run the kit's DRC with its extra rules and doubled time-outs on the GDS of releases 1.0, 1.1 and 1.2, which takes one to three hours. `make eco-bench` runs the bench, mutants and coverage on the patched copy alone, `make grade-picture` draws the grade's layout with its spare cells, and `make grade-sram-paths` times the grade's worst SRAM input and read paths on its placed and its final database (review row G-3). Stages are redone when the content of their inputs changes. The flow runs at four threads by default, and a run repeats exactly at the same count.
 
 The project needs the installed sign-off command (`signoff`, version 1.6d), OpenROAD-flow-scripts with the IHP SG13G2 platform, the IHP SG13G2 PDK, Verilator, OpenROAD, KLayout, ImageMagick (for the picture) and `patch`. The synthesis, layout, simulation and equivalence tools, their versions and the step each runs are given in [tools/README.rst](tools/README.rst).
 
