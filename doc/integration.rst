@@ -462,7 +462,7 @@ What the views leave out
 - The Liberty views leave out register-to-register paths inside the block, which sign-off times, and the bounds of the clock crossing between ``core_clk`` and ``reg_clk``, because the tool leaves out exceptions with ``-to`` or ``-through``.
 - ``core_rst_n`` and ``reg_rst_n`` come out of the views with a setup check against their clock, where the block bounds them by ``set_max_delay`` only. The chip should time them as asynchronous inputs.
 - Every figure on an SRAM path rests on the kit's views of the macros: their Liberty at each corner (the fast one at -55 C where the cells are at -40 C), their LEF and their GDS. Sign-off's DRC and LVS treat the macros as black boxes. The worst functional hold at an SRAM pin in S7 (+0.066 ns, fast) ends at an address pin, and the SRAM reads into their capture rows are timed from the kit's clock-to-output tables.
-- DRC ran the kit's main rules without the extra ones, and density was not checked (S7 and S8).
+- Sign-off's DRC ran the kit's main rules without the extra ones, and density was not checked (S7 and S8). The extra rules ran apart on the final GDS of each release and found no marker: release 1.0's run 72 (``make drc-extra``, after release 1.2), release 1.1's run 82 and release 1.2's runs 97 and 103. Density was checked in none of them.
 - The IR figures are static, and S7 judged only the worst drop of each rail. Dynamic drop and decap are not analysed, and our shift analysis gives no toggles to nets that stay unknown in the flush, mainly the SRAM outputs and their cones.
 - The functional power of S7 comes from an activity run without cell delays, so glitch power is left out.
 - The abstract obstructs Metal1 to TopMetal1 over the whole L and carries no finer blockage, so the chip can route over the block only on TopMetal2.

@@ -100,7 +100,6 @@ Closed after release 1.2, with no change to any release's design or layout:
 
 - The kit's extra DRC rules on release 1.0's GDS, which had no verdict: 862 rules with no marker, every part ended, with doubled time-outs (`make drc-extra` on run 72 after release 1.2, runs/release_1_0.rst). Every release now has a verdict from the extra rules.
 - Review row G-3 on run 103: its SRAM input and read paths placed against routed, by `make grade-sram-paths` (runs/release_1_2.rst, SRAM paths, placed and routed).
-- Trials up to global route of a new macro placement and of caps in the channels and beside the west column (runs 105 to 118), recorded under DR-11 below.
 
 Open:
 
