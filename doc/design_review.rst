@@ -235,4 +235,4 @@ The plan of release 1.2, the 135 MHz grade of release 1.1 as a new layout with s
      - low
      - CI took 27 minutes from a clean checkout of release 1.1, and the grade adds a flow lane and could add a bench lane.
      - One bench lane for each distinct RTL, so the grade shares release 1.1's. Each lane is timed alone before the grade's lane is added.
-     - Clean-checkout CI time in the README and in runs/release_1_2.rst (CI): 19 min 11 s at 80b521f on the earlier machine, 8 min 44 s at ee5f072, 10 min 24 s at 999a707 and 10 min 29 s at b365da4 on the present one.
+     - Clean-checkout CI time in the README and in runs/release_1_2.rst (CI): 19 min 11 s at 80b521f on the earlier machine, 8 min 44 s at ee5f072, 10 min 24 s at 999a707, 10 min 29 s at b365da4 and 10 min 26 s at 07ab1fb on the present one.

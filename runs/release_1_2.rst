@@ -354,6 +354,8 @@ Every lane took 15% to 24% longer than at ee5f072 (this record gave 15% to 95% u
 
 From a clean clone of b365da4, the records of runs 105 to 111, with an empty HOME, ``.ci/run`` passed 20 of 20 steps in 629 s (10 min 29 s), from 04:07 to 04:18 UTC on 22 December, while global-route trials of runs 112 and 113 and the router trials on runs 108 and 109, at 4 threads each, ran beside it for most of that time (load average 0.76 at the start, 3.0 at the end). Its lanes ended after 464, 487 and 306 s (release 1.0's mutants, coverage and bench runs), 544, 628 and 372 s (release 1.1's and the grade's), 296 s (release 1.0's flow checks) and 326 s (the grade's), within 10% of those at 999a707 lane for lane.
 
+From a clean clone of 07ab1fb, the records after the trials and release 1.0's extra DRC, with an empty HOME and nothing else running, ``.ci/run`` passed 20 of 20 steps in 626 s (10 min 26 s), from 05:47 to 05:58 UTC on 22 December (load average 0.00 at the start, 3.25 at the end). Its lanes ended after 505, 515 and 313 s (release 1.0's mutants, coverage and bench runs), 561, 624 and 377 s (release 1.1's and the grade's), 309 s (release 1.0's flow checks) and 329 s (the grade's).
+
 What was not done
 -----------------
 

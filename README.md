@@ -20,7 +20,7 @@ Two items of the project's own stay open in `signoff/pending`. For every release
 
 ## Targets and results
 
-Release 1.2's figures come from run 103 and its sign-off with the record S25, and the release run S28 on run 104 of the fresh clone, whose final DEF and netlist equal run 103's byte for byte, repeated them (record 16 of 16), unless a row says otherwise. Release 1.1's come from run 83 and its release sign-off S13, which equal those of S11 and S27, and release 1.0's from run 72 and S7, which S12 and S26 repeated with the release bars. Release 1.2's limits are those of 1.1 with core_clk at 7.407 ns and a data slew of 1.0 ns (signoff/kiowa_dbf_135.limits.toml). CI is the test command run from a clean clone of commit 999a707, the documents after the release runs, with an empty HOME: 20 of 20 steps passed in 10 minutes 24 seconds on the machine of the release runs, with nothing else started beside it, and from a clean clone of b365da4, the records of runs 105 to 111, in 10 minutes 29 seconds with global-route trials running beside it (runs/release_1_2.rst, CI).
+Release 1.2's figures come from run 103 and its sign-off with the record S25, and the release run S28 on run 104 of the fresh clone, whose final DEF and netlist equal run 103's byte for byte, repeated them (record 16 of 16), unless a row says otherwise. Release 1.1's come from run 83 and its release sign-off S13, which equal those of S11 and S27, and release 1.0's from run 72 and S7, which S12 and S26 repeated with the release bars. Release 1.2's limits are those of 1.1 with core_clk at 7.407 ns and a data slew of 1.0 ns (signoff/kiowa_dbf_135.limits.toml). CI is the test command run from a clean clone of commit 999a707, the documents after the release runs, with an empty HOME: 20 of 20 steps passed in 10 minutes 24 seconds on the machine of the release runs, with nothing else started beside it, from a clean clone of b365da4, the records of runs 105 to 111, in 10 minutes 29 seconds with global-route trials running beside it, and from a clean clone of 07ab1fb, the records after release 1.2's trials and release 1.0's extra DRC, in 10 minutes 26 seconds with nothing else running (runs/release_1_2.rst, CI).
 
 | target | limit | release 1.2 (135 MHz) | release 1.1 | release 1.0 | runs |
 |---|---|---|---|---|---|
@@ -94,7 +94,7 @@ Closed in release 1.2:
 - SIGNOFF PASS with the record (S25) and with the release bars (S28, from a fresh clone), the drop-in against release 1.1's final DEF with 0 changes, and the project's own checks on the grade's layout (run 103; run 97 before the chains were stitched in rows passed the same, S20 and S23).
 - The grade's hand-off views with the spare cell list (`make grade-handoff`), written and checked, and each hand-off check seen to fail on its planted fault.
 - The kit's extra DRC rules on the grade's GDS: 862 rules with no marker (`make grade-drc-extra` on run 103, and on run 97 before it).
-- CI with the grade's placed-design check, equivalence and early sign-off, and the bench, mutants and coverage of each distinct RTL as three sign-off runs side by side: 10 minutes 24 seconds from a clean clone of 999a707 and 10 minutes 29 seconds at b365da4, 8 minutes 44 seconds at ee5f072 (19 minutes 11 seconds at 80b521f on the earlier machine).
+- CI with the grade's placed-design check, equivalence and early sign-off, and the bench, mutants and coverage of each distinct RTL as three sign-off runs side by side: 10 minutes 24 seconds from a clean clone of 999a707, 10 minutes 29 seconds at b365da4 and 10 minutes 26 seconds at 07ab1fb, 8 minutes 44 seconds at ee5f072 (19 minutes 11 seconds at 80b521f on the earlier machine).
 
 Closed after release 1.2, with no change to any release's design or layout:
 
@@ -108,7 +108,7 @@ Open:
 - Three mutants (20, 31 and 92) survive, in every release. By our reading no stream that follows the interface can show them at the ports, but neither a test nor the equivalence checker has settled them (doc/test_plan.rst). The sign-off's draw holds no mutant in the lines that the ECO's patch adds.
 - Sign-off's rtl check, which compares the RTL with the synthesized netlist, passes in every release, but 55 to 57 registers' next states of about 12,800 (the filter lanes' strong-filter stages among them) rest on 64 random runs of 20,000 cycles rather than on a proof, as its note says (S26, S27, S25). The equivalence of the layout netlist with the synthesized one is proved in full.
 - A read whose data is on its way to `reg_rdata` when a core reset begins returns undefined data, in every release (doc/interface.rst, Resets; design review E2). The bench cannot show it.
-- CI time depends on the machine. It was 19 minutes 11 seconds from a clean clone of 80b521f on the machine that was replaced during release 1.2 (load 7 to 19), close to the 20 minutes of the requirements, and 8 minutes 44 seconds at ee5f072, 10 minutes 24 seconds at 999a707 and 10 minutes 29 seconds at b365da4 on the present one, where every lane and every step within it of the later runs took 15% to 24% longer than at ee5f072 with the same inputs, which points at the machine's speed at the time rather than at the project, although that was not measured.
+- CI time depends on the machine. It was 19 minutes 11 seconds from a clean clone of 80b521f on the machine that was replaced during release 1.2 (load 7 to 19), close to the 20 minutes of the requirements, and 8 minutes 44 seconds at ee5f072, 10 minutes 24 seconds at 999a707, 10 minutes 29 seconds at b365da4 and 10 minutes 26 seconds at 07ab1fb on the present one, where every lane and every step within it of the later runs took 15% to 24% longer than at ee5f072 with the same inputs, which points at the machine's speed at the time rather than at the project, although that was not measured.
 
 ## Building and testing
 
