@@ -149,6 +149,9 @@ run   change                                              first routes after rep
       face north, to the transpose rows that read it
 117   as 116, with the upright channels capped as in 108  19,224       45            -0.455, -2.74    +0.264 ns
 118   as 117, the placer's seed 2                         15,148       24            -0.482, -2.48    +0.119 ns
+119   run 103's flow, the placer's seed 3                 18,389       6             -0.570, -1.68    +0.103 ns
+120   run 103's flow, the placer's seed 4                 19,722       13            -1.070, -33.27   +0.075 ns
+121   run 103's flow, the placer's seed 5                 19,302       17            -1.166, -13.28   +0.056 ns
 ===== =================================================== ============ ============= ================ ==========
 
 The seed is the global placer's ``-random_seed``, given in ``GLOBAL_PLACEMENT_ARGS``; the same seed given to the tool in the environment changed nothing. What each trial showed:
@@ -158,6 +161,7 @@ The seed is the global placer's ``-random_seed``, given in ``GLOBAL_PLACEMENT_AR
 - Runs 108 and 109 keep decision logic out of the upright channels until global placement ends, as 1.0 does for the strip channels. The first routes fell by 23% and 21%, and the staging channel's spot was gone with both seeds, but the residue grew at the west column's corners and at the decision mouth, where the capacity of a gcell that a macro edge cuts (8 tracks at the northeast corner, 1 to 4 beside the staging strips' outer edge) stood out.
 - Runs 110 and 111 add the west column on the gcell grid, which gives the northeast corner's gcell its 17 tracks. That gcell was then clear, and the residue moved into the halo beside it and to the column's northwest corner.
 - Runs 112 and 113 cap the 40 um beside the west column's top strip, on both sides, at half density during global placement, so that the channel's nets to the north have tracks beside the column. The northwest corner was then clear with both seeds, and the northeast corner's cut gcell, the decision mouth and a gcell that staging's outer edge cuts remained (12 and 10 tracks). Runs 114 and 115 add the gcell grid to them: 22 and 9 tracks, at the same places.
+- Runs 119 to 121 are run 103's flow with the placer's seeds 3, 4 and 5, in clones of commit 81239b5, whose grade flow is that of cc8e05b, to see how far the committed floorplan's figure spreads: 6, 13 and 17 tracks. With run 103 (7) and run 107 (6), five seeds give 6 to 17. The gcell at the west column's northeast corner, which the macro cuts to 8 tracks, overflowed with all three seeds, the decision channel's west mouth with all three, and the staging channel with seeds 4 and 5, over 8 and 13 gcell edges. Placed slack spread as widely, from -0.57 to -1.17 ns, and the repairs at global route met setup with every seed.
 - Runs 116 to 118 turn the chroma top strip so that its reads leave northward, straight to the transpose rows, and do not go round the column's corners from the channel. Its write data and addresses then come round the corners instead, and the northeast corner overflowed by more (24 to 45 tracks).
 - The global router without timing weights (``-critical_nets_percentage 0``) on the trees of runs 103, 107, 108 and 109 left 8, 5, 28 and 29 tracks.
 - Metal2's reduction set to the other layers' 0.15 inside every macro's halo (``set_global_routing_region_adjustment`` before global route), where no cell needs pin access, on the trees of runs 108 and 109, raised the first routes and left 32 and 28 tracks: the command cuts a region's capacity further rather than lifting the layer's reduction. It would have changed the measure rather than the layout in any case, and it was not pursued.
@@ -360,6 +364,6 @@ What was not done
 -----------------
 
 - DR-11: none of the attempts above cleared the overflow. The chains in rows took it from 12 to 7 tracks. Runs 105 to 118 tried a new macro placement (the west column's pairs exchanged, the chroma top strip turned north), caps on the upright channels and beside the west column's top strip, and the west column on the gcell grid, up to global route only, and none came below 6 tracks. A floorplan with other macro positions, which would need its own sign-off, was not designed.
-- Runs 100, 101 and 105 to 118 were stopped at global route and run 102 was not signed off. Runs 103 and 107 are the only two seeds of the committed flow, so the spread of 6 to 15 tracks after the repairs in the grade's committed floorplan rests on these few runs.
+- Runs 100, 101 and 105 to 121 were stopped at global route and run 102 was not signed off. Runs 103, 107 and 119 to 121 are five seeds of the committed flow, and they spread from 6 to 17 tracks after the repairs. Run 103's 7 tracks is one of them, not a bound.
 - The SRAM input and read paths of run 103 were measured after its release, by ``make grade-sram-paths`` on the databases of the main build (SRAM paths, placed and routed); they were not measured in the fresh clone's run 104.
-- Runs 84 to 86, 88, 90, 91, 93, 94, 100 to 102 and 105 to 118 were read only with the flow's own figures; sign-off ran on runs 87 (S14), 89 (S15), 92 (S16, S17), 95 (S18), 96 (S19, cut off), 97 (S20), 99 (S24) and 103 (S25), and the release runs S23 on run 98 and S28 on run 104 of fresh clones.
+- Runs 84 to 86, 88, 90, 91, 93, 94, 100 to 102 and 105 to 121 were read only with the flow's own figures; sign-off ran on runs 87 (S14), 89 (S15), 92 (S16, S17), 95 (S18), 96 (S19, cut off), 97 (S20), 99 (S24) and 103 (S25), and the release runs S23 on run 98 and S28 on run 104 of fresh clones.

@@ -51,7 +51,7 @@ Release 1.2's figures come from run 103 and its sign-off with the record S25, an
 | return register at the notch pins | within 60 um of its pin | 44.0 um worst at placement, 56.1 um in the final layout, after the return ECO moved one flop back from 68.5 um | 44.4 um worst, unchanged | 44.4 um worst | floorplan check |
 | utilization at the floorplan | 54% | 54.2% of the L core, 54.4% with the spare cells (pending) | 54.0% (release 1.0's floorplan) | 54.0% | floorplan check on run 103; run 65 |
 | die | at most 6,386,000 um2 | 6,386,000 um2 (3,100 x 2,060 um) | the same | the same | S25; S13; S7 |
-| global-route overflow in street, channels and corridors | none | 7 tracks (street 2, upright channels 3, elsewhere 2), pending; 12 with release 1.0's chain order (run 97) | 17 tracks, run 72's route kept | 17 tracks (street 14, corridor 1, elsewhere 2) | run 103; run 72 |
+| global-route overflow in street, channels and corridors | none | 7 tracks (street 2, upright channels 3, elsewhere 2), pending; 6 to 17 with five placer seeds of the same flow (runs 103, 107, 119 to 121); 12 with release 1.0's chain order (run 97) | 17 tracks, run 72's route kept | 17 tracks (street 14, corridor 1, elsewhere 2) | run 103, runs 107 and 119 to 121; run 72 |
 | spare cells | about 1% of the cells (doc/specification.rst, Spare cells) | 629 cells (0.9%), 10,712 um2, in 48 clusters | none | none | run 103 |
 | size | about 30,000 instances (requirements) | 67,793 cells synthesized, 1.497 mm2 of cells in the layout | 67,131 cells synthesized, 1.473 mm2 of cells in the layout | 67,032 cells, 1.471 mm2 (doc/specification.rst, Units) | S25; S13; S7 |
 
@@ -103,7 +103,7 @@ Closed after release 1.2, with no change to any release's design or layout:
 
 Open:
 
-- DR-11 (`channel_overflow` in `signoff/pending`): the global route overflows after the flow's repairs, by 17 tracks in run 72 (kept by the ECO) and by 7 tracks in the grade's run 103 (street 2, upright channels 3, elsewhere 2), at the west column's northeast corner, where the strip buses from the street turn west to the transpose, at the decision channel's west mouth and in the staging pair's channel. Opening the street north beside the notch took it from 1,401 tracks (run 32), and detailed routing ends with no violation. Soft blockages at the corner, the column's edge on the router's gcell grid and the above rows held at the street's north end did not clear the rest in release 1.0 (runs/channel_overflow.rst), nor did 100 congestion iterations or a lower routability target in the grade (runs/release_1_2.rst, runs 93 and 94). In the grade the chains in rows cut the router's first routes from 23,932 to 19,280 tracks and the residue from 12 to 7 (run 103 against run 97); spare clusters kept off every macro side, upright channels 120 um wide and return flops held from the tree stage on left 10 to 15 tracks at the same places (runs 100 to 102). Later trials up to global route, with the west column's pairs exchanged or its chroma top strip turned to face north, the upright channels and the west column's top sides capped during global placement and the west column on the router's gcell grid, left 9 to 320 tracks, and run 103's flow with a second placer seed left 6 (runs 105 to 118). The grade keeps release 1.0's macros and street.
+- DR-11 (`channel_overflow` in `signoff/pending`): the global route overflows after the flow's repairs, by 17 tracks in run 72 (kept by the ECO) and by 7 tracks in the grade's run 103 (street 2, upright channels 3, elsewhere 2), at the west column's northeast corner, where the strip buses from the street turn west to the transpose, at the decision channel's west mouth and in the staging pair's channel. Opening the street north beside the notch took it from 1,401 tracks (run 32), and detailed routing ends with no violation. Soft blockages at the corner, the column's edge on the router's gcell grid and the above rows held at the street's north end did not clear the rest in release 1.0 (runs/channel_overflow.rst), nor did 100 congestion iterations or a lower routability target in the grade (runs/release_1_2.rst, runs 93 and 94). In the grade the chains in rows cut the router's first routes from 23,932 to 19,280 tracks and the residue from 12 to 7 (run 103 against run 97); spare clusters kept off every macro side, upright channels 120 um wide and return flops held from the tree stage on left 10 to 15 tracks at the same places (runs 100 to 102). Later trials up to global route, with the west column's pairs exchanged or its chroma top strip turned to face north, the upright channels and the west column's top sides capped during global placement and the west column on the router's gcell grid, left 9 to 320 tracks, and run 103's flow with a second placer seed left 6 (runs 105 to 118). Seeds 3 to 5 of run 103's flow left 6, 13 and 17 tracks at the same places, so run 103's 7 is one of five seeds that spread from 6 to 17 (runs 119 to 121). The grade keeps release 1.0's macros and street.
 - `grade_utilization` in `signoff/pending`: the grade's floorplan holds 54.2% of the L core, 54.4% with the spare cells, against the requirements' 54%. The outline is fixed, so the figure follows from the netlist: synthesis at 7.407 ns gave 0.4% more cell area than at 8.333 ns, and the spares add 0.2 points.
 - Three mutants (20, 31 and 92) survive, in every release. By our reading no stream that follows the interface can show them at the ports, but neither a test nor the equivalence checker has settled them (doc/test_plan.rst). The sign-off's draw holds no mutant in the lines that the ECO's patch adds.
 - Sign-off's rtl check, which compares the RTL with the synthesized netlist, passes in every release, but 55 to 57 registers' next states of about 12,800 (the filter lanes' strong-filter stages among them) rest on 64 random runs of 20,000 cycles rather than on a proof, as its note says (S26, S27, S25). The equivalence of the layout netlist with the synthesized one is proved in full.
