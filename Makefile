@@ -13,7 +13,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
-PHONY_ECO := eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
+PHONY_ECO := metal-src metal-synth metal-layout metal-handoff metal-own-checks metal-signoff metal-picture check-reset-metal eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
 .PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra grade-drc-extra eco-picture grade-picture grade-sram-paths handoff handoff-1.0 eco-handoff grade-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
@@ -430,19 +430,123 @@ grade-signoff: $(GRADE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.v $(GRADE_D
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
 
+# RELEASE 1.3: A METAL-ONLY ECO ON RELEASE 1.2
+# The patches of eco/metal/ are applied after those of eco/ to a copy of the 1.0 sources. The copy
+# is synthesized with the grade's frozen script for equivalence, and the change is made on the
+# grade's routed database with its spare cells, changing metal and via layers only.
+METAL := $(BUILD)/metal
+METAL_SRC := $(METAL)/src
+METAL_PATCHES := $(ECO_PATCHES) eco/metal/rtl.patch eco/metal/verification.patch
+METAL_DESIGN := $(METAL_SRC)/design.json
+METAL_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL))
+
+$(STAMPS)/metal_src.hash: FORCE
+	$(call content_stamp,$(ECO_SOURCES) $(METAL_PATCHES) scripts/eco_design.py scripts/grade_design.py scripts/metal_design.py,)
+
+# The design file is the grade's (core_clk at 7.407 ns, the grade's flow) for the new copy
+$(METAL_DESIGN): $(STAMPS)/metal_src.hash
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r rtl model tb design.json $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(METAL_SRC)/design.json build/eco/src
+	python3 scripts/grade_design.py $(METAL_SRC)/design.json $(METAL_SRC)/grade.json
+	python3 scripts/metal_design.py $(METAL_SRC)/grade.json $@ $(METAL_SRC)
+	rm $(METAL_SRC)/grade.json
+
+metal-src: $(METAL_DESIGN)
+
+METAL_SYNTH := $(METAL)/synth
+METAL_NETLIST := $(METAL_SYNTH)/kiowa_dbf.v
+
+$(STAMPS)/metal_synth.hash: $(METAL_DESIGN) FORCE
+	$(call content_stamp,$(METAL_RTL) $(GRADE_SDC) tools/synth.tcl tools/tools.mk tools/grade.mk,LANES=$(LANES) $(SYNTH_VERSION))
+
+$(METAL_NETLIST): $(STAMPS)/metal_synth.hash | $(GRADE_SDC_ROOT)/flow/sdc
+	rm -rf $(METAL_SYNTH)/stages
+	mkdir -p $(METAL_SYNTH)
+	$(GRADE_SYNTHESIZE) $(GRADE_SDC_ROOT) $(CURDIR)/$@ $(CURDIR)/$(METAL_SYNTH)/stages $(CURDIR)/$(METAL_SYNTH)/reports \
+	  $(LANES) $(addprefix $(CURDIR)/,$(METAL_RTL)) > $(METAL_SYNTH)/synth.log 2>&1 || { tail -30 $(METAL_SYNTH)/synth.log; exit 1; }
+	! grep -E "SDC-[0-9]+" $(METAL_SYNTH)/synth.log
+	grep -E "cells|area" $(METAL_SYNTH)/reports/area.rpt | head -5
+
+metal-synth: $(METAL_NETLIST)
+
+# METAL ECO LAYOUT
+# The rewiring stage works on the grade's final database and writes the fill stage's database of its
+# own variant, from which the stock flow writes the final database, reports and GDS. The DEF and
+# netlist are then written again with the physical cells, as for release 1.2.
+METAL_FLOW_WORK := $(METAL)/flow
+METAL_RESULTS := $(METAL_FLOW_WORK)/results/ihp-sg13g2/kiowa_dbf/eco2
+METAL_CORES ?= 8
+METAL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/grade/config.mk \
+  WORK_HOME=$(METAL_FLOW_WORK) FLOW_VARIANT=eco2 SYNTH_NETLIST_FILES=$(CURDIR)/$(METAL_NETLIST) \
+  SDC_FILE=$(CURDIR)/flow/grade/sdc/layout.sdc GRADE_SDC_ROOT=$(CURDIR)/$(GRADE_SDC_ROOT) NUM_CORES=$(METAL_CORES) \
+  $(call FLOW_KEEP_NETLIST,$(METAL_RESULTS))
+
+$(STAMPS)/metal_layout.hash: $(GRADE_RESULTS)/6_final.odb $(METAL_NETLIST) FORCE
+	$(call content_stamp,$(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/5_route.sdc $(GRADE_RESULTS)/spare_cells.txt \
+	  $(GRADE_RESULTS)/scan_chains.txt $(METAL_NETLIST) flow/metal/rewire.tcl $(GRADE_SETTINGS),$(LAYOUT_VERSION) $(METAL_CORES))
+
+$(METAL_RESULTS)/6_final.odb: $(STAMPS)/metal_layout.hash | $(GRADE_SDC_ROOT)/flow/sdc
+	rm -rf $(METAL_RESULTS)
+	mkdir -p $(METAL_RESULTS)
+	cp $(METAL_NETLIST) $(METAL_RESULTS)/1_2_yosys.v
+	cp flow/grade/sdc/layout.sdc $(METAL_RESULTS)/1_2_yosys.sdc
+	cp $(GRADE_RESULTS)/scan_chains.txt $(METAL_RESULTS)/scan_chains.txt
+	$(METAL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal/rewire.tcl RUN_LOG_NAME_STEM=7_1_rewire \
+	  ECO_INPUT=$(CURDIR)/$(GRADE_RESULTS)/6_final.odb ECO_OUTPUT=$(CURDIR)/$(METAL_RESULTS)/6_1_fill.odb \
+	  ECO_SPARES_IN=$(CURDIR)/$(GRADE_RESULTS)/spare_cells.txt ECO_SPARES_OUT=$(CURDIR)/$(METAL_RESULTS)/spare_cells.txt \
+	  ECO_WORK=$(CURDIR)/$(METAL_FLOW_WORK)/objects/rewire > /dev/null
+	test -f $(METAL_RESULTS)/6_1_fill.odb
+	cp $(GRADE_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
+	cp $(GRADE_RESULTS)/5_route.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	$(METAL_FLOW) do-6_final.sdc do-6_report do-gds
+	$(EXPORT_LAYOUT) $@ $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.v > $(METAL_RESULTS)/6_final.export.log 2>&1 \
+	  || { tail -20 $(METAL_RESULTS)/6_final.export.log; exit 1; }
+
+metal-layout: $(METAL_RESULTS)/6_final.odb
+
+# METAL ECO CHECKS
+# The project's checks on the ECO's layout, with the new copy's RTL and the grade's settings
+METAL_CHECKS := $(METAL)/checks
+METAL_OWN_CHECKS = check-reset-metal check-scan check-skew check-hold check-ir check-pins check-floorplan-final
+
+check-reset-metal: $(METAL_DESIGN)
+	$(RESET_CHECK) $(METAL_RTL)
+
+metal-own-checks: $(METAL_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(METAL_RESULTS) CHECKS=$(METAL_CHECKS) \
+	  OWN_CHECKS="$(METAL_OWN_CHECKS)" CHECK_SHIFT_SDC=flow/grade/sdc/shift.sdc CHECK_CONFIG=flow/grade/config.mk
+
+# The whole sign-off of the ECO alone
+metal-signoff: $(METAL_RESULTS)/6_final.odb $(METAL_DESIGN) $(METAL_NETLIST) $(GRADE_RESULTS)/6_final.odb
+	status=0; signoff run signoff/kiowa_dbf_135-eco2.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco2 || status=$$?; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	exit $$status
+
+# The picture of the ECO's layout, with the used spare cell and the spare cells left
+metal-picture: $(METAL_RESULTS)/6_final.odb
+	mkdir -p $(PICTURE)
+	python3 scripts/eco_cells.py $(METAL_RESULTS)/6_final.def spare_ > $(PICTURE)/metal_spare_cells.txt
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(METAL_RESULTS)/6_final.gds \
+	  -rd png=$(abspath $(PICTURE))/layout_metal.png -rd marks=$(PICTURE)/metal_spare_cells.txt
+
 # SIGNING OFF EVERY RELEASE
 # It stands after the ECO's variables, which its prerequisites name.
 # SIGNOFF_ARGS takes --release or --record for a release run
 SIGNOFF_ARGS ?=
-# Release 1.0, the ECO of release 1.1 and the 135 MHz grade, each with its own checks
+# Release 1.0, the ECO of release 1.1, the 135 MHz grade and its metal ECO, each with its own checks
 signoff: $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(GRADE_RESULTS)/6_final.def \
-  $(GRADE_RESULTS)/6_final.v $(GRADE_DESIGN)
+  $(GRADE_RESULTS)/6_final.v $(GRADE_DESIGN) $(METAL_RESULTS)/6_final.odb $(METAL_DESIGN) $(METAL_NETLIST)
 	status=0; signoff run signoff/kiowa_dbf.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/kiowa_dbf-eco1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco1 || status=$$?; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	signoff run signoff/kiowa_dbf_135.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/grade || status=$$?; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	signoff run signoff/kiowa_dbf_135-eco2.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco2 || status=$$?; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 
 # The extra DRC rules (see drc-extra) on the GDS of the release 1.1 ECO. Two parts of the extra rules had not ended after three
@@ -505,10 +609,21 @@ grade-handoff: $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.def $(GRADE
 	LAYOUT_RUN="$(LAYOUT_RUN)" $(GRADE_HANDOFF_SETTINGS) sh scripts/test_handoff_checks.sh $(GRADE_HANDOFF) $(GRADE_HANDOFF)/tests \
 	  $(GRADE_RESULTS) $(BUILD)/signoff/grade $(GRADE_CHECKS)/ir
 
+# Release 1.3: the metal ECO's views, with the masks that differ from release 1.2's GDS
+METAL_HANDOFF := $(METAL)/handoff
+METAL_HANDOFF_SETTINGS = $(GRADE_HANDOFF_SETTINGS) HANDOFF_MASKS_AGAINST=$(GRADE_RESULTS)/6_final.gds
+metal-handoff: $(METAL_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.gds $(GRADE_SDC) $(wildcard flow/scripts/handoff_*.tcl) \
+  flow/scripts/outline.tcl scripts/handoff.sh scripts/gds_layers.py tests/cases/mask_layouts.py $(wildcard scripts/handoff_*.py)
+	LAYOUT_RUN="$(LAYOUT_RUN)" HANDOFF_SHIFT_IR=$(METAL_CHECKS)/ir $(METAL_HANDOFF_SETTINGS) \
+	  sh scripts/handoff.sh $(METAL_RESULTS) $(METAL_HANDOFF) $(BUILD)/signoff/eco2
+	LAYOUT_RUN="$(LAYOUT_RUN)" $(METAL_HANDOFF_SETTINGS) sh scripts/test_handoff_checks.sh $(METAL_HANDOFF) \
+	  $(METAL_HANDOFF)/tests $(METAL_RESULTS) $(BUILD)/signoff/eco2 $(METAL_CHECKS)/ir
+
 handoff:
 	$(MAKE) --no-print-directory handoff-1.0
 	$(MAKE) --no-print-directory eco-handoff
 	$(MAKE) --no-print-directory grade-handoff
+	$(MAKE) --no-print-directory metal-handoff
 
 # PROJECT CHECKS
 # What sign-off does not measure, on the final layout, and each check's own test on its bad input.
@@ -587,10 +702,13 @@ CI_LANE_5 = bench-runs
 CI_LANE_6 = eco-bench-runs
 CI_LANE_7 = check-reset test-checks place check-placed equiv early check-floorplan
 CI_LANE_8 = grade-place grade-check-placed grade-equiv grade-equiv-bad grade-early grade-check-floorplan
-CI_LANES = 1 2 3 4 5 6 7 8
-# The patched copy, which four lanes read, is made before they start, and they don't remake it.
-CI_LANE_0 = eco-src
-CI_KEEP = -o $(ECO_SRC)/design.json
+CI_LANE_9 = metal-bench-mutants
+CI_LANE_10 = metal-bench-coverage
+CI_LANE_11 = metal-bench-runs
+CI_LANES = 1 2 3 4 5 6 7 8 9 10 11
+# The patched copies, which seven lanes read, are made before they start, and they don't remake them.
+CI_LANE_0 = eco-src metal-src
+CI_KEEP = -o $(ECO_SRC)/design.json -o $(METAL_DESIGN)
 CI_STEPS = $(foreach lane,0 $(CI_LANES),$(CI_LANE_$(lane)))
 
 # Cores of the sign-off runs (-j): bench and eco-bench are one run each at SIGNOFF_CORES. A run's
@@ -614,7 +732,7 @@ eco-bench: $(ECO_SRC)/design.json
 CI_ONLY_runs = lock,design,bench
 CI_ONLY_coverage = coverage
 CI_ONLY_mutants = mutants
-CI_BENCH_PARTS = $(foreach part,runs coverage mutants,bench-$(part) eco-bench-$(part))
+CI_BENCH_PARTS = $(foreach part,runs coverage mutants,bench-$(part) eco-bench-$(part) metal-bench-$(part))
 .PHONY: $(CI_BENCH_PARTS)
 
 $(filter bench-%,$(CI_BENCH_PARTS)): bench-%:
@@ -622,6 +740,9 @@ $(filter bench-%,$(CI_BENCH_PARTS)): bench-%:
 
 $(filter eco-bench-%,$(CI_BENCH_PARTS)): eco-bench-%: $(ECO_SRC)/design.json
 	signoff run signoff/kiowa_dbf-eco1.toml -j $(CI_CORES_$*) --only $(CI_ONLY_$*) --out $(BUILD)/signoff/eco-bench-$*
+
+$(filter metal-bench-%,$(CI_BENCH_PARTS)): metal-bench-%: $(METAL_DESIGN)
+	signoff run signoff/kiowa_dbf_135-eco2.toml -j $(CI_CORES_$*) --only $(CI_ONLY_$*) --out $(BUILD)/signoff/metal-bench-$*
 
 # Each step's wall time and the load average at its end follow its verdict
 ci-lane-%:

@@ -3,7 +3,8 @@
 # LAYOUT_RUN is the layout tool's command line, as tools/tools.mk gives it, and HANDOFF_SHIFT_IR
 # the output folder of the shift IR check. HANDOFF_SDC_DIR and HANDOFF_CORE_CLK_PERIOD give the
 # layout's mode constraints and core_clk period, flow/sdc and 8.333 ns unless set, and
-# HANDOFF_SPARE_CELLS=1 requires the layout's spare cell list.
+# HANDOFF_SPARE_CELLS=1 requires the layout's spare cell list. HANDOFF_MASKS_AGAINST names the GDS
+# of the release that a metal-only change starts from.
 set -u
 layout=$1
 out=$2
@@ -63,6 +64,18 @@ if [ -f "$spare" ]; then
   echo "spare cells: $(grep -c . "$spare") lines from $spare"
 else
   echo "spare cells: none listed in $layout, and none required"
+fi
+
+# CHANGED MASKS
+# Only metal and via layers may differ from the GDS of the release that a metal-only change starts
+# from. The table of changed masks is kept in the views, and a base layer that differs stops the
+# hand-off before the layout's views are written.
+if [ -n "${HANDOFF_MASKS_AGAINST:-}" ]; then
+  if ! own masks scripts/gds_layers.py "$HANDOFF_MASKS_AGAINST" "$layout/6_final.gds" --top $name --metal-only \
+    --output "$out/${name}_changed_masks.txt"; then
+    echo "FAILED changed masks"
+    exit 1
+  fi
 fi
 
 # VIEWS

@@ -2,7 +2,8 @@
 # Words: a hand-off folder whose checks passed, a scratch folder, and the layout's results folder, the
 # sign-off folder and the shift IR folder that it was made from.
 # Each check of the hand-off must fail on a copy of the views with one fault put in.
-# HANDOFF_SDC_DIR, HANDOFF_CORE_CLK_PERIOD and HANDOFF_SPARE_CELLS are those the views were written with.
+# HANDOFF_SDC_DIR, HANDOFF_CORE_CLK_PERIOD, HANDOFF_SPARE_CELLS and HANDOFF_MASKS_AGAINST are those the
+# views were written with.
 set -u
 good=$(readlink -f "$1")
 scratch=$2
@@ -217,6 +218,93 @@ if [ "${HANDOFF_SPARE_CELLS:-0}" = 1 ]; then
   awk -v cell="$unlisted" '$1 != cell' "$good/${name}_spare_cells.txt" > "$case_dir/${name}_spare_cells.txt"
   expect_fault spare_cell_unlisted "has no net and is not a listed spare cell" flow/scripts/handoff_check_netlist.tcl \
     HANDOFF_MODE=func
+fi
+
+# CHANGED MASKS
+# Only a metal-only release has these cases. Each tiny layout of tests/cases/mask_layouts.py differs
+# from its reference in one way, and the comparison must let the metal changes through, stop on the
+# others with the layer named and give no verdict on an input it can't read. The driver must stop
+# on a reference whose base layers differ, here the tiny one against this layout.
+if [ -n "${HANDOFF_MASKS_AGAINST:-}" ]; then
+  masks=$scratch/masks
+  rm -rf "$masks"
+  mkdir -p "$masks"
+  if ! python3 tests/cases/mask_layouts.py "$masks"; then
+    echo "FAILED mask layouts: the cases can't be written"
+    exit 1
+  fi
+  compare() {
+    python3 scripts/gds_layers.py "$masks/old.gds" "$@" --top $name --output "$case_dir/changed_masks.txt"
+  }
+
+  # Words: case name, expected text of its verdict, then the command and its arguments
+  expect_pass() {
+    label=$1
+    verdict=$2
+    shift 2
+    log=$case_dir/check.log
+    if ! "$@" > "$log" 2>&1; then
+      echo "MISSED $label: the check failed on a change it allows"
+      tail -5 "$log"
+      missed=$((missed + 1))
+    elif ! grep -q "$verdict" "$log"; then
+      echo "MISSED $label: the check passed without '$verdict'"
+      tail -5 "$log"
+      missed=$((missed + 1))
+    else
+      echo "passed $label: $(grep -m1 "$verdict" "$log")"
+    fi
+  }
+
+  mask_case() {
+    case_dir=$scratch/$1
+    rm -rf "$case_dir"
+    mkdir -p "$case_dir"
+  }
+
+  mask_case masks_metal2
+  expect_pass masks_metal2 "masks: 1 of 9 layers differ: Metal2.drawing (10/0)$" compare "$masks/metal2.gds" --metal-only
+
+  mask_case masks_label
+  expect_pass masks_label "masks: 1 of 9 layers differ: Metal2.text (10/25)$" compare "$masks/label.gds" --metal-only
+
+  mask_case masks_via
+  expect_pass masks_via "masks: 3 of 10 layers differ: Metal1.drawing (8/0), Metal2.drawing (10/0), Via1.drawing (19/0)$" \
+    compare "$masks/via.gds" --metal-only
+
+  mask_case masks_gatpoly
+  expect_failure masks_gatpoly "FAULT GatPoly.drawing (5/0) differs" compare "$masks/gatpoly.gds" --metal-only
+
+  mask_case masks_instance
+  expect_failure masks_instance "FAULT Activ.drawing (1/0) differs" compare "$masks/instance.gds" --metal-only
+
+  mask_case masks_mirror
+  expect_failure masks_mirror "FAULT Activ.drawing (1/0) differs" compare "$masks/mirror.gds" --metal-only
+
+  # Words: case name, expected text of its fault, then the new layout and further arguments
+  expect_no_verdict() {
+    label=$1
+    fault=$2
+    shift 2
+    mask_case "$label"
+    expect_failure "$label" "$fault" compare "$@" --metal-only
+    if grep -q "^masks:" "$log"; then
+      echo "MISSED $label: the check gave a verdict on an input it could not read"
+      missed=$((missed + 1))
+    fi
+  }
+  expect_no_verdict masks_top "other_top.gds has no cell $name" "$masks/other_top.gds"
+  expect_no_verdict masks_missing "none.gds is missing" "$masks/none.gds"
+  expect_no_verdict masks_layer_map "layer map .* can't be read" "$masks/metal2.gds" --layer-map "$masks/old.gds"
+
+  mask_case masks_driver
+  expect_failure masks_driver "FAULT Activ.drawing (1/0) differs" \
+    env HANDOFF_SHIFT_IR="$shift_ir" HANDOFF_MASKS_AGAINST="$masks/old.gds" sh scripts/handoff.sh "$results" \
+    "$case_dir/views" "$signoff"
+  if [ -e "$case_dir/views/$name.gds" ]; then
+    echo "MISSED masks_driver: the driver wrote the views after the comparison failed"
+    missed=$((missed + 1))
+  fi
 fi
 
 echo "$missed faults missed"
