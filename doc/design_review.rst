@@ -177,8 +177,8 @@ The ERROR_POSITION register and its ECO (doc/specification.rst, Release 1.1 ECO)
    * - E2
      - high
      - The register file's clock gate opens while the core reset is asserted, so ``held_read_data`` is cleared at a core edge. If a core reset begins after a read's access edge and before reg_clk takes ``reg_rdata``, the bits change while they are sampled, and a read can return part of the value and part of 0. This holds for every register of release 1.0 too.
-     - Not changed in the RTL, because the read path of every 1.0 register would change with it. doc/interface.rst (Resets) now says that a read whose data is still on its way to the register port when a core reset begins returns undefined data, and the sentence that a read never returns bit 31 without the position is limited to reads without a core reset. The testbench runs without delays and cannot show it, so doc/test_plan.rst lists it as a weakness.
-     - none
+     - Not changed in release 1.1, because the read path of every 1.0 register would change with it. doc/interface.rst (Resets) said that such a read returns undefined data. Fixed in release 1.3 as a metal-only ECO on release 1.2 (doc/specification.rst, Release 1.3 metal ECO): the gate opens in a reset only while ``acknowledge`` is low, which one spare mux makes of the old enable. The directed run ``reset_read`` (doc/test_plan.rst, Release 1.3) fails on release 1.2's RTL with 176 wrong reads in the window and passes on release 1.3's, and the sign-off's bench and gate-level runs pass it on the ECO's netlist.
+     - ECO bench, S31
    * - E3
      - medium
      - When reviewed, eco/ held only the RTL patch. The 1.0 testbench reads 0x0030 only before any failure, so a wrong position, swapped fields or a register that a restart does not clear would pass.
@@ -236,3 +236,53 @@ The plan of release 1.2, the 135 MHz grade of release 1.1 as a new layout with s
      - CI took 27 minutes from a clean checkout of release 1.1, and the grade adds a flow lane and could add a bench lane.
      - One bench lane for each distinct RTL, so the grade shares release 1.1's. Each lane is timed alone before the grade's lane is added.
      - Clean-checkout CI time in the README and in runs/release_1_2.rst (CI): 19 min 11 s at 80b521f on the earlier machine, 8 min 44 s at ee5f072, 10 min 24 s at 999a707, 10 min 29 s at b365da4 and 10 min 26 s at 07ab1fb on the present one.
+
+Review of the release 1.3 ECO
+-----------------------------
+
+The metal ECO of release 1.3 (doc/specification.rst, Release 1.3 metal ECO) was read against the requirements, the plan, doc/interface.rst (Register port, Resets), eco/metal/rtl.patch and the patched copy's dbf_regs.sv, dbf_clock_gate.sv, dbf_sync.sv, dbf_reset_sync.sv and kiowa_dbf.sv, flow/metal/rewire.tcl, the Makefile's release 1.3 section and signoff/kiowa_dbf_135-eco2.toml against release 1.2's configuration. The evidence was release 1.2's and the ECO's routed netlists, DEFs and spare cell lists, the log of the rewiring stage, and the logs of a sign-off trial of the ECO that had not ended when the review closed. We made these runs for the review, from the project's root:
+
+- the four-state reset check, ``tools/reset_check.sh`` with the file list of build/metal/src/design.json, build/grade/src/design.json and build/eco/src/design.json in turn: ``RESET-X PASS`` on all three;
+- the testbench of the new copy in the simulator, with the kit's models as tools/reset_check.sh loads them, ``--top kiowa_dbf_tb +test=reset_read +period_ns=7.407``: ``ERROR 1280.000 ns [reset_read] unknown test reset_read`` and ``BENCH FAIL: 1 errors``;
+- a probe testbench of ``dbf_regs`` alone, not kept in the repository, in the same simulator with the kit's cell models: PICTURE_SIZE is written with 0x0005_0007 and read back while the core reset (driven at core_clk edges, as the synchronizer does) falls 0 to 12 edges after the read's access edge, held for 3 and for 12 cycles. On the new copy all 26 reads return 0x0005_0007 (``PROBE PASS``). On release 1.2's copy the 12 reads with the reset 0 to 5 edges after the access edge return the reset value 0x0022_0078 (``PROBE FAIL 12 reads``), which is row E2;
+- static timing (OpenSTA) of the ECO's 6_final.v and 6_final.spef with the grade's func, shift and capture constraints and propagated clocks, at the slow and fast corners, without the sign-off's OCV derate, for the paths into the four gates' GATE pins, through the mux's S pin and from ``held_read_data``. These figures are the review's, not sign-off's;
+- a comparison of the COMPONENTS sections of release 1.2's and the ECO's 6_final.def: all 482,851 components have the same master, place and orientation.
+
+No layout, equivalence or sign-off run was made, and the sign-off trial's verdict was not seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 36 14
+
+   * - finding
+     - severity
+     - fault
+     - what was done
+     - run
+   * - M1
+     - high
+     - The fix has no test. The specification says that the directed run ``reset_read`` shows the fault, and scripts/metal_design.py adds ``+test=reset_read`` to the bench list, but eco/metal/verification.patch does not exist and the testbench has no such run. The Makefile takes the patch through ``$(wildcard ...)``, so the copy is built without it and nothing fails until the bench. The run then ends with ``unknown test reset_read`` and ``BENCH FAIL``, so the sign-off's bench check must fail, and a mutant that takes ``!acknowledge`` out of ``file_clock_enable`` is caught by no run.
+     - Fixed. eco/metal/verification.patch adds ``reset_read``, which resets the core at each core_clk edge from before the access edge to two reg_clk cycles after ``reg_ack``, in four phases of the request, and checks every bit and the reset values after each reset. It fails on release 1.2's RTL and passes on release 1.3's (doc/test_plan.rst, Release 1.3). The sign-off takes twelve runs at most, so the run follows ``core_reset`` in one entry. The Makefile names the patch directly. Short resets, a reset that ends in the window and a register reset in the window are not in the run, and doc/test_plan.rst lists them as weaknesses.
+     - ECO bench, S31
+   * - M2
+     - high
+     - The ``[frozen]`` table starts on release 1.2's 6_final.odb, written by the layout tool with a database revision that the sign-off's reader cannot open. The trial's frozen/start.log holds only ``Error: incompatible database schema revision 0.139 > 0.129``, so the frozen check and the goals ``cells_added``, ``cells_moved`` and ``nets_rerouted`` cannot be judged, and the metal-only claim has no sign-off evidence.
+     - Fixed. ``start`` is release 1.2's final DEF. The frozen check then passed with 0 changes to base layers, clock tree, ports, pins, pin order and outline, 0 cells added, removed, resized or moved, and 5 nets rerouted.
+     - S30, S31
+   * - M3
+     - low
+     - ``acknowledge`` and the request synchronizer have no reset (DR-17), and from release 1.3 they decide whether the gate opens in a reset. At power-up in a simulator that acts only on edges, or that starts from random values, take ``acknowledge`` = 1 and ``u_request_sync.q`` = 1 with the register domain not yet reset, and a core reset of the minimum three core_clk cycles. The enable is ``!rst_n && !acknowledge`` = 0 in every cycle of the reset, so ``access_clk`` has no edge and the file keeps its start values there, which the gate was opened in reset to avoid. In release 1.2 the gate opened in every reset cycle. In a four-state run ``acknowledge`` is X until the request has drained, so the enable is X, which the reset check does not see because both resets are held for 160 ns. Silicon is not affected, since the file's flops reset asynchronously.
+     - The specification (Release 1.3 metal ECO, Change) now says so. The testbench's first reset holds the core reset for six reg_clk cycles and releases the register reset first, and the four-state check holds both for 160 ns, so both meet it. No reset case of three cycles was added.
+     - none
+   * - M4
+     - low
+     - The ECO's 6_final.v holds 88,480 instances against 482,851 in release 1.2's, because the fill and antenna cells are not written to it (the SPEF names ``ANTENNA_1`` to ``ANTENNA_36``, which the netlist lacks). The hand-off netlist of release 1.3 therefore differs in form from release 1.2's, and a timing run on it drops the diodes' pin loads.
+     - Fixed. The ECO's stage writes the final DEF and netlist again from the final database, as release 1.2's flow does, so the netlist holds the physical cells. The stock flow's DEF had also lost the notch's routing blockages, which the floorplan check failed on (7 failures) before the change and passes on after it.
+     - S31, floorplan check
+   * - M5
+     - low
+     - doc/interface.rst (Header check and restart) still limits to reads without a core reset the sentence that a read never returns bit 31 without the position. From release 1.3 a read met by a core reset returns the whole register from its access edge, so the limit holds only for releases 1.1 and 1.2, and the text does not say so.
+     - Fixed in doc/interface.rst (Header check and restart).
+     - none
+
+Cases that held: a core reset that falls at the access edge itself, one to twelve edges after it, during the acknowledge's return, at the reg_clk edge that takes ``reg_rdata`` and after the request has fallen (``acknowledge`` stays high until the core sees the request low, which is at least two core_clk edges after reg_clk has taken ``reg_rdata``, and the probe's 26 reads returned the written value); a reset one edge before the access edge and a reset that ends inside the window (``access`` is gated by ``rst_n`` and by ``acknowledge``, so the access waits and returns the reset value, as doc/interface.rst states); a register reset alone or with a core reset in the window (``request`` falls, so ``reg_rdata`` is not loaded, and the gate opens only after ``acknowledge`` has fallen); glitches on the enable while core_clk is high, since the gate's latch is closed then and GCLK is low while it is open; the netlist's function, ``acknowledge ? 0 : (request_seen && !acknowledge) || !rst_n``, which equals the RTL's ``access || (!rst_n && !acknowledge)``, with A1 on a low tie; no cell left without a load (``rebuffer39799`` drives A0, and both tie nets keep loads); shift, where SCE = ``scan_en`` opens the gate whatever GATE is, so the flush is unchanged; capture, where the reset comes from its pin and the path from ``core_rst_n`` through the mux into GATE meets setup by +5.131 ns and hold by +0.200 ns at the fast corner (the trial's shift setup report gives +1.815 ns at the slow corner); the enable paths in functional mode, setup +2.036 ns (from the core reset synchronizer, slow) and hold +0.631 ns (from ``acknowledge``, fast); the crossing of ``held_read_data`` into ``reg_rdata``, +6.235 ns against the 7.4 ns bound at the slow corner, whose ``qualified`` entry and the hold false path of flow/grade/sdc/func_ports.sdc now hold also in a core reset, so no constraint or exception needs to change; the four-state reset check, which passes on the new copy as on releases 1.1 and 1.2; the spare cell list, which drops ``spare_1_7_mux2_0`` and counts 628 cells; the choice of the mux, since the cluster beside ``u_regs`` holds only flops and a tie, and the nearest mux stands 194.6 um from the gates' centre; and the rewiring log, which unroutes five nets (the old enable, ``u_regs.acknowledge``, both tie nets and the new enable) against the target of 100 rerouted nets.

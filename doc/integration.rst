@@ -51,6 +51,35 @@ The port skew grows because the writer's pair counter, a port register of ``ref_
 
 The hand-off views of the grade are written by ``make grade-handoff`` into ``build/grade/handoff`` from its own constraints, its sign-off run and its own shift IR check, with ``kiowa_dbf_spare_cells.txt`` beside them. In the fresh clone of the release runs S26 to S28, ``make handoff`` at commit 2dc4d0c wrote and checked the views of all three releases, the grade's from run 104 and S28, with 0 checks failed and 14, 14 and 16 planted faults caught; the grade's two extra faults are a missing spare cell list and one without a spare gate, whose open output is then a fault. The hand-off timing of the grade's views read worst port slacks of +0.895 ns setup and +0.299 ns hold at slow, +1.743 and +0.228 ns at typical and +2.006 and +0.156 ns at fast. The views of run 97 at commit ee5f072 passed the same checks (S23).
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one change to the register file: a read met by a core reset returns its whole value (doc/interface.rst, Resets; doc/specification.rst, Release 1.3 metal ECO). It is a metal-only ECO on release 1.2's final database with one spare cell, so the chip takes it in the place of release 1.2 with new masks for the metal and via layers only (runs/release_1_3.rst).
+
+============================ ======================================================================= ==========
+item                         release 1.3 against 1.2                                                 run
+============================ ======================================================================= ==========
+ports, pins, pin order       unchanged, 0 changes in the frozen check against 1.2's final DEF        S31
+outline, base layers         unchanged, 0 cells added, removed, resized or moved, fill unchanged     S31
+clock tree                   unchanged                                                               S31
+registers                    those of release 1.2, with the read met by a core reset fixed           eco/metal
+scan chains                  those of release 1.2, no spare flop used                                run 122
+timing, power, IR            those of release 1.2 to the figures' last digit                         S31
+spare cells                  628, ``spare_1_7_mux2_0`` used                                          run 122
+============================ ======================================================================= ==========
+
+The GDS layers whose shapes differ between releases 1.2 and 1.3 come from a layer-by-layer comparison of the two GDS files (scripts/gds_layers.py), which the hand-off writes as ``kiowa_dbf_changed_masks.txt`` and fails on if any other layer differs:
+
+========================================================== ==================================================
+changed                                                    unchanged
+========================================================== ==================================================
+Metal1 to Metal5, Via1 to Via4 (drawing)                   every base layer (Activ, GatPoly, Cont, pSD, NWell
+                                                           and the rest), TopVia1, TopMetal1, every pin,
+                                                           text and boundary layer
+========================================================== ==================================================
+
+Metal1 differs only where the router placed new via cells, since the kit's Via1 cells carry Metal1 pads. The timing views, netlist and parasitics of release 1.3 replace those of 1.2. The tester keeps release 1.2's chain file and scan description. The spare cell list of the hand-off drops the used mux. No cell was left without a load.
+
 Outline
 -------
 

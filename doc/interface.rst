@@ -193,7 +193,7 @@ Software ends a discard by stopping the encoder at a picture end and writing ``r
 
 ERROR_POSITION (release 1.1) gives the place in the count at which the check failed. It is written in the cycle in which ``header_error`` is set, with the pair column and pair row that the block expected and with bit 24 set if it expected the second header of the pair. These come from the count, not from the failing word, so a failure in the first word after a reset or a restart reads column 0, row 0 and the first header. Bit 31 is set while the other fields hold a failure, and while ``header_error`` is 0 the register reads 0. Nothing is checked in discard, so a later mismatch leaves the register unchanged. A restart and a core reset clear it, and a register reset alone does not change it.
 
-A read takes the whole register at one core_clk edge, as it takes STATUS. If that is the edge at which ``header_error`` is set, the read returns the values from before the edge, which is 0, just as STATUS then returns ``header_error`` as 0. A read without a core reset therefore never returns bit 31 without the position.
+A read takes the whole register at one core_clk edge, as it takes STATUS. If that is the edge at which ``header_error`` is set, the read returns the values from before the edge, which is 0, just as STATUS then returns ``header_error`` as 0. A read therefore never returns bit 31 without the position, in releases 1.1 and 1.2 only if no core reset meets it (Resets).
 
 ``idle`` is 1 when no pair is in the block and no reference word is waiting.
 
@@ -210,7 +210,7 @@ A core reset alone:
 
 A register access that meets a core reset waits and completes after the reset ends. It is done exactly once, in full, with the reset values in place.
 
-A read whose data is still on its way to ``reg_rdata`` when a core reset begins, that is after the core_clk edge that took the register and before reg_clk takes the data, returns undefined data: the held read data is cleared by the core reset while it is sampled, so some bits may hold the register and others 0. This holds for every register. Software that resets the core reads again after the reset.
+A read whose data is still on its way to ``reg_rdata`` when a core reset begins, that is after the core_clk edge that took the register and before reg_clk takes the data, is acknowledged as usual, also while the reset is asserted. From release 1.3 it returns the register's value from that core_clk edge in full. In releases 1.0 to 1.2 it returns undefined data, because the held read data is loaded again at a core_clk edge in the reset while reg_clk may sample it, so some bits may hold the register and others its reset value. This holds for every register, and software for those releases reads again after the reset.
 
 A register reset alone:
 

@@ -657,6 +657,51 @@ Drop-in
 
 A ``[frozen]`` table in the grade's configuration compares its ports, pin shapes, pin order and outline with release 1.1's final DEF, which make rebuilds. Macros, the street and the regions are those of release 1.0. With the chains in rows, the global route of the grade overflows by 7 tracks after the flow's repairs (run 103), against 12 with release 1.0's chain order (run 97) and 17 in run 72, so DR-11 stays open for the grade too (runs/release_1_2.rst, Global route).
 
+Release 1.3 metal ECO
+---------------------
+
+Release 1.3 is release 1.2 with one change to the register file, made in the metal and via layers of release 1.2's routed layout (run 103) with its spare cells. The 1.2 RTL, flow and constraints are not changed, so ``make`` still builds run 103. The RTL change is eco/metal/rtl.patch and the testbench change eco/metal/verification.patch, which ``make`` applies after the patches of eco/ to a copy of the sources.
+
+Change
+~~~~~~
+
+The register file's clock gate opens during a core reset, so that the file takes its reset values also in a simulator that acts only on reset edges. In release 1.2 it does so whatever the handshake is doing. A read whose data the core has taken at its access edge waits in ``held_read_data`` until reg_clk takes it into ``reg_rdata``, and a core reset that begins in that window loads ``held_read_data`` again with the reset values while reg_clk may sample it (doc/design_review.rst, row E2). The directed run ``reset_read`` of the testbench shows it. From release 1.3 the gate opens in a reset only while the core's acknowledge is low:
+
+.. code-block:: systemverilog
+
+   assign file_clock_enable = access || (!rst_n && !acknowledge);
+
+The acknowledge is high from the access edge until the request has fallen again in the core domain, which is after reg_clk has taken ``reg_rdata``, and it runs through a core reset. A read taken before the reset therefore keeps its value in full. An access that meets a reset still waits for the reset to end, and the file still takes its reset values in every reset with no access in flight. Note that ``acknowledge`` and the request synchronizer have no reset, so at power-up the gate opens in the core reset only once the handshake is idle, which needs the register reset and then three core_clk edges within the core reset. The file's flops reset asynchronously, so this matters only to a simulator that acts on clock edges alone, and the testbench holds both resets for longer. The ports, the register map, the reset values, the register reset alone, the rate of 438 cycles per pair and the 4-cycle return stay as they are.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+In release 1.2 the enable of the four clock gates of ``u_regs.u_access_gate`` (one for each shift group) is a two-level NAND of the request, the acknowledge and the core reset, behind a buffer. The new enable is the old enable with the acknowledge low:
+
+.. code-block:: text
+
+   new enable = acknowledge ? 0 : old enable
+
+This is one spare 2:1 mux, whose A1 input stays on its tie cell: A0 takes the old enable's buffer, S takes the acknowledge flop's output, and X drives the four gates' GATE pins. The ECO takes the nearest spare mux to the gates. No cell is left without a load, since the old buffer then drives the mux.
+
+The ECO may touch only the following:
+
+- one spare mux, whose A0 and S inputs leave their tie cell;
+- the wires of the nets whose pins change: the old enable, the acknowledge, the mux's tie net and the new enable net, and any wires that the router moves to make room for them;
+- timing repair with spare buffers and inverters and rerouting only, should the new paths need it.
+
+No cell is added, removed, moved or resized, and the filler cells, the clock tree, ports, pin shapes, pin order and outline stay as they are. Antenna repair may not add diodes. The scan chains keep their flops, order and lengths, since no flop is used.
+
+=================== ======= ====================================================================
+goal                target  source
+=================== ======= ====================================================================
+``cells_added``     0       the change uses a spare cell
+``cells_moved``     0       metal-only
+``nets_rerouted``   100     4 nets with changed pins, and the router's moves of neighbouring wires
+=================== ======= ====================================================================
+
+The configuration is signoff/kiowa_dbf_135-eco2.toml with the grade's locked limits. Its ``files.synth`` is the new copy synthesized with the frozen script at 7.407 ns, against which equivalence and the RTL check run. Its ``[frozen]`` table starts on release 1.2's final database and keeps the base layers, the clock tree, ports, pins, pin order and outline.
+
 Sign-off
 --------
 

@@ -429,3 +429,79 @@ Release 1.2
 -----------
 
 The 135 MHz grade runs the locked bench and model of release 1.1, unchanged, on the patched copy: the grade has no RTL of its own. Its sign-off configuration gives the design a core_clk period of 7.407 ns, which the bench takes as ``+period_ns``: each run logs a period of 7.407 ns, and sign-off's clock item read 7.408 ns as the period the runs applied and passed it against 7.407 ns. Since the cycles per pair and the return latency are counted in core_clk cycles, the bench's figures do not change with the period. In S20 on run 97 and in S25 on run 103 (runs/release_1_2.rst) the bench passed 17 of 17 with 438 cycles per pair, the gate-level runs 24 of 24, the mutants 28 of 30 and 19 of 20 with the same three survivors as release 1.1 (20, 31 and 92), and coverage reached 99.83% of lines and 99.13% of branches. The workload's activity for the power and IR figures comes from the run at 7.407 ns. No new check was written for the grade: its function is release 1.1's, and what is new (spare cells, later clocks, chains in rows) is covered by the equivalence of the placed netlist with the spare flops taken out after their check, by the scan flush through the chains that hold the spare flops, and by sign-off's timing.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the register file's clock gate so that a read whose data the core has already taken keeps its value through a core reset (doc/specification.rst, Release 1.3 metal ECO; doc/design_review.rst, row E2). The bench change is the patch ``eco/metal/verification.patch``, which ``make metal-src`` applies after ``eco/rtl.patch``, ``eco/verification.patch`` and ``eco/metal/rtl.patch`` to the copy of the sources in build/metal/src. It changes only the testbench: it adds the directed run ``reset_read`` (``+test=reset_read``, in the same dispatch as the other runs), and the model stays that of release 1.1. The sign-off takes twelve runs at most, and release 1.1 already has twelve, so in the design file of release 1.3 the run follows ``core_reset`` in one entry, ``+test=core_reset +reset_read`` (scripts/metal_design.py). The bench runs ``reset_read`` after any other run that is given ``+reset_read``, and ``core_reset`` itself is not changed. The run was written from doc/interface.rst (Register port, the register map, Resets) and the specification, not from the RTL or its patch. The other runs are unchanged: on release 1.2's RTL each of the twelve prints the same log with the patched bench as with release 1.1's, line for line, at 7.407 ns.
+
+The run ``reset_read``
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each writable register the run writes a legal value that differs from the reset value in as many bits as a legal value can, and reads it while a core reset begins at each core_clk edge of a sweep:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - register
+     - value written
+     - reset value, and why the value is legal
+   * - CONTROL
+     - 0x0000_0001
+     - 0. Enable alone; restart (bit 1) is never written. No beat or decision word is offered.
+   * - PICTURE_SIZE
+     - 0x001D_0007
+     - 0x0022_0078. Width 7 and height 29, the complements of 120 and 34 in their fields.
+   * - LUMA_STRIDE
+     - 0x0000_F870
+     - 0x0000_0780. A multiple of 16 and over 16 times any width; bits 3:0 stay 0.
+   * - FRAME_BASE, TOP_FIELD_BASE, BOTTOM_FIELD_BASE, CB_OFFSET, CR_OFFSET
+     - 0xFFFF_FFF8
+     - 0. Bits 31:3.
+
+- Sweep point ``n``: ``core_rst_n`` falls 1 ns after the ``n``-th core_clk edge after ``reg_req`` rises, for ``n`` from -1 (two edges before the request) to the first edge more than the read's latency plus 40 ns after it, so the sweep runs from before the core can take the read to two reg_clk cycles after ``reg_ack``. The latency is the longest of four reads without a reset, 99 ns at both periods, which gives points -1 to 20 at 7.407 ns and -1 to 18 at 8.333 ns.
+- Each point is run in four phases: the request lies in the first, second, third or last quarter of a core_clk cycle after a core_clk edge. The clocks are free-running, so the run waits for a reg_clk edge that gives the phase. The window's length in core_clk edges depends on the phase (the read's latency is 79 or 99 ns), so each edge of the window is met by a reset in every phase. That is 88 reads per register at 7.407 ns and 80 at 8.333 ns.
+- The reset is held for the latency plus 80 ns (25 core cycles at 7.407 ns, 22 at 8.333 ns), so that a read taken before the reset is acknowledged well inside it and a read that meets the reset is acknowledged only after it ends. In the runs below, reads taken before the reset were acknowledged at least 109.6 ns before it ended, and reads that met it at least 56.7 ns after it ended.
+- The expected value follows from the ports, by the rules of doc/interface.rst (Resets). If ``reg_ack`` rose before ``core_rst_n`` rose, the core took the read before the reset, and the read must return the written value in full. Otherwise the read met the reset, completed after it, and must return the reset value. Any other value, or a mix of bits, fails, with a message that names the register, the sweep point and phase, when the reset began after the request, whether the acknowledge came before, during or after the reset, the expected and returned values, and which bits differ.
+- A read taken before the reset and acknowledged during it is counted. The run fails if that count is 0 for any register, and if no read of a register met the reset or was acknowledged before the reset began, so that the sweep has margin on both sides.
+- After each reset the first access reads the register under test, and then every writable register is read; each must return its reset value.
+
+The run needs no traffic and takes 169,914 core cycles at 7.407 ns and 142,868 at 8.333 ns, under a second in Poppy and in Verilator 5.046.
+
+Release 1.2's RTL fails it
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.2's RTL (build/eco/src/rtl) with the patched bench and model in a scratch folder:
+
+.. code-block:: sh
+
+   poppy sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps KIT_MODELS RTL_FILES \
+     b/model/dbf_model_pkg.sv b/tb/kiowa_dbf_tb.sv --top kiowa_dbf_tb \
+     +test=reset_read +period_ns=7.407 --seed 1
+
+with ``KIT_MODELS`` the cell and SRAM models of tools/reset_check.sh and ``RTL_FILES`` the files of build/eco/src/design.json in its order. The run ends with ``BENCH FAIL: 180 errors`` at 7.407 ns and ``BENCH FAIL: 174 errors`` at 8.333 ns. The first failing case at 7.407 ns is:
+
+.. code-block:: text
+
+   ERROR 31318.890 ns [reset_read] reset_read CONTROL, sweep point 3, phase 0 (request 1.004 ns after a
+   core_clk edge, core reset began 22.220 ns after the request, acknowledged during it): read returned
+   00000000, expected 00000001 (the written value); returned the reset value
+
+and at 8.333 ns the same point: CONTROL, sweep point 3, phase 0, reset 25.201 ns after the request, 0x0000_0000 for 0x0000_0001. Every error is a swept read that was acknowledged during the reset and returned the register's whole reset value: 22 to 24 of each register's 34 reads in the window at 7.407 ns (180 in all), and 21 or 22 at 8.333 ns (174). PICTURE_SIZE, for example, returns 0x0022_0078 for 0x001D_0007 and LUMA_STRIDE 0x0000_0780 for 0x0000_F870. The failing points run from sweep point 3 to point 10 at 7.407 ns and to point 9 at 8.333 ns, and points 4 to 6 fail in every phase for every register. The last points of the window pass, because reg_clk takes ``reg_rdata`` before the reset has reached the register file. No read that met the reset, and no read after a reset, failed. The simulation has no delays, so it shows the whole reset value rather than the mix of bits that doc/interface.rst allows for releases 1.0 to 1.2.
+
+Release 1.3's RTL passes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With eco/metal/rtl.patch applied to a copy of build/eco/src, the same command passes at 7.407 ns and at 8.333 ns (``BENCH PASS``), in Poppy and in a Verilator 5.046 build (``verilator --binary --timing``) of the same files. At 7.407 ns every register has 18 reads that met the reset, 34 taken before it and acknowledged during it, and 36 acknowledged before it began. At 8.333 ns the counts are 17, 33 or 34, and 29 or 30. ``core_reset`` and ``reg_reset`` pass on release 1.3's RTL at both periods, and all twelve earlier runs pass at 7.407 ns. Their logs are the same as on release 1.2's RTL.
+
+``make metal-src`` followed by ``signoff run signoff/kiowa_dbf_135-eco2.toml -j 4 --only lock,design,bench --out build/signoff/helper_bench`` passed lock (2 of 2) and bench (18 of 18 items, 392 s, ``bench_cycles_per_pair`` 438). That includes ``reset_read`` at 7.407 ns in sign-off's Verilator build, with the same counts as above. The design check failed on one item, ``bench/runs: 13 runs (at most 12)``, since scripts/metal_design.py then added ``+test=reset_read`` to release 1.1's twelve runs. The run now follows ``core_reset`` in its entry, as above. With that entry, the same Poppy command with ``+test=core_reset +reset_read`` ends with ``BENCH PASS`` on release 1.3's RTL and with ``BENCH FAIL: 176 errors`` on release 1.2's, whose first error is again CONTROL at sweep point 3 in phase 0, while ``+test=core_reset`` alone passes on release 1.2's RTL. runs/release_1_3.rst gives the sign-off runs of the bench.
+
+Weaknesses of the new run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bench has no wire delays, so the run cannot show the mix of bits that doc/interface.rst describes: on release 1.2 a failing read returns the whole reset value. A reload that lands at the same time as reg_clk samples, which is where a mix could arise, is not modelled; on release 1.2 the last edges of the window pass. No gate-level run with timing was made.
+- ``core_rst_n`` always falls 1 ns after a core_clk edge. The phase of the request is taken in four quarters of the core cycle, not swept finely, and the reset ends at a random point of its last cycle.
+- Only the eight writable registers are read. Read-only registers (STATUS, the counts, IDENTITY, ERROR_POSITION), for which the interface states the same rule, are not read in the window, and no traffic runs, so STATUS and the counts hold their reset values anyway.
+- Whether a read was taken before the reset is judged from the acknowledge alone: before the reset ended means taken before it. This relies on the reset being long. A reset of three cycles, the shortest that the interface allows, is not tried here; ``reg_reset`` and ``core_reset`` use short resets but accept either value.
+- Each register gets one written value. It differs from the reset value in every bit the register holds, except LUMA_STRIDE bits 3:0, which a legal stride keeps at 0, so a bit that keeps or takes its reset value is seen in every held bit but those four.

@@ -133,6 +133,128 @@ CI
 
 The test command from a clean checkout passed 8 of 8 steps at commit 12b088e in 24 minutes 57 seconds, and again at commit 6237577, whose design, flow, constraints and tests are the release's, in 22 minutes 43 seconds: lock, design, bench, mutants and coverage, the reset check, every project check on its bad input, the flow through placement with the floorplan check (its new return-register rule included), the equivalence proof of the placed netlist, and the early sign-off.
 
+Figures against the targets
+---------------------------
+
+Release 1.0 is commit 76fe1f8 (tagged ``v1.0`` in the repository where the tag was made). The README gives the targets with the figures of releases 1.1 and 1.2, and these are release 1.0's, from run 72 and S7, which S12 and S26 repeated with the release bars, unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 34 16
+
+   * - target
+     - limit
+     - release 1.0
+     - run
+   * - core clock, setup, every mode and corner
+     - 8.333 ns, slack >= 0
+     - +0.363 ns (func, slow)
+     - S7
+   * - hold, func, shift and capture, slow, typical and fast
+     - slack >= 0
+     - +0.058 ns (func, fast)
+     - S7
+   * - recovery and removal, resets
+     - slack >= 0
+     - removal +0.117 ns worst (shift, fast)
+     - S7
+   * - port budgets, drivers, loads, derates
+     - the limits and the configuration
+     - sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3, as in release 1.1
+     - S7
+   * - slew, capacitance, fanout
+     - Liberty and SDC
+     - 28 of 28
+     - S7
+   * - clock-pin slew at typical, port-register skew
+     - 150 ps, 0.5 ns (core_clk)
+     - 54.5 ps, 0.148 ns
+     - S7
+   * - sustained rate, all-intra workload
+     - 480 cycles per pair
+     - 438
+     - S7, CI
+   * - functional checks
+     - every run, RTL and netlists
+     - bench 17 of 17, gatesim 24 of 24
+     - S7
+   * - mutants caught
+     - 85% and 70%
+     - 28 of 30 (93.3%), control 19 of 20 (95%)
+     - S7
+   * - coverage
+     - 90% lines and branches
+     - 99.83% and 99.12%
+     - S7
+   * - equivalence
+     - proved
+     - synthesized netlist, rtl 7 of 7, 55 of 12,825 registers' next states on random runs
+     - S26
+   * - power, workload at the typical corner
+     - reported
+     - 93.13 mW
+     - S7
+   * - static IR drop, func
+     - 1.6% per rail
+     - 0.88% VDD (10.6 mV), 0.69% VSS (8.33 mV)
+     - S7
+   * - static IR drop, shift
+     - 24 mV at 1.25 times the shift power
+     - 5.50 mV VDD, 4.51 mV VSS (42.50 mW)
+     - S7
+   * - DRC (kit's main rules), LVS, antenna
+     - clean
+     - 0 markers of 590 rules, LVS 11 of 11, antenna pass
+     - S7
+   * - DRC, kit's extra rules
+     - clean, run once on the final GDS
+     - 862 rules with no marker, every part ended (1 h 17 min, with doubled time-outs; at the first try two parts had not ended after three hours)
+     - ``make drc-extra`` on run 72
+   * - router violations, opens, shorts
+     - none
+     - 0, 0, 0
+     - S7
+   * - skew within a shift group
+     - 0.6 ns
+     - 0.358 ns (group 1, slow)
+     - S7
+   * - hold buffers
+     - under 8% of cell area
+     - 1.35%
+     - own checks
+   * - scan flush, clock edges, reset to known state
+     - every chain, every edge, no unknown output
+     - pass (16 chains of 798 and 799 flops)
+     - own checks
+   * - pin sides and order
+     - plan
+     - 489 ports, 65 return pins on the notch's west edge
+     - own checks
+   * - return register at the notch pins
+     - within 60 um of its pin
+     - 44.4 um worst
+     - floorplan check
+   * - utilization at the floorplan
+     - 54%
+     - 54.0%
+     - run 65
+   * - die
+     - at most 6,386,000 um2
+     - 6,386,000 um2 (3,100 x 2,060 um)
+     - S7
+   * - global-route overflow in street, channels and corridors
+     - none
+     - 17 tracks (street 14, corridor 1, elsewhere 2)
+     - run 72
+   * - spare cells
+     - about 1% of the cells (doc/specification.rst, Spare cells)
+     - none
+     - run 72
+   * - size
+     - about 30,000 instances (requirements)
+     - 67,032 cells, 1.471 mm2 (doc/specification.rst, Units)
+     - S7
+
 Not done
 --------
 

@@ -41,3 +41,17 @@ kiowa_dbf_135,setup_slack_ns,0.177932
 kiowa_dbf_135,synth_cells,67793
 kiowa_dbf_135,timed_endpoints,81423
 kiowa_dbf_135,wire_length_um,6.72516e+06
+kiowa_dbf_135-eco2,bench_cycles_per_pair,438
+kiowa_dbf_135-eco2,cell_area_um2,1.49699e+06
+kiowa_dbf_135-eco2,core_area_um2,6.2746e+06
+kiowa_dbf_135-eco2,die_area_um2,6.386e+06
+kiowa_dbf_135-eco2,excepted_endpoints,516
+kiowa_dbf_135-eco2,exceptions,12
+kiowa_dbf_135-eco2,hold_slack_ns,0.052218
+kiowa_dbf_135-eco2,max_delays_ns,11.4
+kiowa_dbf_135-eco2,period_ns,7.407
+kiowa_dbf_135-eco2,power_mw,103.393
+kiowa_dbf_135-eco2,setup_slack_ns,0.177865
+kiowa_dbf_135-eco2,synth_cells,67225
+kiowa_dbf_135-eco2,timed_endpoints,81423
+kiowa_dbf_135-eco2,wire_length_um,6.72603e+06
