@@ -13,7 +13,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
-PHONY_ECO := metal-src metal-synth metal-layout metal-handoff metal-own-checks metal-signoff metal-picture check-reset-metal eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
+PHONY_ECO := metal-drc-extra metal-src metal-synth metal-layout metal-handoff metal-own-checks metal-signoff metal-picture check-reset-metal eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
 .PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra grade-drc-extra eco-picture grade-picture grade-sram-paths handoff handoff-1.0 eco-handoff grade-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
@@ -570,6 +570,16 @@ grade-drc-extra: $(GRADE_RESULTS)/6_final.def $(GRADE_DESIGN)
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 6/' \
 	  signoff/kiowa_dbf_135.toml > $(BUILD)/signoff/kiowa_dbf_135_drc_extra.toml
 	signoff run $(BUILD)/signoff/kiowa_dbf_135_drc_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(GRADE_DRC_EXTRA)/run
+
+# The same extra DRC rules on the GDS of release 1.3's metal ECO, with the doubled time-outs
+METAL_DRC_EXTRA := $(BUILD)/signoff/metal_drc_extra
+metal-drc-extra: $(METAL_RESULTS)/6_final.odb $(METAL_DESIGN)
+	mkdir -p $(METAL_DRC_EXTRA)
+	grep -q '^extra_rules = false$$' signoff/kiowa_dbf_135-eco2.toml
+	grep -q '^patience = 3$$' signoff/kiowa_dbf_135-eco2.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 6/' \
+	  signoff/kiowa_dbf_135-eco2.toml > $(BUILD)/signoff/kiowa_dbf_135-eco2_drc_extra.toml
+	signoff run $(BUILD)/signoff/kiowa_dbf_135-eco2_drc_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(METAL_DRC_EXTRA)/run
 
 # The picture of the ECO's layout, with the cells that the ECO added in red; runs/layout_1_1.png is a copy
 PICTURE := $(BUILD)/picture
