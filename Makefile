@@ -13,7 +13,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
-PHONY_ECO := metal-drc-extra metal-src metal-synth metal-layout metal-handoff metal-own-checks metal-signoff metal-picture check-reset-metal eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
+PHONY_ECO := metal-drc-extra metal-gate-paths metal-src metal-synth metal-layout metal-handoff metal-own-checks metal-signoff metal-picture check-reset-metal eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
 .PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra grade-drc-extra eco-picture grade-picture grade-sram-paths handoff handoff-1.0 eco-handoff grade-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
@@ -367,7 +367,7 @@ grade-route: $(GRADE_RESULTS)/5_route.odb
 grade-layout: $(GRADE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.v
 
 
-# The picture of the grade's layout, with the spare cells in red
+# The picture of the grade's layout, with the spare cells in red; runs/layout_1_2.png is a copy
 grade-picture: $(GRADE_RESULTS)/6_final.def
 	mkdir -p $(PICTURE)
 	python3 scripts/eco_cells.py $(GRADE_RESULTS)/6_final.def spare_ > $(PICTURE)/spare_cells.txt
@@ -525,7 +525,7 @@ metal-signoff: $(METAL_RESULTS)/6_final.odb $(METAL_DESIGN) $(METAL_NETLIST) $(G
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 
-# The picture of the ECO's layout, with the used spare cell and the spare cells left
+# The picture of the metal ECO's layout, with every spare cell in red, the used one among them; runs/layout.png is a copy
 metal-picture: $(METAL_RESULTS)/6_final.odb
 	mkdir -p $(PICTURE)
 	python3 scripts/eco_cells.py $(METAL_RESULTS)/6_final.def spare_ > $(PICTURE)/metal_spare_cells.txt
@@ -580,6 +580,12 @@ metal-drc-extra: $(METAL_RESULTS)/6_final.odb $(METAL_DESIGN)
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 6/' \
 	  signoff/kiowa_dbf_135-eco2.toml > $(BUILD)/signoff/kiowa_dbf_135-eco2_drc_extra.toml
 	signoff run $(BUILD)/signoff/kiowa_dbf_135-eco2_drc_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(METAL_DRC_EXTRA)/run
+
+# The paths into the register file's gate of releases 1.2 and 1.3, setup slow and hold fast, with the
+# script's test on bad inputs (runs/release_1_3.rst, Before and after)
+metal-gate-paths: $(METAL_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.odb
+	LAYOUT_RUN="$(LAYOUT_RUN)" sh scripts/gate_paths.sh $(METAL)/gate_paths flow/grade/sdc/func.sdc \
+	  1.2:$(GRADE_RESULTS) 1.3:$(METAL_RESULTS)
 
 # The picture of the ECO's layout, with the cells that the ECO added in red; runs/layout_1_1.png is a copy
 PICTURE := $(BUILD)/picture
