@@ -1,7 +1,7 @@
 Routed layout and shift skew
 ============================
 
-These runs took the floorplans of the global-route runs (see the record of channel and street overflow) through detailed routing, antenna repair, fill and the GDS merge with the stock flow's route and finish steps, on the synthesis of the RTL at 18:05 UTC. Run 30 holds every committed setting and is the best routed layout. Its picture was drawn from its final DEF with ``scripts/layout_picture.tcl`` into ``runs/layout.png``, which later layouts replaced: ``runs/layout_1_0.png`` is run 72, drawn the same way, ``runs/layout_1_1.png`` is release 1.1's run 83, and ``runs/layout.png`` is now the 135 MHz grade's run 103 (release_1_2.rst, Picture).
+These runs took the floorplans of the global-route runs (see the record of channel and street overflow) through detailed routing, antenna repair, fill and the GDS merge with the stock flow's route and finish steps, on the synthesis of the RTL at 18:05 UTC. Run 30 holds every committed setting and is the best routed layout. Its picture was drawn from its final DEF with ``scripts/layout_picture.tcl`` into ``runs/layout.png``, which later layouts replaced: ``runs/layout_1_0.png`` is run 72, drawn the same way, ``runs/layout_1_1.png`` is release 1.1's run 83, ``runs/layout_1_2.png`` is the 135 MHz grade's run 103 (release_1_2.rst, Picture), and ``runs/layout.png`` is now release 1.3's run 124 (release_1_3.rst, Picture).
 
 Detailed routing
 ----------------
