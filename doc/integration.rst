@@ -64,7 +64,7 @@ outline, base layers         unchanged, 0 cells added, removed, resized or moved
 clock tree                   unchanged                                                               S31
 registers                    those of release 1.2, with the read met by a core reset fixed           eco/metal
 scan chains                  those of release 1.2, no spare flop used                                run 122
-timing, power, IR            those of release 1.2 to the figures' last digit                         S31
+timing, power, IR            setup +0.17787 ns (1.2: +0.17793); hold, power, IR as in 1.2            S31, S25
 spare cells                  628, ``spare_1_7_mux2_0`` used                                          run 122
 ============================ ======================================================================= ==========
 
@@ -78,7 +78,7 @@ Metal1 to Metal5, Via1 to Via4 (drawing)                   every base layer (Act
                                                            text and boundary layer
 ========================================================== ==================================================
 
-Metal1 differs only where the router placed new via cells, since the kit's Via1 cells carry Metal1 pads. The timing views, netlist and parasitics of release 1.3 replace those of 1.2. The tester keeps release 1.2's chain file and scan description. The spare cell list of the hand-off drops the used mux. No cell was left without a load.
+Metal1 differs only where the router placed new via cells, since the kit's Via1 cells carry Metal1 pads. The timing views, netlist and parasitics of release 1.3 replace those of 1.2. The tester keeps release 1.2's chain file and scan description. The spare cell list of the hand-off drops the used mux. No cell was left without a load. ``make metal-handoff`` writes these views into ``build/metal/handoff``, and ``make handoff`` runs it after the other three releases. In the fresh clone of the release runs S32 to S35, ``make handoff`` at commit d8e0fde wrote and checked the views of all four releases with 0 checks failed, and release 1.3's tests caught all 23 of their planted faults (runs/release_1_3.rst, Release run from a fresh clone).
 
 Outline
 -------

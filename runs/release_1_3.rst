@@ -81,7 +81,7 @@ goal                target  S31
 Before and after
 ----------------
 
-Release 1.2's figures are S25's on run 103 and the own checks on run 103, release 1.3's S31's on run 122 and the own checks on run 122. The gate enable rows come from scripts/gate_enable_paths.tcl, which times the paths into the four GATE pins from each final database with the func constraints and the flow's final SPEF, without the sign-off's derate.
+Release 1.2's figures are S25's on run 103 and the own checks on run 103, release 1.3's S31's on run 122 and the own checks on run 122. The gate enable rows come from scripts/gate_enable_paths.tcl, which times the paths into the four GATE pins from each final database with the func constraints and the flow's final SPEF, without the sign-off's derate, one corner a session. ``make metal-gate-paths`` runs it on both layouts through scripts/gate_paths.sh and gave the same four figures on runs 123 and 124 of the fresh clone (Fresh clone). Its test there: a corner name the script does not know (``typ``) and a database that is not there each ended in ``GATE PATHS FAIL``, as they should.
 
 =========================================== ============================= =============================
 figure                                      release 1.2                   release 1.3
@@ -130,9 +130,82 @@ What failed on the way
 - The first bench list added ``reset_read`` as a thirteenth run, and the design check failed (``13 runs (at most 12)``). The run now follows ``core_reset``.
 - The first rewiring took only A0's tie net as changed. The router still rewired S's tie net, which the incremental session had unrouted, and the stage now names both.
 
+Release run from a fresh clone
+------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran in a fresh clone of commit d8e0fde in the project's parent folder, with an empty build folder and an empty HOME, from 14:54 to 19:24 UTC on 22 December. It rebuilt all four layouts in 20 minutes: releases 1.0 and 1.1 (runs 72 and 83), the grade (run 123, the rebuild of run 103) and the metal ECO (run 124, the rebuild of run 122). It then signed off each with the release bars and its record, and ran the project's own checks after each. The extra DRC rules ran beside it on run 124 (Extra DRC rules), and the first CI run of this session from another clone during S35's first 20 minutes (Continuous integration), so the four sign-offs took 42 to 58 minutes each (their last checks ended after 2,515, 2,658, 3,119 and 3,508 s), against about 20 minutes for the grade's on this kind of machine with nothing beside it (runs/release_1_2.rst, CI). The closing lines were::
+
+    SIGNOFF PASS kiowa_dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kiowa_dbf-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS kiowa_dbf_135: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS kiowa_dbf_135-eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+These are S32, S33, S34 and S35, and each record check passed 16 of 16, so every figure that the record holds equals S7's, S11's, S25's and S31's. The project's own checks passed on all four layouts. S35's report, against S31:
+
+=================================== ============================== ==============================
+figure                              S31 (run 122, record)          S35 (run 124, release bars)
+=================================== ============================== ==============================
+checks                              30 passed                      31 passed (record 16 of 16)
+frozen                              6 of 6, 0 changes              6 of 6, 0 changes
+goals: cells added, moved, rerouted 0, 0, 5                        0, 0, 5
+setup, worst (func, slow)           +0.17786 ns                    +0.17786 ns
+hold, worst (fast)                  +0.052218 ns                   +0.052218 ns (func +0.052609)
+bench, gatesim                      17 of 17, 24 of 24             17 of 17, 24 of 24
+mutants                             survivors 20, 31, 92           survivors 20, 31, 92
+rtl, compare points on random runs  58 of 42,018                   58 of 42,018
+power, workload, typical            103.39 mW                      103.39 mW
+static IR, func                     1.0034% VDD, 0.756% VSS        1.0034% VDD, 0.75583% VSS
+=================================== ============================== ==============================
+
+The rebuilt metal ECO is run 122 again in every respect that this session could compare. Its rewiring stage took the same spare (``spare_1_7_mux2_0``, 194.6 um from the gates' centre) and the same old enable (``net39799``), routed the same five nets again with 0 violations and found 0 antenna nets. A comparison of the final DEFs of runs 123 and 124 net by net found 89,131 and 89,132 nets, the new one ``eco2_file_clock_enable``, and four nets whose wires differ: ``net39799``, ``u_regs.acknowledge``, ``spare_1_7_tielo_1_low`` and ``spare_1_7_tielo_2_low``. Run 122's files went with the machine before this session, so no byte comparison with them was made. So that a later rebuild can be compared byte for byte, the SHA-256 sums of the clone's final files are:
+
+.. code-block:: text
+
+   8cbcbf5df80cca3ae49ba3ec3fa41c1b3b1005fd69374a7b8986ed50806e9f6f  run 72   6_final.def
+   bbfd61aea190284ee541737b2b9377f6b8f5c7a5188b6d0264fdafd7209337b6  run 72   6_final.v
+   e3737bf02b4f7a66a235eca8ab7e16a51b35e434559ca70854b5402ff34e17f9  run 83   6_final.def
+   6a5e0f0cad5b2927f9fcab772634cf619045fbc05935b66d35561332c90d4e13  run 83   6_final.v
+   df6a3557c0c43b5db6c9d937ba6ec2b2b277a353db18492efd8f5fa7cae5194d  run 123  6_final.def
+   5250652913f4b9cdd5dcee04477d0c77e997a78c0ede955fffcdd506c0ba2add  run 123  6_final.v
+   a0607dd00b68516753f6c4dc4e025919f1dd5a7397b3770f55dbeb584b5734ee  run 124  6_final.def
+   c96240b03ba1a18ac81c2314a9e9e85c6403e6ba8f96e90171c225b441ee11a9  run 124  6_final.v
+
+The GDS files carry the time of writing in their headers, so their sums change with every run and are not given.
+
+``make handoff`` in the same clone then wrote and checked the hand-off views of all four releases from 19:35 to 19:46 UTC, release 1.3's from run 124 and S35: 0 checks failed for each, and the hand-off tests caught all 67 of their planted faults (14, 14, 16 and 23), with none missed. Release 1.3's seven more are mask faults: a changed GatPoly layer, an Activ change by a moved instance, a mirrored cell and a driver change, a GDS without the top cell, a missing GDS and an unreadable one; three changes that may stand (a Metal2 shape, a Metal2 label, a via with its metal pads) passed, as they should. Its ``kiowa_dbf_changed_masks.txt`` lists the nine metal and via layers of Changed masks, and its ``kiowa_dbf_spare_cells.txt`` lists 628 spare cells, without ``spare_1_7_mux2_0``, which a comment line names as used.
+
+Extra DRC rules
+---------------
+
+The commands of ``make metal-drc-extra`` (sign-off's DRC with the kit's extra rules and doubled time-outs, at 6 cores) ran on run 124's GDS in the same clone, from 15:14 to 18:01 UTC, beside the four sign-offs: ``PASS drc 3 of 3``, 862 rules, no marker, in 9,974 s. Every part of the deck ended, the longest two (``extra0`` and ``extra4``) about 2 h 35 min and 2 h 14 min after they began at 15:26, against 64 to 72 minutes for the longest two parts on releases 1.0 and 1.2 with less running beside them. It read the GDS that S35 read (the same SHA-256 in both reports). The commands were typed from the target's recipe rather than run through ``make``, since the clone's ``make signoff`` was running in the same build folder.
+
+Continuous integration
+----------------------
+
+CI now has three more lanes, the bench runs, coverage and mutants of release 1.3's copy (``metal-bench-runs``, ``metal-bench-coverage`` and ``metal-bench-mutants``), each a sign-off run of ``kiowa_dbf_135-eco2`` with ``--only`` and its own folder, and lane 0 makes the copy before the lanes start. ``.ci/run`` ran twice from clean clones of commit 8456924 with an empty HOME:
+
+=========================================== ============================ ============================
+item                                        18:08 UTC, beside S35        19:18 UTC, alone
+=========================================== ============================ ============================
+steps passed                                24 of 24                     24 of 24
+wall time                                   1,483 s (24 min 43 s)        976 s (16 min 16 s)
+load average at the start, at the end       1.0, 10.0 (29.8 on the way)  1.2, 4.1
+release 1.0: mutants, coverage, bench runs  1,138, 1,243, 700 s          760, 773, 513 s
+release 1.1: mutants, coverage, bench runs  1,287, 1,460, 843 s          863, 962, 578 s
+release 1.3: mutants, coverage, bench runs  1,306, 1,480, 845 s          878, 973, 620 s
+release 1.0 checks and flow to placement    668 s                        471 s
+release 1.2 checks and flow to placement    751 s                        532 s
+=========================================== ============================ ============================
+
+The run alone is the one that stands against the requirements' 20 minutes; it ended with release 1.3's coverage lane, and the last of the fresh clone's own checks (shift IR of run 124) ran beside its first six minutes. The first run shows that the same CI beside a whole sign-off goes over 20 minutes. Both ran the three new lanes without a failure: ``metal-bench-runs`` passed lock, design and bench (17 of 17, ``reset_read`` among them), and ``metal-bench-coverage`` and ``metal-bench-mutants`` passed.
+
+Picture
+-------
+
+``runs/layout.png`` is run 124, drawn from its GDS as release 1.2's picture is (``make metal-picture``), with the 629 spare cells of release 1.2 in red; ``spare_1_7_mux2_0``, the one now used, keeps its name and is among them. The five rerouted nets do not show at this scale, so the picture equals release 1.2's (``runs/layout_1_2.png``) to the eye.
+
 Not done
 --------
 
-- The extra DRC rules were not run on run 122's GDS. Sign-off ran the kit's main rules (590 rules, no marker).
+- The extra DRC rules ran on run 124, the rebuild of run 122, not on run 122's own GDS, which went with the machine before they could run.
 - No timing simulation of the read path was made, so the mix of bits that release 1.2 could return is argued from the design, not shown (doc/test_plan.rst, Release 1.3).
-- The picture is release 1.2's; release 1.3 differs from it in five nets.
