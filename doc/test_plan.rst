@@ -267,7 +267,7 @@ Known weaknesses
 - Mutants 20, 31 and 92 survive, and were not proved equal to the design (see Survivors).
 - After a core reset every word not yet written becomes optional, with its value still checked. The bench does not check which of them the block drops.
 - In the header-error runs, words that the failing pair or a later one could change are optional. Whether the block writes them is not checked, only their value if it does.
-- ``restart_pending`` is never seen at 1, because the restart is written only with the encoder stopped and takes effect at once.
+- ``restart_pending`` is never seen at 1 in these runs, because the restart is written only with the block empty and takes effect at once. Only release 1.4's run ``restart_keep`` reads it at 1 (Release 1.4).
 - STATUS.idle is checked at quiescent points, once during a stall and once with a partial pair in the front.
 - The register sweeps accept either outcome where the bench cannot see when the core took the access: the old or new value after a register reset, the reset or new value after a core reset.
 - ``scan_in`` and ``scan_out`` are not exercised, because the chains exist only after layout and ``scan_out`` is 0 in the RTL. Capture is checked through the functional ports alone, and shift not at all. In the RTL the clocks of groups 1 and 2 drive no flop, and group 3 clocks only the register domain.
@@ -505,3 +505,116 @@ Weaknesses of the new run
 - Only the eight writable registers are read. Read-only registers (STATUS, the counts, IDENTITY, ERROR_POSITION), for which the interface states the same rule, are not read in the window, and no traffic runs, so STATUS and the counts hold their reset values anyway.
 - Whether a read was taken before the reset is judged from the acknowledge alone: before the reset ended means taken before it. This relies on the reset being long. A reset of three cycles, the shortest that the interface allows, is not tried here; ``reg_reset`` and ``core_reset`` use short resets but accept either value.
 - Each register gets one written value. It differs from the reset value in every bit the register holds, except LUMA_STRIDE bits 3:0, which a legal stride keeps at 0, so a bit that keeps or takes its reset value is seen in every held bit but those four.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the restart so that it drops only the work that can never be completed, and never withdraws ``ref_valid`` (doc/interface.rst, Header check and restart). The bench change is the patch ``eco/restart/verification.patch``, applied after ``eco/rtl.patch``, ``eco/verification.patch``, ``eco/metal/rtl.patch``, ``eco/metal/verification.patch`` and ``eco/restart/rtl.patch``. It changes only the testbench and adds the directed run ``restart_keep`` (``+test=restart_keep``). The model stays that of release 1.1. The sign-off's twelve runs are all taken, so the run follows ``restart`` in one entry, ``+test=restart +restart_keep``, as ``reset_read`` follows ``core_reset``. The bench runs ``restart_keep`` after any other run that is given ``+restart_keep``. The run was written from doc/interface.rst (Valid and ready, Reference write, Header check and restart), not from the RTL or its patch. On release 1.3's RTL the other twelve entries print the same log with the patched bench as with release 1.3's, line for line, in the simulator at 7.407 ns.
+
+The run ``restart_keep``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run has three cases. Each ends with a restart, after which a correct 2 x 1 picture is sent with ``ref_ready`` high in 60% of cycles. That picture must be written in full and leave STATUS at idle. The encoder holds both valids high until its queues are empty, and low after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 36
+
+   * - case
+     - stimulus
+     - expected
+   * - 1
+     - Picture A (2 x 1 pairs), then picture B (1 x 1) whose first header carries the marker 0xD4. B's settings are written and its stream queued once PICTURE_COUNT has counted A. ``ref_ready`` is high in 20% of cycles at random. The restart (CONTROL = 0x3) is written once STATUS shows ``header_error`` and both streams are empty.
+     - All 384 words of A, each once, and no word of B.
+   * - 2
+     - As case 1, with A and B both 1 x 1. ``ref_ready`` is held low from the cycle after A's fourth word is taken until 500 cycles after the restart write.
+     - The fifth word stays offered and is the next word taken. STATUS reads ``restart_pending`` 1 at 300 cycles. All 192 words of A.
+   * - 3
+     - One 3 x 1 picture with no error, ``ref_ready`` high in 50% of cycles. The restart is written as soon as both streams are empty.
+     - All 576 words.
+
+In each case:
+
+- Every word of the earlier picture must be written once, at its address and with the model's data, through the bench's reference bookkeeping. The addresses of the failed picture are listed as well, and a write to one of them fails.
+- A monitor on the reference port runs from the start of the case to its verdict. It reports the first fall of ``ref_valid`` without a transfer and the first change of a waiting word, with the cycle counted from the restart write. The word on offer when the restart is written is sampled at a falling edge and must be the next word taken. The bench's own hold check stays active through a restart, since only a core reset pauses it.
+- STATUS is polled from the restart write until ``restart_pending`` and ``header_error`` both read 0, for at most 20,000 core cycles, and the cycles taken are printed. By that read the earlier picture must have no word left to write, because the restart takes effect only once nothing writable is left. A restart that has not taken effect by the bound fails, and a core reset then ends it so that the later cases still run.
+- ERROR_POSITION reads 0x8000_0000 before the restart in cases 1 and 2 and 0 after every restart, and the header model must fail at column 0, row 0, first header.
+- The case ends with one verdict line. It gives the words of the earlier picture written out of the total with the first addresses never written, the words of the failed picture written, the falls of ``ref_valid`` without a transfer, and what became of the word on offer at the restart write. The line is printed even past the bench's limit of 40 error lines.
+
+Release 1.3's RTL fails it
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We applied the four patches of release 1.3 and this patch to a scratch copy of the sources and ran the bench in the simulator at 7.407 ns and 8.333 ns, and in sign-off's Verilator build through a copy of signoff/kiowa_dbf_135-eco2.toml whose design file holds the two entries ``+test=restart_keep`` and ``+test=restart +restart_keep`` (``--only bench``). At 7.407 ns both entries end with ``BENCH FAIL: 13 errors`` in both simulators, and every case fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - case
+     - words of the earlier picture written, run alone (after ``restart``)
+     - ``ref_valid`` without a transfer
+     - STATUS after the restart write
+   * - 1
+     - 19 of 384 (17 of 384)
+     - withdrawn 9 to 12 cycles after the write
+     - 0 at 38 cycles (39)
+   * - 2
+     - 4 of 192 (4 of 192), the word on offer never taken
+     - withdrawn 10 or 11 cycles after the write
+     - 0x0000_0004 at 340 cycles, with ``ref_ready`` still low
+   * - 3
+     - 42 of 576 (36 of 576)
+     - withdrawn 9 to 12 cycles after the write
+     - 0 at 40 cycles (38)
+
+No word of a failed picture was written, and the picture after each restart passed. The first errors of the run alone are:
+
+.. code-block:: text
+
+   ERROR 6252.452 ns [restart_keep] ref_valid dropped before the word was taken
+   ERROR 6252.452 ns [restart_keep] restart_keep case 1: ref_valid fell without a transfer at cycle 844, 10 cycles
+   after the restart write, word 06001a18 withdrawn
+   ERROR 21279.580 ns [restart_keep] picture 21: 365 words still missing after 2000 cycles
+   ERROR 21440.000 ns [restart_keep] restart_keep case 1: 19 of 384 words of picture 21 written (365 never, first
+   04001198 040011a0 040011a8 040011b8 040011c0), 0 words of the failed picture written, falls of ref_valid without
+   a transfer: 1; word 04001290 on offer at the restart write (cycle 834) was taken at cycle 836
+
+The two simulators agree word for word. Cycle numbers from the bench's own counter differ by one in some lines, since the counter and the tasks that read it wake at the same edge. At 8.333 ns the run alone writes 16, 4 and 39 words (13 errors), and after ``restart`` 22, 4 and 37 words (11 errors, since no word waited at the restart of case 3).
+
+The check on words of the failed picture was seen to fail on a scratch copy of the bench that keeps B's marker at 0xD5. Case 1 then reports 192 words of the failed picture written.
+
+Release 1.4's RTL passes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``eco/restart/rtl.patch`` applied to a fresh copy before this patch, both entries end with ``BENCH PASS`` in the simulator at 7.407 ns and 8.333 ns, and sign-off's Verilator build passed its bench check at 7.407 ns (7 of 7 items, 525 s). The figures at 7.407 ns, which both simulators gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 25 25
+
+   * - case
+     - words of the earlier picture written, run alone (after ``restart``)
+     - reads of ``restart_pending`` 1
+     - STATUS at 0 after the restart write
+   * - 1
+     - 384 of 384 (384 of 384)
+     - 97 (89)
+     - 1,927 cycles (1,757)
+   * - 2
+     - 192 of 192 (192 of 192). The word on offer was the next taken, 504 or 505 cycles after the write (501 or 502).
+     - 44 (46)
+     - 1,365 cycles (1,404)
+   * - 3
+     - 576 of 576 (576 of 576)
+     - 55 (58)
+     - 1,101 cycles (1,158)
+
+``ref_valid`` never fell without a transfer, no word of a failed picture was written, no word was left when STATUS cleared, and each picture after a restart was written in full. At 8.333 ns STATUS cleared after 1,927, 1,493 and 1,262 cycles in the run alone (1,998, 1,475 and 1,154 after ``restart``). ``restart_pending`` is now read at 1, which the earlier runs never did (Known weaknesses). The other twelve entries also pass on release 1.4's RTL in the simulator at 7.407 ns, with ``cycles_per_pair`` 438.
+
+Weaknesses of the new run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The failure is always at the first pair of a picture, so no word of the earlier picture is among those that the failed pair's edges would change. Whether the block drops exactly the listed words of a left neighbour and of the pairs above, for a failure inside a picture as in ``restart`` and ``dropped_word``, is still not checked, because those runs take such words as optional. A restart with the encoder stopped inside a pair is not run.
+- The restart is seen only through STATUS reads, about 15 core cycles apart. A restart that took effect a few cycles before the last word of the earlier picture was taken would pass the check that nothing was left, and case 2 reads ``restart_pending`` once during its stall.
+- Each case runs once, with one picture shape and the bench's fixed seed. After ``restart`` the pictures differ from those of the run alone, because the random sequence goes on.
+- Three checks were not seen to fail on their own: that nothing was left when STATUS cleared (on release 1.3 the word count fails first and takes the verdict), that the next word taken is the one on offer at the write, and the monitor's check of a waiting word that changes.
