@@ -1,5 +1,4 @@
 include tools/tools.mk
-include tools/eco.mk
 include tools/grade.mk
 
 LANES ?= 2
@@ -13,8 +12,10 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(filter-out flow/sdc/handoff.sdc,$(wildcard flow/sdc/*.sdc))
 
-PHONY_ECO := metal-drc-extra metal-gate-paths metal-src metal-synth metal-layout metal-handoff metal-own-checks metal-signoff metal-picture check-reset-metal eco-bench eco-src eco-synth eco-patch eco-layout eco-own-checks check-reset-patched check-floorplan-final
-.PHONY: $(PHONY_ECO) all synth floorplan place cts route final signoff drc-extra eco-drc-extra grade-drc-extra eco-picture grade-picture grade-sram-paths handoff handoff-1.0 eco-handoff grade-handoff bench early equiv check-placed check-floorplan ci clean FORCE \
+PHONY_GRADE := grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-layout grade-picture grade-check-placed \
+  grade-equiv grade-equiv-bad grade-early grade-check-floorplan grade-sram-paths grade-own-checks grade-signoff grade-drc-extra \
+  grade-handoff grade-bench check-reset-grade check-floorplan-final
+.PHONY: $(PHONY_GRADE) all synth floorplan place cts route final signoff drc-extra handoff handoff-1.0 bench early equiv check-placed check-floorplan ci clean FORCE \
   check-reset test-checks check-scan check-skew check-hold check-ir check-pins own-checks
 all: final
 
@@ -150,6 +151,7 @@ early: $(RESULTS)/3_place.def
 
 # The kit's DRC with its extra rules on the final GDS, which the sign-off run leaves out at this size
 DRC_EXTRA := $(BUILD)/signoff/drc_extra
+DRC_EXTRA_CORES ?= 6
 # Every time-out is doubled, as for releases 1.1 and 1.2: at the configuration's own, two parts of the
 # deck were stopped after three hours on release 1.0's GDS.
 drc-extra: $(RESULTS)/6_final.def
@@ -161,110 +163,38 @@ drc-extra: $(RESULTS)/6_final.def
 	signoff run $(BUILD)/signoff/kiowa_dbf_drc_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(DRC_EXTRA)/run
 
 
-# RELEASE 1.1 ECO
-# The patches in eco/ are applied to a copy of the release 1.0 sources. The copy's design file names
-# the copied files, so that the ECO's sign-off reads them and the locked rtl/ stays as released.
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/verification.patch)
-ECO_SOURCES := design.json $(RTL) $(wildcard model/*.sv tb/*.sv)
-
-$(STAMPS)/eco_src.hash: FORCE
-	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py,)
-
-$(ECO_SRC)/design.json: $(STAMPS)/eco_src.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC)
-
-eco-src: $(ECO_SRC)/design.json
-
-# The patched sources are synthesized with the script of release 1.0.
-ECO_SYNTH := $(ECO)/synth
-ECO_NETLIST := $(ECO_SYNTH)/kiowa_dbf.v
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-
-$(STAMPS)/eco_synth.hash: $(ECO_SRC)/design.json FORCE
-	$(call content_stamp,$(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk,LANES=$(LANES) $(SYNTH_VERSION))
-
-$(ECO_NETLIST): $(STAMPS)/eco_synth.hash
-	rm -rf $(ECO_SYNTH)/stages
-	mkdir -p $(ECO_SYNTH)
-	$(SYNTHESIZE) $@ $(ECO_SYNTH)/stages $(ECO_SYNTH)/reports $(LANES) $(ECO_RTL) > $(ECO_SYNTH)/synth.log 2>&1 \
-	  || { tail -30 $(ECO_SYNTH)/synth.log; exit 1; }
-	grep -E "cells|area" $(ECO_SYNTH)/reports/area.rpt | head -5
-
-# The registers whose next state differs, then the patch: cones to copy and gates to remove
-LIBERTY_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-ECO_LIBERTY = --liberty $(LIBERTY_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
-  --liberty $(LIBERTY_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
-  --liberty $(LIBERTY_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
-
-$(STAMPS)/eco_patch.hash: $(ECO_NETLIST) $(RESULTS)/6_final.v FORCE
-	$(call content_stamp,$(NETLIST) $(ECO_NETLIST) $(RESULTS)/6_final.v scripts/eco_netlist.py tools/eco_changed_registers.sh tools/eco.mk,$(EQUIV_VERSION))
-
-$(ECO)/patch.tcl: $(STAMPS)/eco_patch.hash
-	$(ECO_CHANGED_REGISTERS) $(NETLIST) $(ECO_NETLIST) $(ECO)/changed $(ECO)/changed.txt
-	python3 scripts/eco_netlist.py --layout $(RESULTS)/6_final.v --patched $(ECO_NETLIST) $(ECO_LIBERTY) \
-	  --changed $(ECO)/changed.txt --tcl $@ --report $(ECO)/patch.txt
-
-# ECO LAYOUT
-# The patch is applied to the routed database of release 1.0, then the timing rounds of 1.0 run on
-# it, and the stock flow writes the final database and GDS of its own variant.
-ECO_FLOW := $(ECO)/flow
-ECO_RESULTS := $(ECO_FLOW)/results/ihp-sg13g2/kiowa_dbf/eco1
-ECO_FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=eco1 SYNTH_NETLIST_FILES=$(CURDIR)/$(ECO_NETLIST) \
-  SDC_FILE=$(CURDIR)/flow/sdc/layout.sdc NUM_CORES=$(NUM_CORES) $(call FLOW_KEEP_NETLIST,$(ECO_RESULTS))
-
-$(STAMPS)/eco_layout.hash: $(ECO)/patch.tcl $(RESULTS)/6_final.odb FORCE
-	$(call content_stamp,$(ECO)/patch.tcl $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt flow/eco/function.tcl \
-	  flow/scripts/eco_timing.tcl flow/scripts/scan_common.tcl $(FLOW_SETTINGS),$(ECO_ROUNDS) $(ECO_MARGINS))
-
-$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco_layout.hash
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(ECO_NETLIST) $(ECO_RESULTS)/1_2_yosys.v
-	cp flow/sdc/layout.sdc $(ECO_RESULTS)/1_2_yosys.sdc
-	$(ECO_FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco/function.tcl RUN_LOG_NAME_STEM=7_1_function \
-	  ECO_INPUT=$(CURDIR)/$(RESULTS)/6_final.odb ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/7_1_function.odb \
-	  ECO_PATCH=$(CURDIR)/$(ECO)/patch.tcl ECO_CHAINS_IN=$(CURDIR)/$(RESULTS)/scan_chains.txt \
-	  ECO_CHAINS_OUT=$(CURDIR)/$(ECO_RESULTS)/scan_chains.txt ECO_WORK=$(CURDIR)/$(ECO_FLOW)/objects/function > /dev/null
-	test -f $(ECO_RESULTS)/7_1_function.odb
-	cp $(ECO_RESULTS)/7_1_function.odb $(ECO_RESULTS)/7_2_eco_input.odb
-	for round in $(ECO_ROUNDS); do \
-	  set -- $$(echo $$round | tr / ' '); \
-	  $(ECO_FLOW_RUN) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=7_2_eco_$$1_$$2 \
-	    ECO_INPUT=$(CURDIR)/$(ECO_RESULTS)/7_2_eco_input.odb ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/7_2_eco_output.odb \
-	    ECO_WORK=$(CURDIR)/$(ECO_FLOW)/objects/eco ECO_MODE=$$1 ECO_CORNER=$$2 ECO_REPAIR=$$3 $(ECO_MARGINS) \
-	    > /dev/null; \
-	  mv $(ECO_RESULTS)/7_2_eco_output.odb $(ECO_RESULTS)/7_2_eco_input.odb || exit 1; \
-	done
-	mv $(ECO_RESULTS)/7_2_eco_input.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_FLOW_RUN) do-6_final.sdc do-6_report do-gds
-
-eco-synth: $(ECO_NETLIST)
-eco-patch: $(ECO)/patch.tcl
-eco-layout: $(ECO_RESULTS)/6_final.def
-
-# RELEASE 1.2: THE 135 MHZ GRADE
-# The function of release 1.1 (the patched copy) as a new layout from synthesis at 7.407 ns, with
-# constraints, settings and build folders of its own. No input of a 1.0 or 1.1 stage is shared
-# with a changed file.
+# THE 135 MHZ GRADE (RELEASE 1.4)
+# The sources of release 1.0 with the patches of releases 1.1, 1.3 and 1.4, applied in turn to a
+# copy, as a new layout from synthesis at 7.407 ns with constraints, settings and build folders of
+# its own. No input of a 1.0 stage is shared with a changed file.
 GRADE := $(BUILD)/grade
 GRADE_SDC := $(wildcard flow/grade/sdc/*.sdc)
 GRADE_SETTINGS := flow/grade/config.mk $(wildcard flow/grade/scripts/*.tcl) $(GRADE_SDC) \
   $(filter-out flow/config.mk,$(FLOW_SETTINGS)) tools/grade.mk
 
-# The design file of the patched copy at the grade's period, which the bench takes as +period_ns
-GRADE_DESIGN := $(GRADE)/src/design.json
-$(GRADE_DESIGN): $(ECO_SRC)/design.json scripts/grade_design.py
-	mkdir -p $(dir $@)
-	python3 scripts/grade_design.py $(ECO_SRC)/design.json $@
+# The copy's design file names the copied files, at the grade's period (the bench takes it as
+# +period_ns) and with the directed runs of releases 1.3 and 1.4, so that the grade's sign-off
+# reads them and the locked rtl/ stays as released.
+GRADE_SRC := $(GRADE)/src
+GRADE_DESIGN := $(GRADE_SRC)/design.json
+GRADE_PATCHES := eco/rtl.patch eco/verification.patch eco/metal/rtl.patch eco/metal/verification.patch \
+  eco/restart/rtl.patch eco/restart/verification.patch
+GRADE_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL))
+
+$(STAMPS)/grade_src.hash: FORCE
+	$(call content_stamp,design.json $(RTL) $(wildcard model/*.sv tb/*.sv) $(GRADE_PATCHES) scripts/eco_design.py \
+	  scripts/grade_design.py scripts/directed_runs.py,)
+
+$(GRADE_DESIGN): $(STAMPS)/grade_src.hash
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl model tb design.json $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $@ $(GRADE_SRC)
+	python3 scripts/grade_design.py $@ $@
+	python3 scripts/directed_runs.py $@
+
+grade-src: $(GRADE_DESIGN)
 
 # The mode constraints under the names that the frozen synthesis and round scripts read
 GRADE_SDC_ROOT := $(GRADE)/sdc_root
@@ -276,14 +206,14 @@ $(GRADE_SDC_ROOT)/flow/sdc:
 GRADE_SYNTH := $(GRADE)/synth
 GRADE_NETLIST := $(GRADE_SYNTH)/kiowa_dbf.v
 
-$(STAMPS)/grade_synth.hash: $(ECO_SRC)/design.json FORCE
-	$(call content_stamp,$(ECO_RTL) $(GRADE_SDC) tools/synth.tcl tools/tools.mk tools/grade.mk,LANES=$(LANES) $(SYNTH_VERSION))
+$(STAMPS)/grade_synth.hash: $(GRADE_DESIGN) FORCE
+	$(call content_stamp,$(GRADE_RTL) $(GRADE_SDC) tools/synth.tcl tools/tools.mk tools/grade.mk,LANES=$(LANES) $(SYNTH_VERSION))
 
 $(GRADE_NETLIST): $(STAMPS)/grade_synth.hash | $(GRADE_SDC_ROOT)/flow/sdc
 	rm -rf $(GRADE_SYNTH)/stages
 	mkdir -p $(GRADE_SYNTH)
 	$(GRADE_SYNTHESIZE) $(GRADE_SDC_ROOT) $(CURDIR)/$@ $(CURDIR)/$(GRADE_SYNTH)/stages $(CURDIR)/$(GRADE_SYNTH)/reports \
-	  $(LANES) $(addprefix $(CURDIR)/,$(ECO_RTL)) > $(GRADE_SYNTH)/synth.log 2>&1 || { tail -30 $(GRADE_SYNTH)/synth.log; exit 1; }
+	  $(LANES) $(addprefix $(CURDIR)/,$(GRADE_RTL)) > $(GRADE_SYNTH)/synth.log 2>&1 || { tail -30 $(GRADE_SYNTH)/synth.log; exit 1; }
 	! grep -E "SDC-[0-9]+" $(GRADE_SYNTH)/synth.log
 	grep -E "cells|area" $(GRADE_SYNTH)/reports/area.rpt | head -5
 
@@ -367,7 +297,8 @@ grade-route: $(GRADE_RESULTS)/5_route.odb
 grade-layout: $(GRADE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.v
 
 
-# The picture of the grade's layout, with the spare cells in red; runs/layout_1_2.png is a copy
+# The picture of the grade's layout, with the spare cells in red; runs/layout.png is a copy
+PICTURE := $(BUILD)/picture
 grade-picture: $(GRADE_RESULTS)/6_final.def
 	mkdir -p $(PICTURE)
 	python3 scripts/eco_cells.py $(GRADE_RESULTS)/6_final.def spare_ > $(PICTURE)/spare_cells.txt
@@ -381,7 +312,7 @@ grade-check-placed: $(GRADE_RESULTS)/3_place.odb
 	$(CHECK_PLACED) $< flow/grade/sdc/layout.sdc $(GRADE)/checks/placed
 
 grade-equiv: $(GRADE_RESULTS)/3_place.v
-	EQUIV_SPARE_FLOPS=1 $(EQUIVALENCE) $< $(GRADE)/equiv $(LANES) $(GRADE_SYNTH)/stages $(ECO_RTL)
+	EQUIV_SPARE_FLOPS=1 $(EQUIVALENCE) $< $(GRADE)/equiv $(LANES) $(GRADE_SYNTH)/stages $(GRADE_RTL)
 
 # The step's own test: a spare flop's output moved onto a NAND input must fail it before any proof
 grade-equiv-bad: $(GRADE_RESULTS)/3_place.v
@@ -390,7 +321,7 @@ grade-equiv-bad: $(GRADE_RESULTS)/3_place.v
 	cp $(GRADE_RESULTS)/1_2_yosys.v $(GRADE)/equiv_bad/netlist/
 	python3 tests/cases/spare_flop_rewired.py $< $(GRADE)/equiv_bad/netlist/3_place.v
 	EQUIV_SPARE_FLOPS=1 $(EQUIVALENCE) $(GRADE)/equiv_bad/netlist/3_place.v $(GRADE)/equiv_bad/work $(LANES) \
-	  $(GRADE_SYNTH)/stages $(ECO_RTL) > $(GRADE)/equiv_bad/equiv.log 2>&1; \
+	  $(GRADE_SYNTH)/stages $(GRADE_RTL) > $(GRADE)/equiv_bad/equiv.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "MISSED the equivalence step passed a spare flop that drives logic"; exit 1; fi
 	grep "spare flop .* drives" $(GRADE)/equiv_bad/equiv.log
 
@@ -416,152 +347,36 @@ grade-sram-paths: $(GRADE_RESULTS)/3_place.odb $(GRADE_RESULTS)/6_final.odb
 	test $$(wc -l < $(GRADE_CHECKS)/sram_paths.txt) -eq 4
 	cat $(GRADE_CHECKS)/sram_paths.txt
 
-# The project's checks on the grade's final layout, with the patched RTL and the grade's settings
+# The project's checks on the grade's final layout, with the patched RTL and the grade's settings, and
+# the floorplan and scan targets again on the final DEF
 GRADE_CHECKS := $(GRADE)/checks
-GRADE_OWN_CHECKS = check-reset-patched check-scan check-skew check-hold check-ir check-pins check-floorplan-final
+GRADE_OWN_CHECKS = check-reset-grade check-scan check-skew check-hold check-ir check-pins check-floorplan-final
+
+check-reset-grade: $(GRADE_DESIGN)
+	$(RESET_CHECK) $(GRADE_RTL)
 
 grade-own-checks: $(GRADE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(GRADE_RESULTS) CHECKS=$(GRADE_CHECKS) \
 	  OWN_CHECKS="$(GRADE_OWN_CHECKS)" CHECK_SHIFT_SDC=flow/grade/sdc/shift.sdc CHECK_CONFIG=flow/grade/config.mk
 
 # The whole sign-off of the grade alone
-grade-signoff: $(GRADE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.v $(GRADE_DESIGN) $(ECO_RESULTS)/6_final.def
+grade-signoff: $(GRADE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.v $(GRADE_DESIGN) $(RESULTS)/6_final.def
 	status=0; signoff run signoff/kiowa_dbf_135.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/grade || status=$$?; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
 
-# RELEASE 1.3: A METAL-ONLY ECO ON RELEASE 1.2
-# The patches of eco/metal/ are applied after those of eco/ to a copy of the 1.0 sources. The copy
-# is synthesized with the grade's frozen script for equivalence, and the change is made on the
-# grade's routed database with its spare cells, changing metal and via layers only.
-METAL := $(BUILD)/metal
-METAL_SRC := $(METAL)/src
-METAL_PATCHES := $(ECO_PATCHES) eco/metal/rtl.patch eco/metal/verification.patch
-METAL_DESIGN := $(METAL_SRC)/design.json
-METAL_RTL := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL))
-
-$(STAMPS)/metal_src.hash: FORCE
-	$(call content_stamp,$(ECO_SOURCES) $(METAL_PATCHES) scripts/eco_design.py scripts/grade_design.py scripts/metal_design.py,)
-
-# The design file is the grade's (core_clk at 7.407 ns, the grade's flow) for the new copy
-$(METAL_DESIGN): $(STAMPS)/metal_src.hash
-	rm -rf $(METAL_SRC)
-	mkdir -p $(METAL_SRC)
-	cp -r rtl model tb design.json $(METAL_SRC)/
-	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(METAL_SRC)/design.json build/eco/src
-	python3 scripts/grade_design.py $(METAL_SRC)/design.json $(METAL_SRC)/grade.json
-	python3 scripts/metal_design.py $(METAL_SRC)/grade.json $@ $(METAL_SRC)
-	rm $(METAL_SRC)/grade.json
-
-metal-src: $(METAL_DESIGN)
-
-METAL_SYNTH := $(METAL)/synth
-METAL_NETLIST := $(METAL_SYNTH)/kiowa_dbf.v
-
-$(STAMPS)/metal_synth.hash: $(METAL_DESIGN) FORCE
-	$(call content_stamp,$(METAL_RTL) $(GRADE_SDC) tools/synth.tcl tools/tools.mk tools/grade.mk,LANES=$(LANES) $(SYNTH_VERSION))
-
-$(METAL_NETLIST): $(STAMPS)/metal_synth.hash | $(GRADE_SDC_ROOT)/flow/sdc
-	rm -rf $(METAL_SYNTH)/stages
-	mkdir -p $(METAL_SYNTH)
-	$(GRADE_SYNTHESIZE) $(GRADE_SDC_ROOT) $(CURDIR)/$@ $(CURDIR)/$(METAL_SYNTH)/stages $(CURDIR)/$(METAL_SYNTH)/reports \
-	  $(LANES) $(addprefix $(CURDIR)/,$(METAL_RTL)) > $(METAL_SYNTH)/synth.log 2>&1 || { tail -30 $(METAL_SYNTH)/synth.log; exit 1; }
-	! grep -E "SDC-[0-9]+" $(METAL_SYNTH)/synth.log
-	grep -E "cells|area" $(METAL_SYNTH)/reports/area.rpt | head -5
-
-metal-synth: $(METAL_NETLIST)
-
-# METAL ECO LAYOUT
-# The rewiring stage works on the grade's final database and writes the fill stage's database of its
-# own variant, from which the stock flow writes the final database, reports and GDS. The DEF and
-# netlist are then written again with the physical cells, as for release 1.2.
-METAL_FLOW_WORK := $(METAL)/flow
-METAL_RESULTS := $(METAL_FLOW_WORK)/results/ihp-sg13g2/kiowa_dbf/eco2
-METAL_CORES ?= 8
-METAL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/grade/config.mk \
-  WORK_HOME=$(METAL_FLOW_WORK) FLOW_VARIANT=eco2 SYNTH_NETLIST_FILES=$(CURDIR)/$(METAL_NETLIST) \
-  SDC_FILE=$(CURDIR)/flow/grade/sdc/layout.sdc GRADE_SDC_ROOT=$(CURDIR)/$(GRADE_SDC_ROOT) NUM_CORES=$(METAL_CORES) \
-  $(call FLOW_KEEP_NETLIST,$(METAL_RESULTS))
-
-$(STAMPS)/metal_layout.hash: $(GRADE_RESULTS)/6_final.odb $(METAL_NETLIST) FORCE
-	$(call content_stamp,$(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/5_route.sdc $(GRADE_RESULTS)/spare_cells.txt \
-	  $(GRADE_RESULTS)/scan_chains.txt $(METAL_NETLIST) flow/metal/rewire.tcl $(GRADE_SETTINGS),$(LAYOUT_VERSION) $(METAL_CORES))
-
-$(METAL_RESULTS)/6_final.odb: $(STAMPS)/metal_layout.hash | $(GRADE_SDC_ROOT)/flow/sdc
-	rm -rf $(METAL_RESULTS)
-	mkdir -p $(METAL_RESULTS)
-	cp $(METAL_NETLIST) $(METAL_RESULTS)/1_2_yosys.v
-	cp flow/grade/sdc/layout.sdc $(METAL_RESULTS)/1_2_yosys.sdc
-	cp $(GRADE_RESULTS)/scan_chains.txt $(METAL_RESULTS)/scan_chains.txt
-	$(METAL_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/metal/rewire.tcl RUN_LOG_NAME_STEM=7_1_rewire \
-	  ECO_INPUT=$(CURDIR)/$(GRADE_RESULTS)/6_final.odb ECO_OUTPUT=$(CURDIR)/$(METAL_RESULTS)/6_1_fill.odb \
-	  ECO_SPARES_IN=$(CURDIR)/$(GRADE_RESULTS)/spare_cells.txt ECO_SPARES_OUT=$(CURDIR)/$(METAL_RESULTS)/spare_cells.txt \
-	  ECO_WORK=$(CURDIR)/$(METAL_FLOW_WORK)/objects/rewire > /dev/null
-	test -f $(METAL_RESULTS)/6_1_fill.odb
-	cp $(GRADE_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
-	cp $(GRADE_RESULTS)/5_route.sdc $(METAL_RESULTS)/6_1_fill.sdc
-	$(METAL_FLOW) do-6_final.sdc do-6_report do-gds
-	$(EXPORT_LAYOUT) $@ $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.v > $(METAL_RESULTS)/6_final.export.log 2>&1 \
-	  || { tail -20 $(METAL_RESULTS)/6_final.export.log; exit 1; }
-
-metal-layout: $(METAL_RESULTS)/6_final.odb
-
-# METAL ECO CHECKS
-# The project's checks on the ECO's layout, with the new copy's RTL and the grade's settings
-METAL_CHECKS := $(METAL)/checks
-METAL_OWN_CHECKS = check-reset-metal check-scan check-skew check-hold check-ir check-pins check-floorplan-final
-
-check-reset-metal: $(METAL_DESIGN)
-	$(RESET_CHECK) $(METAL_RTL)
-
-metal-own-checks: $(METAL_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(METAL_RESULTS) CHECKS=$(METAL_CHECKS) \
-	  OWN_CHECKS="$(METAL_OWN_CHECKS)" CHECK_SHIFT_SDC=flow/grade/sdc/shift.sdc CHECK_CONFIG=flow/grade/config.mk
-
-# The whole sign-off of the ECO alone
-metal-signoff: $(METAL_RESULTS)/6_final.odb $(METAL_DESIGN) $(METAL_NETLIST) $(GRADE_RESULTS)/6_final.odb
-	status=0; signoff run signoff/kiowa_dbf_135-eco2.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco2 || status=$$?; \
-	$(MAKE) --no-print-directory metal-own-checks || status=1; \
-	exit $$status
-
-# The picture of the metal ECO's layout, with every spare cell in red, the used one among them; runs/layout.png is a copy
-metal-picture: $(METAL_RESULTS)/6_final.odb
-	mkdir -p $(PICTURE)
-	python3 scripts/eco_cells.py $(METAL_RESULTS)/6_final.def spare_ > $(PICTURE)/metal_spare_cells.txt
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(METAL_RESULTS)/6_final.gds \
-	  -rd png=$(abspath $(PICTURE))/layout_metal.png -rd marks=$(PICTURE)/metal_spare_cells.txt
-
-# SIGNING OFF EVERY RELEASE
-# It stands after the ECO's variables, which its prerequisites name.
+# SIGNING OFF EVERY LEVEL
 # SIGNOFF_ARGS takes --release or --record for a release run
 SIGNOFF_ARGS ?=
-# Release 1.0, the ECO of release 1.1, the 135 MHz grade and its metal ECO, each with its own checks
-signoff: $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(GRADE_RESULTS)/6_final.def \
-  $(GRADE_RESULTS)/6_final.v $(GRADE_DESIGN) $(METAL_RESULTS)/6_final.odb $(METAL_DESIGN) $(METAL_NETLIST)
+# Release 1.0 and the 135 MHz grade, each with its own checks
+signoff: $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(GRADE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.v $(GRADE_DESIGN)
 	status=0; signoff run signoff/kiowa_dbf.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/kiowa_dbf-eco1.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco1 || status=$$?; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	signoff run signoff/kiowa_dbf_135.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/grade || status=$$?; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
-	signoff run signoff/kiowa_dbf_135-eco2.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/eco2 || status=$$?; \
-	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 
-# The extra DRC rules (see drc-extra) on the GDS of the release 1.1 ECO. Two parts of the extra rules had not ended after three
-# hours on release 1.0's GDS, so this copy doubles every time-out (patience 6 for 3).
-ECO_DRC_EXTRA := $(BUILD)/signoff/eco_drc_extra
-DRC_EXTRA_CORES ?= 6
-eco-drc-extra: $(ECO_RESULTS)/6_final.def
-	mkdir -p $(ECO_DRC_EXTRA)
-	grep -q '^extra_rules = false$$' signoff/kiowa_dbf-eco1.toml
-	grep -q '^patience = 3$$' signoff/kiowa_dbf-eco1.toml
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 6/' \
-	  signoff/kiowa_dbf-eco1.toml > $(BUILD)/signoff/kiowa_dbf-eco1_drc_extra.toml
-	signoff run $(BUILD)/signoff/kiowa_dbf-eco1_drc_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(ECO_DRC_EXTRA)/run
-
-# The same extra DRC rules on the GDS of the 135 MHz grade, with the ECO's doubled time-outs
+# The same extra DRC rules on the GDS of the 135 MHz grade, with the doubled time-outs
 GRADE_DRC_EXTRA := $(BUILD)/signoff/grade_drc_extra
 grade-drc-extra: $(GRADE_RESULTS)/6_final.def $(GRADE_DESIGN)
 	mkdir -p $(GRADE_DRC_EXTRA)
@@ -570,30 +385,6 @@ grade-drc-extra: $(GRADE_RESULTS)/6_final.def $(GRADE_DESIGN)
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 6/' \
 	  signoff/kiowa_dbf_135.toml > $(BUILD)/signoff/kiowa_dbf_135_drc_extra.toml
 	signoff run $(BUILD)/signoff/kiowa_dbf_135_drc_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(GRADE_DRC_EXTRA)/run
-
-# The same extra DRC rules on the GDS of release 1.3's metal ECO, with the doubled time-outs
-METAL_DRC_EXTRA := $(BUILD)/signoff/metal_drc_extra
-metal-drc-extra: $(METAL_RESULTS)/6_final.odb $(METAL_DESIGN)
-	mkdir -p $(METAL_DRC_EXTRA)
-	grep -q '^extra_rules = false$$' signoff/kiowa_dbf_135-eco2.toml
-	grep -q '^patience = 3$$' signoff/kiowa_dbf_135-eco2.toml
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 6/' \
-	  signoff/kiowa_dbf_135-eco2.toml > $(BUILD)/signoff/kiowa_dbf_135-eco2_drc_extra.toml
-	signoff run $(BUILD)/signoff/kiowa_dbf_135-eco2_drc_extra.toml -j $(DRC_EXTRA_CORES) --only drc --out $(METAL_DRC_EXTRA)/run
-
-# The paths into the register file's gate of releases 1.2 and 1.3, setup slow and hold fast, with the
-# script's test on bad inputs (runs/release_1_3.rst, Before and after)
-metal-gate-paths: $(METAL_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.odb
-	LAYOUT_RUN="$(LAYOUT_RUN)" sh scripts/gate_paths.sh $(METAL)/gate_paths flow/grade/sdc/func.sdc \
-	  1.2:$(GRADE_RESULTS) 1.3:$(METAL_RESULTS)
-
-# The picture of the ECO's layout, with the cells that the ECO added in red; runs/layout_1_1.png is a copy
-PICTURE := $(BUILD)/picture
-eco-picture: $(ECO_RESULTS)/6_final.def
-	mkdir -p $(PICTURE)
-	python3 scripts/eco_cells.py $(ECO_RESULTS)/6_final.def eco1_ 'u_decision.error_' > $(PICTURE)/eco_cells.txt
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(ECO_RESULTS)/6_final.gds \
-	  -rd png=$(abspath $(PICTURE))/layout_eco.png -rd marks=$(PICTURE)/eco_cells.txt
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views by corner, netlist, parasitics and the mode constraints for chip integration
@@ -607,14 +398,6 @@ handoff-1.0: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(SDC) flow/sdc/hando
 	LAYOUT_RUN="$(LAYOUT_RUN)" sh scripts/test_handoff_checks.sh $(HANDOFF) $(HANDOFF)/tests $(RESULTS) $(HANDOFF_SIGNOFF) \
 	  $(HANDOFF_SHIFT_IR)
 
-# Release 1.1: the same views and checks of the ECO's layout, from its sign-off run and its own checks
-ECO_HANDOFF := $(ECO)/handoff
-eco-handoff: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(SDC) flow/sdc/handoff.sdc $(wildcard flow/scripts/handoff_*.tcl) \
-  flow/scripts/outline.tcl scripts/handoff.sh $(wildcard scripts/handoff_*.py)
-	LAYOUT_RUN="$(LAYOUT_RUN)" HANDOFF_SHIFT_IR=$(ECO_CHECKS)/ir sh scripts/handoff.sh $(ECO_RESULTS) $(ECO_HANDOFF) $(BUILD)/signoff/eco1
-	LAYOUT_RUN="$(LAYOUT_RUN)" sh scripts/test_handoff_checks.sh $(ECO_HANDOFF) $(ECO_HANDOFF)/tests $(ECO_RESULTS) $(BUILD)/signoff/eco1 \
-	  $(ECO_CHECKS)/ir
-
 # Release 1.2: the grade's views from its own constraints, sign-off run and checks, with its spare cells
 GRADE_HANDOFF := $(GRADE)/handoff
 GRADE_HANDOFF_SETTINGS = HANDOFF_SDC_DIR=flow/grade/sdc HANDOFF_CORE_CLK_PERIOD=7.407 HANDOFF_SPARE_CELLS=1
@@ -625,26 +408,14 @@ grade-handoff: $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.def $(GRADE
 	LAYOUT_RUN="$(LAYOUT_RUN)" $(GRADE_HANDOFF_SETTINGS) sh scripts/test_handoff_checks.sh $(GRADE_HANDOFF) $(GRADE_HANDOFF)/tests \
 	  $(GRADE_RESULTS) $(BUILD)/signoff/grade $(GRADE_CHECKS)/ir
 
-# Release 1.3: the metal ECO's views, with the masks that differ from release 1.2's GDS
-METAL_HANDOFF := $(METAL)/handoff
-METAL_HANDOFF_SETTINGS = $(GRADE_HANDOFF_SETTINGS) HANDOFF_MASKS_AGAINST=$(GRADE_RESULTS)/6_final.gds
-metal-handoff: $(METAL_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.gds $(GRADE_SDC) $(wildcard flow/scripts/handoff_*.tcl) \
-  flow/scripts/outline.tcl scripts/handoff.sh scripts/gds_layers.py tests/cases/mask_layouts.py $(wildcard scripts/handoff_*.py)
-	LAYOUT_RUN="$(LAYOUT_RUN)" HANDOFF_SHIFT_IR=$(METAL_CHECKS)/ir $(METAL_HANDOFF_SETTINGS) \
-	  sh scripts/handoff.sh $(METAL_RESULTS) $(METAL_HANDOFF) $(BUILD)/signoff/eco2
-	LAYOUT_RUN="$(LAYOUT_RUN)" $(METAL_HANDOFF_SETTINGS) sh scripts/test_handoff_checks.sh $(METAL_HANDOFF) \
-	  $(METAL_HANDOFF)/tests $(METAL_RESULTS) $(BUILD)/signoff/eco2 $(METAL_CHECKS)/ir
-
 handoff:
 	$(MAKE) --no-print-directory handoff-1.0
-	$(MAKE) --no-print-directory eco-handoff
 	$(MAKE) --no-print-directory grade-handoff
-	$(MAKE) --no-print-directory metal-handoff
 
 # PROJECT CHECKS
 # What sign-off does not measure, on the final layout, and each check's own test on its bad input.
 CHECKS := $(BUILD)/checks
-# The layout that the checks read; the ECO's checks name their own
+# The layout that the checks read; the grade's checks name their own
 CHECK_RESULTS = $(RESULTS)
 LAYOUT_LEFS = --lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
   --lef $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
@@ -678,6 +449,9 @@ check-ir: $(CHECK_RESULTS)/6_final.def $(CHECK_RESULTS)/6_final.v
 check-pins: $(CHECK_RESULTS)/6_final.def
 	python3 scripts/pin_order.py --def $< --outline flow/scripts/outline.tcl --output $(CHECKS)/pin_order.txt
 
+check-floorplan-final: $(CHECK_RESULTS)/6_final.def
+	python3 scripts/check_floorplan.py --def $< --config $(CHECK_CONFIG) --chains $(CHECK_RESULTS)/scan_chains.txt $(LAYOUT_LEFS)
+
 OWN_CHECKS = check-reset check-scan check-skew check-hold check-ir check-pins
 own-checks:
 	@failed=0; \
@@ -687,51 +461,32 @@ own-checks:
 	done; \
 	test $$failed -eq 0
 
-# The same checks on the ECO's layout, with its chains and the patched RTL, and the floorplan and scan
-# targets on its final DEF, since the ECO has no placement stage of its own
-ECO_CHECKS := $(ECO)/checks
-ECO_OWN_CHECKS = check-reset-patched check-scan check-skew check-hold check-ir check-pins check-floorplan-final
-
-check-reset-patched: $(ECO_SRC)/design.json
-	$(RESET_CHECK) $(ECO_RTL)
-
-check-floorplan-final: $(CHECK_RESULTS)/6_final.def
-	python3 scripts/check_floorplan.py --def $< --config $(CHECK_CONFIG) --chains $(CHECK_RESULTS)/scan_chains.txt $(LAYOUT_LEFS)
-
-eco-own-checks: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS) OWN_CHECKS="$(ECO_OWN_CHECKS)"
-
 # CONTINUOUS INTEGRATION
 # Lanes run side by side, each a list of steps in turn. Every step runs, and the summary line counts
-# those that failed. The bench, coverage and mutants of release 1.0, and the same of the ECO's
+# those that failed. The bench, coverage and mutants of release 1.0, and the same of the grade's
 # patched copy, run as three sign-off runs side by side, each in its own folder. Each of those
-# checks builds the bench in Verilator, and each build is one C++ compile of 8 to 16 minutes on one
-# core: the bench's main process, its tasks inlined, is one function of 45 MB (48 MB in the patched
-# copy, which takes a quarter longer). In one sign-off run the mutants' build waited for the cores
-# that the other two builds held. Then come the checks and flow of release 1.0 up to placement, and
-# the same of the 135 MHz grade, which shares release 1.1's RTL and so its bench lanes.
+# checks builds the bench in Verilator, and each build is one C++ compile of several minutes on one
+# core: the bench's main process, its tasks inlined, is one function of 45 MB (more in the patched
+# copy). In one sign-off run the mutants' build waited for the cores that the other two builds
+# held. Then come the checks and flow of release 1.0 up to placement, and the same of the grade.
 CI_LANE_1 = bench-mutants
-CI_LANE_2 = eco-bench-mutants
+CI_LANE_2 = grade-bench-mutants
 CI_LANE_3 = bench-coverage
-CI_LANE_4 = eco-bench-coverage
+CI_LANE_4 = grade-bench-coverage
 CI_LANE_5 = bench-runs
-CI_LANE_6 = eco-bench-runs
+CI_LANE_6 = grade-bench-runs
 CI_LANE_7 = check-reset test-checks place check-placed equiv early check-floorplan
 CI_LANE_8 = grade-place grade-check-placed grade-equiv grade-equiv-bad grade-early grade-check-floorplan
-CI_LANE_9 = metal-bench-mutants
-CI_LANE_10 = metal-bench-coverage
-CI_LANE_11 = metal-bench-runs
-CI_LANES = 1 2 3 4 5 6 7 8 9 10 11
-# The patched copies, which seven lanes read, are made before they start, and they don't remake them.
-CI_LANE_0 = eco-src metal-src
-CI_KEEP = -o $(ECO_SRC)/design.json -o $(METAL_DESIGN)
+CI_LANES = 1 2 3 4 5 6 7 8
+# The patched copy, which four lanes read, is made before they start, and they don't remake it.
+CI_LANE_0 = grade-src
+CI_KEEP = -o $(GRADE_DESIGN)
 CI_STEPS = $(foreach lane,0 $(CI_LANES),$(CI_LANE_$(lane)))
 
-# Cores of the sign-off runs (-j): bench and eco-bench are one run each at SIGNOFF_CORES. A run's
+# Cores of the sign-off runs (-j): bench and grade-bench are one run each at SIGNOFF_CORES. A run's
 # Verilator build holds min(4, -j) of its cores while the compile uses about one, and a wide job
 # starts once one core is free, so in one run at -j 6 two builds held 8 and the mutants' steps
-# waited. In CI the mutants' draws at the end run -j at a time. From a clean clone CI took 19 min
-# 11 s (load 7 to 19), ended by release 1.1's coverage (19 min 9 s), most of it one compile.
+# waited. In CI the mutants' draws at the end run -j at a time.
 SIGNOFF_CORES ?= 6
 CI_CORES_runs ?= 2
 CI_CORES_coverage ?= 2
@@ -741,24 +496,21 @@ CI_CORES_mutants ?= 6
 bench:
 	signoff run signoff/kiowa_dbf.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
-eco-bench: $(ECO_SRC)/design.json
-	signoff run signoff/kiowa_dbf-eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco_bench
+grade-bench: $(GRADE_DESIGN)
+	signoff run signoff/kiowa_dbf_135.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/grade_bench
 
-# The same checks as bench and eco-bench, as three runs: lock, design and bench; coverage; mutants
+# The same checks as bench and grade-bench, as three runs: lock, design and bench; coverage; mutants
 CI_ONLY_runs = lock,design,bench
 CI_ONLY_coverage = coverage
 CI_ONLY_mutants = mutants
-CI_BENCH_PARTS = $(foreach part,runs coverage mutants,bench-$(part) eco-bench-$(part) metal-bench-$(part))
+CI_BENCH_PARTS = $(foreach part,runs coverage mutants,bench-$(part) grade-bench-$(part))
 .PHONY: $(CI_BENCH_PARTS)
 
 $(filter bench-%,$(CI_BENCH_PARTS)): bench-%:
 	signoff run signoff/kiowa_dbf.toml -j $(CI_CORES_$*) --only $(CI_ONLY_$*) --out $(BUILD)/signoff/bench-$*
 
-$(filter eco-bench-%,$(CI_BENCH_PARTS)): eco-bench-%: $(ECO_SRC)/design.json
-	signoff run signoff/kiowa_dbf-eco1.toml -j $(CI_CORES_$*) --only $(CI_ONLY_$*) --out $(BUILD)/signoff/eco-bench-$*
-
-$(filter metal-bench-%,$(CI_BENCH_PARTS)): metal-bench-%: $(METAL_DESIGN)
-	signoff run signoff/kiowa_dbf_135-eco2.toml -j $(CI_CORES_$*) --only $(CI_ONLY_$*) --out $(BUILD)/signoff/metal-bench-$*
+$(filter grade-bench-%,$(CI_BENCH_PARTS)): grade-bench-%: $(GRADE_DESIGN)
+	signoff run signoff/kiowa_dbf_135.toml -j $(CI_CORES_$*) --only $(CI_ONLY_$*) --out $(BUILD)/signoff/grade-bench-$*
 
 # Each step's wall time and the load average at its end follow its verdict
 ci-lane-%:

@@ -1,6 +1,7 @@
 include = "signoff/kiowa_dbf_135.limits.toml"
 name = "kiowa_dbf_135"
-# The patched copy of release 1.1 at the grade's period, which the bench takes as +period_ns
+# The copy with the patches of releases 1.1, 1.3 and 1.4 at the grade's period, which the bench
+# takes as +period_ns
 design = "build/grade/src/design.json"
 
 # The checks of the decks take over an hour on this 3.10 x 2.06 mm die.
@@ -116,8 +117,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # FROZEN
-# The grade drops into the place of release 1.1, so its ports, pin shapes, pin order and outline
-# are those of the ECO's routed layout, which make rebuilds from the 1.0 sources and the patches.
+# The grade drops into the place of the 120 MHz block, so its ports, pin shapes, pin order and
+# outline are those of release 1.0's routed layout, which make rebuilds from the locked sources.
 [frozen]
-start = "build/eco/flow/results/ihp-sg13g2/kiowa_dbf/eco1/6_final.def"
+start = "build/flow/results/ihp-sg13g2/kiowa_dbf/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]

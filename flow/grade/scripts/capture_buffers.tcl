@@ -1,8 +1,10 @@
 # CAPTURE PATH BUFFERS
 # Timing-driven placement buffers the long DOUT wires it sees before the capture
 # rows are moved, and those buffers and inverters stay where the wires were, up
-# to 800 um from the macro. Each one that sits alone on a DOUT net, or behind
-# another such, is moved beside its pin with the capture row.
+# to 800 um from the macro. Each gate that sits alone on a DOUT net, or behind
+# another such, is moved beside its pin with the capture row, up to the capture
+# flop. This includes the enable gate: a buffer that placement puts between it
+# and the flop's input gate leaves it beyond the capture row's two levels.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set offset [expr {round(22.0 * $dbu)}]
@@ -25,7 +27,7 @@ foreach macro [$block getInsts] {
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-    # Follow single-load buffers and inverters from the pin
+    # Follow single-load gates from the pin
     for {set depth 0} {$depth < 8} {incr depth} {
       set loads {}
       foreach term [$net getITerms] {
@@ -37,7 +39,7 @@ foreach macro [$block getInsts] {
         break
       }
       set cell [[lindex $loads 0] getInst]
-      if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+      if {[[$cell getMaster] isSequential] || [string match "RM_IHPSG13_*" [[$cell getMaster] getName]]} {
         break
       }
       set width [[$cell getMaster] getWidth]
@@ -53,7 +55,12 @@ foreach macro [$block getInsts] {
       }
       $cell setPlacementStatus PLACED
       incr moved
-      set net [[$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+      set net "NULL"
+      foreach term [$cell getITerms] {
+        if {[$term isOutputSignal]} {
+          set net [$term getNet]
+        }
+      }
       if {$net eq "NULL"} {
         break
       }
