@@ -286,3 +286,50 @@ No layout, equivalence or sign-off run was made, and the sign-off trial's verdic
      - none
 
 Cases that held: a core reset that falls at the access edge itself, one to twelve edges after it, during the acknowledge's return, at the reg_clk edge that takes ``reg_rdata`` and after the request has fallen (``acknowledge`` stays high until the core sees the request low, which is at least two core_clk edges after reg_clk has taken ``reg_rdata``, and the probe's 26 reads returned the written value); a reset one edge before the access edge and a reset that ends inside the window (``access`` is gated by ``rst_n`` and by ``acknowledge``, so the access waits and returns the reset value, as doc/interface.rst states); a register reset alone or with a core reset in the window (``request`` falls, so ``reg_rdata`` is not loaded, and the gate opens only after ``acknowledge`` has fallen); glitches on the enable while core_clk is high, since the gate's latch is closed then and GCLK is low while it is open; the netlist's function, ``acknowledge ? 0 : (request_seen && !acknowledge) || !rst_n``, which equals the RTL's ``access || (!rst_n && !acknowledge)``, with A1 on a low tie; no cell left without a load (``rebuffer39799`` drives A0, and both tie nets keep loads); shift, where SCE = ``scan_en`` opens the gate whatever GATE is, so the flush is unchanged; capture, where the reset comes from its pin and the path from ``core_rst_n`` through the mux into GATE meets setup by +5.131 ns and hold by +0.200 ns at the fast corner (the trial's shift setup report gives +1.815 ns at the slow corner); the enable paths in functional mode, setup +2.036 ns (from the core reset synchronizer, slow) and hold +0.631 ns (from ``acknowledge``, fast); the crossing of ``held_read_data`` into ``reg_rdata``, +6.235 ns against the 7.4 ns bound at the slow corner, whose ``qualified`` entry and the hold false path of flow/grade/sdc/func_ports.sdc now hold also in a core reset, so no constraint or exception needs to change; the four-state reset check, which passes on the new copy as on releases 1.1 and 1.2; the spare cell list, which drops ``spare_1_7_mux2_0`` and counts 628 cells; the choice of the mux, since the cluster beside ``u_regs`` holds only flops and a tie, and the nearest mux stands 194.6 um from the gates' centre; and the rewiring log, which unroutes five nets (the old enable, ``u_regs.acknowledge``, both tie nets and the new enable) against the target of 100 rerouted nets.
+
+Review of the release 1.4 restart
+---------------------------------
+
+The restart of release 1.4 (doc/specification.rst, Release 1.4 restart) was read against the requirements, doc/interface.rst (Valid and ready, Decisions, Reference write, Register port, Header check and restart, Resets), the specification's Header check and restart, doc/units.rst and the patched copy's RTL with eco/restart/rtl.patch as it stood before row R1's fix. The evidence was a probe testbench in Verilator, not kept in the repository, that drives the block's ports with directed and random streams and compares the words written with a restart against those written in 120,000 cycles without one: 300 random seeds over widths 1 to 4, heights 1 to 3, frame and field pairs, no fault, a bad top or bottom header or a lost block word, random stop points, late beats, ``ref_ready`` from 5% to 100% and the restart written 0 to 1,500 cycles after both streams emptied. The project's testbench, the sign-off and timing were not run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 36 14
+
+   * - finding
+     - severity
+     - fault
+     - what was done
+     - run
+   * - R1
+     - high
+     - A 3 x 1 picture whose pair 2 top header fails, with all 102 decision words sent at once and pair 1's beats about 550 cycles after pair 0's. Pair 2's header is checked and fails when pair 0 is handed to the writer, before pair 1's first beat. The front then drops every beat of pair 1, since it finishes only a pair begun before discard, so pair 1 is never filtered and pair 0's right half and chroma words wait for its write-back. The restart writes 64 words (pair 0's left luma) instead of 256. The rule is release 1.0's, but it breaks "Pairs before it finish normally".
+     - Fixed. The decisions count the pairs they finish, modulo 8, and stop counting in discard, so the count is the failed pair's place. The front counts the pairs it begins and in discard still writes a pair that comes before the failed one (at most one, since the failed header waited for the bank of the pair two before it). Once a pair at or after the failed one has begun, every later one is dropped, which keeps the counts from wrapping.
+     - ``restart_keep`` case 4
+   * - R2
+     - medium
+     - No error, a 4 x 1 picture, and the encoder stops after 40 beats of pair 1 with all decision words sent, so pair 3's header waits for a bank and its next word stays on offer, as the valid and ready rules require. ``decision_valid`` never falls, so the restart never takes effect. The same holds with beats two pairs ahead of the decisions.
+     - doc/interface.rst (Header check and restart) says that a word held on offer that the block cannot take holds the restart off, and that only a core reset then ends it. The condition is release 1.0's.
+     - none
+   * - R3
+     - medium
+     - Software resumes the encoder once the restart write is acknowledged, while a word waits with ``ref_ready`` low. The new picture's first pair is taken in discard and dropped, the restart takes effect in a gap of the streams, and the next header fails.
+     - doc/interface.rst and doc/integration.rst say that the encoder may send the next picture only after ``restart_pending`` reads 0.
+     - none
+   * - R4
+     - low
+     - A beat offered in the cycle in which ``pipeline_clear`` is high is taken and returned but not written, and every later pair is then one beat off. ``decision_ready`` is low in that cycle and ``pred_ready`` is not.
+     - Not changed. It needs an encoder that sends before ``restart_pending`` reads 0, which R3's rule forbids, and the rule is release 1.0's.
+     - none
+   * - R5
+     - low
+     - ``restart_pending`` falls one edge before ``header_error`` clears, so a STATUS read at that edge returns pending 0 with error 1.
+     - doc/interface.rst says that software waits for both to read 0.
+     - none
+   * - R6
+     - low
+     - The flags are registers, so the restart takes effect one or more cycles after the block has settled, not in the first such cycle as the new text said.
+     - doc/interface.rst no longer names the cycle.
+     - none
+
+Cases that held on the probe: in every one of the 254 random seeds that could stop, the words written with the restart equalled those written without one, nothing was withdrawn and the next 2 x 1 picture was written in full with STATUS idle after it; a stop inside pair 2 without an error (pair 0's 192 words and pair 1's 64 left luma words); discard with a partly written pair buffer; a failed bottom header (pair 0's left luma rows 0 to 25); a picture one pair wide with ``ref_ready`` at 5% (the restart waited 13,137 cycles and all 576 words were written); and a restart written twice with enable cleared between and ``ref_ready`` low for 400 cycles. By reading the RTL: every hand-off between units has a term in the flags in the cycle in which it is under way, so with no transfer in the flags' cycle and the next the state they describe still holds at the clear; no sequencer state other than idle, no writer state outside the flag and no decision state other than an empty buffer or a bank wait can wait for ever; the flags reset to 0; and ``pred_valid`` and ``decision_valid`` reach ``restart_now`` through one or two gates, with no flag reading ``ref_ready``.

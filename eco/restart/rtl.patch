@@ -1,6 +1,6 @@
 diff -ru a/rtl/dbf_decision.sv b/rtl/dbf_decision.sv
 --- a/rtl/dbf_decision.sv	2026-12-23 02:41:38.958521494 +0000
-+++ b/rtl/dbf_decision.sv	2026-12-23 02:41:53.272214054 +0000
++++ b/rtl/dbf_decision.sv	2026-12-23 03:25:48.837282477 +0000
 @@ -17,6 +17,8 @@
    input  logic              config_enable,
    input  picture_settings_t config_settings,
@@ -10,7 +10,15 @@ diff -ru a/rtl/dbf_decision.sv b/rtl/dbf_decision.sv
    output logic              pipeline_clear,
    output logic              discard,
    output logic              header_error,
-@@ -41,9 +43,13 @@
+@@ -25,6 +27,7 @@
+   output logic              error_second,
+   output logic              restart_pending,
+   output logic [15:0]       picture_count,
++  output logic [2:0]        decision_pairs,     // pairs with all decisions used, modulo 8
+   output logic              decision_idle,
+ 
+   // EDGE TABLE
+@@ -41,9 +44,13 @@
    localparam int INTRA = 59;
  
    // RESTART
@@ -25,7 +33,26 @@ diff -ru a/rtl/dbf_decision.sv b/rtl/dbf_decision.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -744,6 +750,23 @@
+@@ -313,6 +320,18 @@
+     end
+   end
+ 
++  // The front compares this count with its own to find the pairs ahead of a failed header. No pair
++  // ends in discard, so the count then holds the failed pair's place.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      decision_pairs <= '0;
++    end else if (pipeline_clear) begin
++      decision_pairs <= '0;
++    end else if (block_step && final_phase && pair_end) begin
++      decision_pairs <= decision_pairs + 3'd1;
++    end
++  end
++
+   // MACROBLOCK FIELDS
+   always_ff @(posedge clk) begin
+     if (header_step && header_passed) begin
+@@ -744,6 +763,23 @@
      .strength_idle        (strength_idle)
    );
  
@@ -104,18 +131,59 @@ diff -ru a/rtl/dbf_filter.sv b/rtl/dbf_filter.sv
    always_ff @(posedge clk or negedge rst_n) begin
 diff -ru a/rtl/dbf_recon.sv b/rtl/dbf_recon.sv
 --- a/rtl/dbf_recon.sv	2026-12-23 02:41:38.957702842 +0000
-+++ b/rtl/dbf_recon.sv	2026-12-23 02:41:46.738444666 +0000
-@@ -25,7 +25,8 @@
++++ b/rtl/dbf_recon.sv	2026-12-23 03:25:48.836417919 +0000
+@@ -25,7 +25,9 @@
    input  logic        config_enable,
    input  logic        pipeline_clear,
    input  logic        discard,
 -  output logic        front_idle
++  input  logic [2:0]  decision_pairs,     // pairs with all decisions used, modulo 8
 +  output logic        front_idle,
 +  output logic        front_settled       // registered: no beat on its way to a pair buffer
  );
  
    localparam logic [6:0] LAST_BEAT = 7'(dbf_pkg::PAIR_BEATS - 1);
-@@ -180,4 +181,12 @@
+@@ -70,11 +72,35 @@
+   end
+ 
+   // PAIR WRITE ENABLE
+-  // A pair begun before discard is finished, because it may precede the pair whose header failed
+-  logic pair_written;
+-  logic beat_written;
++  // In discard a pair is still written if it comes before the pair whose header failed: one begun
++  // before discard, or the one whose beats follow its decisions by a pair. The decisions stop
++  // counting pairs in discard, so their count is the failed pair's place; once a pair at or after
++  // it has begun, every later one is dropped, which keeps the modulo-8 counts from wrapping into it.
++  logic       pair_written;
++  logic       beat_written;
++  logic [2:0] front_pairs;              // pairs begun, modulo 8
++  logic [2:0] pairs_ahead;
++  logic       past_failed;
++  logic       earlier_pair;
++
++  assign pairs_ahead  = decision_pairs - front_pairs;
++  assign earlier_pair = !past_failed && pairs_ahead != 3'd0 && pairs_ahead <= 3'd3;
++  assign beat_written = (beat == 7'd0) ? (!discard || earlier_pair) : pair_written;
+ 
+-  assign beat_written = (beat == 7'd0) ? !discard : pair_written;
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      front_pairs <= '0;
++      past_failed <= 1'b0;
++    end else if (pipeline_clear) begin
++      front_pairs <= '0;
++      past_failed <= 1'b0;
++    end else if (take && beat == 7'd0) begin
++      front_pairs <= front_pairs + 3'd1;
++      if (discard && !earlier_pair) begin
++        past_failed <= 1'b1;
++      end
++    end
++  end
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -180,4 +206,12 @@
  
    assign front_idle = beat == 7'd0 && !input_valid && !sum_valid && !transport_valid && !return_valid;
  
@@ -177,27 +245,29 @@ diff -ru a/rtl/dbf_writer.sv b/rtl/dbf_writer.sv
  endmodule
 diff -ru a/rtl/kiowa_dbf.sv b/rtl/kiowa_dbf.sv
 --- a/rtl/kiowa_dbf.sv	2026-12-23 02:41:38.957888659 +0000
-+++ b/rtl/kiowa_dbf.sv	2026-12-23 02:41:53.273181175 +0000
-@@ -97,6 +97,8 @@
++++ b/rtl/kiowa_dbf.sv	2026-12-23 03:25:48.838343633 +0000
+@@ -97,6 +97,9 @@
    logic                       front_idle;
    logic                       decision_idle;
    logic                       filter_idle;
 +  logic                       front_settled;
 +  logic                       filter_settled;
++  logic [2:0]                 decision_pairs;
  
    // PAIR BUFFER WRITE PORT
    logic        recon_write;
-@@ -133,7 +135,8 @@
+@@ -133,7 +136,9 @@
      .config_enable   (config_enable),
      .pipeline_clear  (pipeline_clear),
      .discard         (discard),
 -    .front_idle      (front_idle)
++    .decision_pairs  (decision_pairs),
 +    .front_idle      (front_idle),
 +    .front_settled   (front_settled)
    );
  
    // DECISIONS
-@@ -149,6 +152,8 @@
+@@ -149,6 +154,8 @@
      .config_enable   (config_enable),
      .config_settings (config_settings),
      .restart_request (restart_request),
@@ -206,7 +276,15 @@ diff -ru a/rtl/kiowa_dbf.sv b/rtl/kiowa_dbf.sv
      .pipeline_clear  (pipeline_clear),
      .discard         (discard),
      .header_error    (header_error),
-@@ -192,7 +197,8 @@
+@@ -157,6 +164,7 @@
+     .error_second    (error_second),
+     .restart_pending (restart_pending),
+     .picture_count   (picture_count),
++    .decision_pairs  (decision_pairs),
+     .edges_ready     (edges_ready),
+     .edges_release   (edges_release),
+     .edge_read_bank  (edge_read_bank),
+@@ -192,7 +200,8 @@
      .ref_addr        (ref_addr),
      .ref_data        (ref_data),
      .pair_count      (pair_count),
