@@ -203,6 +203,7 @@ Resets
 - After a core reset the block is disabled. Software enables it, and the encoder must start again with the first pair of a picture.
 - The register master should be reset together with ``reg_rst_n``, or drop ``reg_req`` before the reset ends. A request still high when the reset ends starts a new access.
 - Either domain can be reset while the other runs. An access that meets a core reset waits and completes after it.
+- At power-up both resets must be asserted, and ``core_rst_n`` must rise no earlier than two reg_clk cycles plus three core_clk cycles after ``reg_rst_n`` falls. The core's request synchronizer and acknowledge have no reset, and the register side's request is cleared only by the register reset, two reg_clk edges after ``reg_rst_n`` falls. A core reset that ends sooner can meet a request left from power-up, and the core then performs a write with undefined address and data.
 
 In functional mode each reset pin reaches only the first stage of its synchronizer, under a bound of 4.0 ns with no hold check. In shift and capture the resets bypass their synchronizers and act directly from their pins, and the tester drives them on test_clk with the 4.0 ns test budget.
 

@@ -63,12 +63,12 @@ The beats of a pair come in this order:
 
 Rows are the macroblock's own. In a field pair the top macroblock holds the top field (pair rows 0, 2, 4 and so on) and the bottom macroblock the bottom field. In a frame pair the top macroblock holds pair rows 0 to 15.
 
-Each reconstructed sample is the prediction plus the residual, clipped to 0..255. For a beat taken at rising edge ``n``, ``return_valid`` is high with ``return_data`` for exactly the one cycle that follows edge ``n+3``. Returns keep the order of the beats and are never delayed by the decision or reference ports. ``return_valid`` is low in every other cycle, and ``return_data`` then holds its last value.
+Each reconstructed sample is the prediction plus the residual, clipped to 0..255. For a beat taken at rising edge ``n``, ``return_valid`` is high with ``return_data`` for exactly the one cycle that follows edge ``n+3``. Returns keep the order of the beats and are never delayed by the decision or reference ports. ``return_valid`` is low in every other cycle, and ``return_data`` then holds its last value, except at the edge at which a core reset takes effect, where it can take the samples of a discarded beat.
 
 Decisions
 ---------
 
-Each macroblock sends one header word and then 16 block words, one for each luma 4x4 block in the same scan order as the prediction. A pair is 34 words, top macroblock first. The decision words of a pair may arrive before, during or after its prediction beats.
+Each macroblock sends one header word and then 16 block words, one for each luma 4x4 block in the same scan order as the prediction. A pair is 34 words, top macroblock first. The decision words of a pair may arrive before, during or after its prediction beats. The encoder may hold one stream's words of a pair until the other stream's words of that pair have been taken, but not for a later pair's.
 
 Header word:
 
@@ -146,13 +146,13 @@ An access is a four-phase handshake on reg_clk:
 #. The master drops ``reg_req``. It raises it again only after ``reg_ack`` has fallen.
 #. The block drops ``reg_ack``.
 
-Every access is done in the core domain, exactly once. A write is acknowledged about four reg_clk cycles after the request. Addresses are byte addresses of 32-bit registers. An address that is not listed reads 0 and ignores writes, and so do the low two address bits.
+Every access is done in the core domain, exactly once. At the rated clocks ``reg_ack`` rises at the fourth or fifth reg_clk edge after ``reg_req`` rises, for reads and writes alike. If ``reg_req`` is low at only one reg_clk edge between two accesses, the second can take one edge more, because the acknowledge of the first has not yet cleared. Addresses are byte addresses of 32-bit registers. An address that is not listed reads 0 and ignores writes, and so do the low two address bits.
 
 ========= ==================== ===== ============== ======= ============================================================
 address   register             type  reset          release fields
 ========= ==================== ===== ============== ======= ============================================================
 0x0000    CONTROL              rw    0              1.0     bit 0 enable; bit 1 restart (write 1, reads 0)
-0x0004    STATUS               ro    0              1.0     bit 0 header_error; bit 1 restart_pending; bit 2 idle
+0x0004    STATUS               ro    0x0000_0004    1.0     bit 0 header_error; bit 1 restart_pending; bit 2 idle
 0x0008    PICTURE_SIZE         rw    0x0022_0078    1.0     bits 6:0 width in pairs (1 to 120); bits 21:16 height in pairs (1 to 34)
 0x000C    LUMA_STRIDE          rw    0x0000_0780    1.0     bits 15:0, bytes; a multiple of 16, at least 16 times the width
 0x0010    FRAME_BASE           rw    0              1.0     bits 31:3
@@ -160,13 +160,13 @@ address   register             type  reset          release fields
 0x0018    BOTTOM_FIELD_BASE    rw    0              1.0     bits 31:3
 0x001C    CB_OFFSET            rw    0              1.0     bits 31:3
 0x0020    CR_OFFSET            rw    0              1.0     bits 31:3
-0x0024    PICTURE_COUNT        ro    0              1.0     bits 15:0, first-pair headers taken, wrapping
-0x0028    PAIR_COUNT           ro    0              1.0     bits 15:0, pairs whose reference words have all been sent, wrapping
+0x0024    PICTURE_COUNT        ro    0              1.0     bits 15:0, first-pair headers that pass the check, wrapping, kept through a restart
+0x0028    PAIR_COUNT           ro    0              1.0     bits 15:0, pairs whose reference words have all been sent, wrapping, cleared by a restart
 0x002C    IDENTITY             ro    0x4B44_4246    1.0     constant
 0x0030    ERROR_POSITION       ro    0              1.1     bits 6:0 pair column; bits 21:16 pair row; bit 24 header (0 first, 1 second); bit 31 failure
 ========= ==================== ===== ============== ======= ============================================================
 
-The base and offset registers read back bits 2:0 as 0. The release column gives the release of the block in which a register first appears. The register map has no revision field, so software cannot read the block's release, and IDENTITY is the same in both releases.
+Bits that the table does not name read 0 and ignore writes, bits 2:0 of the base and offset registers among them. The release column gives the release of the block in which a register first appears. The register map has no revision field, so software cannot read the block's release, and IDENTITY is the same in both releases.
 
 Enable
 ~~~~~~
@@ -176,20 +176,28 @@ After a core reset ``enable`` is 0. While it is 0, ``pred_ready`` and ``decision
 Picture settings
 ~~~~~~~~~~~~~~~~
 
-PICTURE_SIZE, LUMA_STRIDE and the five address registers form the picture settings. The block copies them when it takes a header with ``first_pair`` set, and uses the copy for every pair of that picture, through filtering and writing, whatever is written later. Software may write the next picture's settings as soon as PICTURE_COUNT shows that the current picture's first pair has been taken.
+PICTURE_SIZE, LUMA_STRIDE and the five address registers form the picture settings. The block copies them when it checks a header with ``first_pair`` set, and uses the copy for every pair of that picture, through filtering and writing, whatever is written later. Software may write the next picture's settings as soon as PICTURE_COUNT shows that the current picture's first pair has been checked.
 
 Header check and restart
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block counts pairs in raster order from the copied PICTURE_SIZE, and checks every header against its count: the marker, ``pair_x``, ``pair_y``, ``first_pair`` (set exactly at pair 0, 0), ``bottom`` (0 in the first header of a pair, 1 in the second) and ``field`` (equal in both). After a reset or a restart the next header must be a first pair. The check also catches a decision word that is lost or added, since the header then lands on a block word.
+The block counts pairs in raster order from the copied PICTURE_SIZE, and checks every header against its count: the marker, ``pair_x``, ``pair_y``, ``first_pair`` (set exactly at pair 0, 0), ``bottom`` (0 in the first header of a pair, 1 in the second) and ``field`` (equal in both). After a reset or a restart the next header must be a first pair. The check also catches a decision word that is lost or added, since the header then lands on a block word. A header is checked when the block starts its macroblock, which can be long after its transfer. ``header_error``, the settings copy and PICTURE_COUNT follow the check.
 
 A mismatch sets ``header_error`` and puts the block into discard. In discard:
 
 - Prediction beats are still taken at the full rate, and every beat is returned as usual.
 - Decision words are taken and dropped.
-- The pair whose header failed, and every later pair, is neither filtered nor written. Pairs before it finish normally.
+- The pair whose header failed, and every later pair, is neither filtered nor written. Pairs before it finish normally, except the words that the failed pair or a later one would change, which are never written. These are the right half luma words and the chroma words of the pair to the left of the failed pair, and luma rows 26 to 31 and chroma rows 14 and 15 of every pair above the failed pair or a later one.
 
-Software ends a discard by stopping the encoder at a picture end and writing ``restart``. ``restart_pending`` is then set until the restart takes effect, which is in the first cycle in which ``pred_valid`` and ``decision_valid`` are both low. The restart clears the pipeline and ``header_error`` and expects a first pair. Words of the failed picture that were not yet written are never written. A restart without an error has the same effect, so it is written only with the encoder stopped.
+Software ends a discard by stopping the encoder at a picture end and writing ``restart``. ``restart_pending`` is then set until the restart takes effect, which is once ``pred_valid`` and ``decision_valid`` are both low and the block has no reference word left that it can still write. The restart drops only the following, and everything else taken before it has by then been filtered and written:
+
+- the pair whose header failed and every later pair,
+- a pair whose beats or decision words the encoder has not finished,
+- the words of earlier pairs that these pairs would change, as listed above for the failed pair.
+
+A word offered at the reference port is kept until it is taken, so a restart never withdraws ``ref_valid``, and while ``ref_ready`` is low the restart waits. A word that the encoder keeps offering holds the restart off too. If the encoder stops inside a picture with a word on offer that the block cannot take until the other stream goes on, the restart does not take effect, and only a core reset ends the wait. The restart then clears the pipeline, ``header_error`` and PAIR_COUNT, leaves PICTURE_COUNT and the configuration, and expects a first pair. Without an error, and with the encoder stopped at a picture end, nothing is dropped.
+
+The encoder may send the next picture only after STATUS reads ``restart_pending`` and ``header_error`` both 0. ``restart_pending`` falls one core_clk edge before ``header_error``. A beat or decision word offered before then can be taken and dropped with the work that the restart clears.
 
 ERROR_POSITION (release 1.1) gives the place in the count at which the check failed. It is written in the cycle in which ``header_error`` is set, with the pair column and pair row that the block expected and with bit 24 set if it expected the second header of the pair. These come from the count, not from the failing word, so a failure in the first word after a reset or a restart reads column 0, row 0 and the first header. Bit 31 is set while the other fields hold a failure, and while ``header_error`` is 0 the register reads 0. Nothing is checked in discard, so a later mismatch leaves the register unchanged. A restart and a core reset clear it, and a register reset alone does not change it.
 
@@ -200,7 +208,7 @@ A read takes the whole register at one core_clk edge, as it takes STATUS. If tha
 Resets
 ------
 
-Each reset acts through a synchronizer on its own clock, so every output changes only at a rising edge of its clock. A reset needs at least three cycles of its clock with the reset low.
+Each reset acts through a synchronizer on its own clock, so every output changes only at a rising edge of its clock. A reset needs at least three cycles of its clock with the reset low. At power-up both resets are asserted, and ``core_rst_n`` must rise no earlier than two reg_clk cycles plus three core_clk cycles after ``reg_rst_n`` falls. A core reset that ends sooner can meet a register request left from power-up and perform a write with undefined address and data (``enable`` set, for example), so the reset values are not all in place.
 
 A core reset alone:
 

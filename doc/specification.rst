@@ -1,7 +1,7 @@
 Kiowa-DBF specification
 =======================
 
-Kiowa-DBF reconstructs and deblocks the pictures of an interlaced H.264 broadcast encoder, one MBAFF macroblock pair at a time. It adds prediction and residual, returns the unfiltered samples to the intra predictor, derives the boundary strength from the encoder's decisions, filters every edge, and writes each final sample twice to reference memory, once in a frame copy and once in a field-separated copy. It runs at 120 MHz (8.333 ns) on IHP SG13G2 and must sustain one pair per 480 cycles.
+Kiowa-DBF reconstructs and deblocks the pictures of an interlaced H.264 broadcast encoder, one MBAFF macroblock pair at a time. It adds prediction and residual, returns the unfiltered samples to the intra predictor, derives the boundary strength from the encoder's decisions, filters every edge, and writes each final sample twice to reference memory, once in a frame copy and once in a field-separated copy. It runs at 120 MHz (8.333 ns) on IHP SG13G2 and must sustain one pair per 480 cycles on the inputs that Throughput gives.
 
 A pair is 16 x 32 luma samples and two 8 x 16 chroma blocks, 768 samples or 96 words of 64 bits. Pairs arrive in raster order of pair columns. 1080p60 is coded as all-frame pairs, so the block always works on pairs.
 
@@ -86,7 +86,7 @@ Reconstruction
 
 The output register is the return register, the 65 flops of ``return_valid`` and ``return_data``. Each flop must stand within 60 um of the return pin it drives, measured from cell centre to pin centre along x plus y, so that every return port is driven from a flop beside its pin. The flow keeps the return register in a region beside the notch's west edge and sets each flop level with its own pin (Macro placement). In run 72 the worst flop stands 44.43 um from its pin (``return_valid``).
 
-The prediction port has no skid buffer, because a beat that waits inside the block would return late. ``pred_ready`` is registered and computed one beat ahead: it is high only if the beat after the current one has a free place, which for the first beat of a pair means a free pair buffer. Recon therefore never stalls, whatever the decision and reference ports do. In discard it keeps taking and returning beats. It finishes writing the pair it has begun, so that a pair ahead of the failed header is still filtered, and then writes no pair buffer.
+The prediction port has no skid buffer, because a beat that waits inside the block would return late. ``pred_ready`` is registered and computed one beat ahead: it is high only if the beat after the current one has a free place, which for the first beat of a pair means a free pair buffer. Recon therefore never stalls, whatever the decision and reference ports do. In discard it keeps taking and returning beats. It still writes a pair that comes before the failed one, which is the pair it has begun or the next one, and then writes no pair buffer (Release 1.4 restart).
 
 Decisions and boundary strength
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,12 +202,12 @@ After either reset the next header must be a first pair, and the first access an
 Header check and restart
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A header mismatch puts the block into discard, as doc/interface.rst gives. Both input streams are still taken (decision words are dropped), returns continue, and no later pair is filtered or written. A restart takes effect in the first cycle in which ``pred_valid`` and ``decision_valid`` are both low, so that no word the encoder is still offering is taken as the start of the new picture. It then raises ``pipeline_clear`` for one cycle, which returns every unit to its state after reset except the configuration.
+A header mismatch puts the block into discard, as doc/interface.rst gives. Both input streams are still taken (decision words are dropped), returns continue, and no later pair is filtered or written. A restart takes effect when ``pred_valid`` and ``decision_valid`` are both low, so that no word the encoder is still offering is taken as the start of the new picture, and the filter and the writer have nothing left that can be written. They must be idle, or the writer must wait only for the left-edge write-backs of a pair that will not be filtered, with nothing under way in the front or the decision unit that could complete a pair. It then raises ``pipeline_clear`` for one cycle, which returns every unit to its state after reset except the configuration and PICTURE_COUNT.
 
 Picture settings
 ~~~~~~~~~~~~~~~~
 
-The settings are copied when a first-pair header is taken and travel with each pair in its record (``dbf_pkg::pair_record_t``) through filtering and writing. Two pictures can be in the block at once: the last pairs of one are filtered and written while the first pairs of the next arrive. Settings read from the registers at any fixed time would be wrong for one of them.
+The settings are copied when a first-pair header is checked and travel with each pair in its record (``dbf_pkg::pair_record_t``) through filtering and writing. Two pictures can be in the block at once: the last pairs of one are filtered and written while the first pairs of the next arrive. Settings read from the registers at any fixed time would be wrong for one of them.
 
 Memories
 --------
@@ -254,7 +254,7 @@ The Cb and Cr macros hold chroma rows 12 to 15 of every pair in the row above, a
 Above decisions
 ~~~~~~~~~~~~~~~
 
-The above-decision macros hold, for every pair column, what the next pair row needs for its top-edge bS: the bottom block row of the pair above and the fields of the macroblocks that row belongs to. Macro 0 holds words 0 to 3 of a pair column and macro 1 words 4 to 7, each at address ``4*pair_x + c``, where ``c`` is the block column. 120 pair columns take addresses 0 to 479 in each macro, 960 words in all, below 1,024. A pair column is read as eight words (four cycles, both macros at once) before its top header is taken, and written as eight words when the pair's bottom block rows are known.
+The above-decision macros hold, for every pair column, what the next pair row needs for its top-edge bS: the bottom block row of the pair above and the fields of the macroblocks that row belongs to. Macro 0 holds words 0 to 3 of a pair column and macro 1 words 4 to 7, each at address ``4*pair_x + c``, where ``c`` is the block column. 120 pair columns take addresses 0 to 479 in each macro, 960 words in all, below 1,024. A pair column is read as eight words (four cycles, both macros at once) before its top header is checked, and written as eight words when the pair's bottom block rows are known.
 
 The words depend on the pair type:
 
@@ -304,7 +304,7 @@ A left-edge write-back covers bits 63:32 of a luma word at ``2*r + 1`` (columns 
 Throughput
 ----------
 
-The requirement is one pair per 480 cycles sustained. 1080p60 needs 120 x 34 pairs a frame at 60 frames a second, which is 490 cycles per pair at 120 MHz, and 1080i60 with MBAFF half that rate.
+The requirement is one pair per 480 cycles sustained. 1080p60 needs 120 x 34 pairs a frame at 60 frames a second, which is 490 cycles per pair at 120 MHz, and 1080i60 with MBAFF half that rate. The rate holds for pictures at least two pairs wide and any mix of pair types, with ``ref_ready`` high in at least 60% of cycles.
 
 The filter sequencer sets the rate. The memories and ports are far from their limits:
 
@@ -655,12 +655,12 @@ The outline is fixed, so utilization at the floorplan follows from the netlist. 
 Drop-in
 ~~~~~~~
 
-A ``[frozen]`` table in the grade's configuration compares its ports, pin shapes, pin order and outline with release 1.1's final DEF, which make rebuilds. Macros, the street and the regions are those of release 1.0. With the chains in rows, the global route of the grade overflows by 7 tracks after the flow's repairs (run 103), against 12 with release 1.0's chain order (run 97) and 17 in run 72, so DR-11 stays open for the grade too (runs/release_1_2.rst, Global route).
+In release 1.2 a ``[frozen]`` table in the grade's configuration compared its ports, pin shapes, pin order and outline with release 1.1's final DEF. Macros, the street and the regions are those of release 1.0. With the chains in rows, the global route of the grade overflows by 7 tracks after the flow's repairs (run 103), against 12 with release 1.0's chain order (run 97) and 17 in run 72, so DR-11 stays open for the grade too (runs/release_1_2.rst, Global route).
 
 Release 1.3 metal ECO
 ---------------------
 
-Release 1.3 is release 1.2 with one change to the register file, made in the metal and via layers of release 1.2's routed layout (run 103) with its spare cells. The 1.2 RTL, flow and constraints are not changed, so ``make`` still builds run 103. The RTL change is eco/metal/rtl.patch and the testbench change eco/metal/verification.patch, which ``make`` applies after the patches of eco/ to a copy of the sources.
+Release 1.3 is release 1.2 with one change to the register file, made in the metal and via layers of release 1.2's routed layout (run 103) with its spare cells. The 1.2 RTL, flow and constraints are not changed, so ``make`` at commit d8e0fde builds run 103 and the ECO on it. The RTL change is eco/metal/rtl.patch and the testbench change eco/metal/verification.patch, which ``make`` applies after the patches of eco/ to a copy of the sources.
 
 Change
 ~~~~~~
@@ -701,6 +701,42 @@ goal                target  source
 =================== ======= ====================================================================
 
 The configuration is signoff/kiowa_dbf_135-eco2.toml with the grade's locked limits. Its ``files.synth`` is the new copy synthesized with the frozen script at 7.407 ns, against which equivalence and the RTL check run. Its ``[frozen]`` table starts on release 1.2's final database and keeps the base layers, the clock tree, ports, pins, pin order and outline.
+
+Release 1.4 restart
+-------------------
+
+Release 1.4 is the 135 MHz grade with a restart that keeps every reference word that can still be written (doc/interface.rst, Header check and restart). The RTL change is eco/restart/rtl.patch and the testbench change eco/restart/verification.patch, which ``make`` applies after the patches of releases 1.1 and 1.3 to a copy of the sources in build/grade/src. Release 1.4 is a new layout of that copy from synthesis with the grade's constraints and flow, in the place of release 1.2, since the change adds logic and ports between units and so cannot be made with spare cells alone. Its configuration is signoff/kiowa_dbf_135.toml.
+
+The ECOs of releases 1.1 and 1.3 are not needed by this layout, so their scripts, patches of the layout and configurations stay in the tree but out of ``make`` and CI: flow/eco, scripts/eco_netlist.py, tools/eco.mk and tools/eco_changed_registers.sh for release 1.1, flow/metal, scripts/metal_design.py and scripts/gate_paths.sh for release 1.3, and signoff/kiowa_dbf-eco1.toml and signoff/kiowa_dbf_135-eco2.toml. They run at commit d8e0fde, where ``make signoff`` builds and signs off releases 1.0 to 1.3. Their RTL and testbench patches (eco/ and eco/metal/) are part of release 1.4's sources.
+
+Restart
+~~~~~~~
+
+A restart takes effect when both input valids are low and three flags, each a register in its own unit, read 1 in the same cycle:
+
+==================== ========== =========================================================================
+flag                 unit       set when, in the cycle before
+==================== ========== =========================================================================
+``front_settled``    front      no beat taken, and none in the input or sum register on its way to a pair
+                                buffer
+``decision_settled`` decisions  no word pushed; the buffer empty, or its head a top header that waits for
+                                a bank that only the filter frees; no header check, pair end, prefetch,
+                                segment or strength stage under way
+``filter_settled``   filter     the sequencer idle with no pair it can start, and the writer idle, or
+                                waiting only for a left-edge write-back, with nothing in its read
+                                pipeline, queue or port
+==================== ========== =========================================================================
+
+The flags describe one cycle's state. With no transfer at either input port in that cycle and every unit waiting for another or for input, that state still holds when the restart takes effect, so the clear drops only the pairs and words that doc/interface.rst lists. A word on offer at the reference port keeps the writer from settling, so ``ref_valid`` is never withdrawn. The rate, the 4-cycle return, the ports and the register map do not change.
+
+A pair whose decisions were used before a header failed must still be filtered when its beats come after the failure. The decisions count the pairs whose decisions they have used, modulo 8 (``decision_pairs``), and no pair ends in discard, so in discard the count is the failed pair's place. The front counts the pairs it begins and in discard still writes a pair whose place is before the failed one. The failed header waited for the bank of the pair two before it, whose beats were then all in, so at most one such pair can begin after the failure. Once a pair at or after the failed one has begun, every later pair is dropped, which keeps the counts from wrapping into the failed pair's place.
+
+Layout
+~~~~~~
+
+The grade's flow is that of release 1.2 with one change: the step that moves the placer's DOUT buffers beside their pins follows every single-load gate from the pin up to the capture flop, so that a capture flop's enable gate also moves when the placer has put a buffer between it and the flop's input gate (flow/grade/scripts/capture_buffers.tcl, runs/release_1_4.rst).
+
+The ``[frozen]`` table compares the ports, pin shapes, pin order and outline with release 1.0's final DEF, which ``make`` rebuilds and which has those of releases 1.1 to 1.3.
 
 Sign-off
 --------

@@ -97,9 +97,12 @@ signal                    width from       meaning
 ``picture_count``         16    decisions  PICTURE_COUNT
 ``pair_count``            16    filter     PAIR_COUNT
 ``*_idle``                1     each       nothing in flight in that cluster
+``decision_pairs``        3     decisions  pairs whose decisions are used, modulo 8; held in discard
+``front_settled``         1     front      registered: no beat on its way to a pair buffer
+``filter_settled``        1     filter     registered: the sequencer can start no pair and the writer has written all it can
 ========================= ===== ========== =============================================================
 
-In discard the front keeps taking and returning beats. It finishes writing the pair it has begun, so that a pair ahead of the failed header is still filtered, and then writes no pair buffer and ignores ``buffer_free``. ``pipeline_clear`` returns every unit to its state after reset, configuration aside.
+In discard the front keeps taking and returning beats. It still writes a pair that comes before the failed one, which is the pair it has begun or the next one, found by comparing its count of pairs begun with ``decision_pairs``. After that it writes no pair buffer and ignores ``buffer_free``. ``pipeline_clear`` returns every unit to its state after reset, the configuration and ``picture_count`` aside.
 
 Filter lane
 -----------
@@ -183,7 +186,7 @@ lanes   cycles per pair
 Decision memories
 -----------------
 
-The strength unit needs, for the top edge of a pair, the bottom block row of the pair above and the macroblock fields that go with it. We keep these in two 512x64 macros, eight words per pair column. Macro 0 holds words 0 to 3 of a column and macro 1 words 4 to 7, so the logical address ``8*pair_x + w`` (959 at most) becomes address ``4*pair_x + (w mod 4)`` in macro ``w / 4``, and the highest address used in either macro is 479. Both macros are read together, four reads for a column, before the top header of the pair below is taken. The pair then rewrites its own column as its blocks of block row 3 arrive.
+The strength unit needs, for the top edge of a pair, the bottom block row of the pair above and the macroblock fields that go with it. We keep these in two 512x64 macros, eight words per pair column. Macro 0 holds words 0 to 3 of a column and macro 1 words 4 to 7, so the logical address ``8*pair_x + w`` (959 at most) becomes address ``4*pair_x + (w mod 4)`` in macro ``w / 4``, and the highest address used in either macro is 479. Both macros are read together, four reads for a column, before the top header of the pair below is checked. The pair then rewrites its own column as its blocks of block row 3 arrive.
 
 The pair above holds p0 as follows:
 
