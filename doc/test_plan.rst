@@ -509,12 +509,12 @@ Weaknesses of the new run
 Release 1.4
 -----------
 
-Release 1.4 changes the restart so that it drops only the work that can never be completed, and never withdraws ``ref_valid`` (doc/interface.rst, Header check and restart). The bench change is the patch ``eco/restart/verification.patch``, applied after ``eco/rtl.patch``, ``eco/verification.patch``, ``eco/metal/rtl.patch``, ``eco/metal/verification.patch`` and ``eco/restart/rtl.patch``. It changes only the testbench and adds the directed run ``restart_keep`` (``+test=restart_keep``). The model stays that of release 1.1. The sign-off's twelve runs are all taken, so the run follows ``restart`` in one entry, ``+test=restart +restart_keep``, as ``reset_read`` follows ``core_reset``. The bench runs ``restart_keep`` after any other run that is given ``+restart_keep``. The run was written from doc/interface.rst (Valid and ready, Reference write, Header check and restart), not from the RTL or its patch. On release 1.3's RTL the other twelve entries print the same log with the patched bench as with release 1.3's, line for line, in the simulator at 7.407 ns.
+Release 1.4 changes the restart so that it drops only the work that can never be completed, and never withdraws ``ref_valid`` (doc/interface.rst, Header check and restart). The bench change is the patch ``eco/restart/verification.patch``, applied after ``eco/rtl.patch``, ``eco/verification.patch``, ``eco/metal/rtl.patch``, ``eco/metal/verification.patch`` and ``eco/restart/rtl.patch``. It changes only the testbench and adds the directed run ``restart_keep`` (``+test=restart_keep``). The model stays that of release 1.1. The sign-off's twelve runs are all taken, so the run follows ``restart`` in one entry, ``+test=restart +restart_keep``, as ``reset_read`` follows ``core_reset``. The bench runs ``restart_keep`` after any other run that is given ``+restart_keep``. The run was written from doc/interface.rst (Valid and ready, Decisions, Reference write, Header check and restart), not from the RTL or its patch. On release 1.3's RTL the other twelve entries print the same log with the patched bench as with release 1.3's, line for line, in the simulator at 7.407 ns.
 
 The run ``restart_keep``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The run has three cases. Each ends with a restart, after which a correct 2 x 1 picture is sent with ``ref_ready`` high in 60% of cycles. That picture must be written in full and leave STATUS at idle. The encoder holds both valids high until its queues are empty, and low after them.
+The run has five cases. Each ends with a restart, after which a correct 2 x 1 picture is sent with ``ref_ready`` high in 60% of cycles. That picture must be written in full and leave STATUS at idle. The encoder holds both valids high until its queues are empty, and low after them, except for the held beats of case 4.
 
 .. list-table::
    :header-rows: 1
@@ -532,26 +532,36 @@ The run has three cases. Each ends with a restart, after which a correct 2 x 1 p
    * - 3
      - One 3 x 1 picture with no error, ``ref_ready`` high in 50% of cycles. The restart is written as soon as both streams are empty.
      - All 576 words.
+   * - 4
+     - One 3 x 1 picture whose pair 2 top header carries ``pair_x`` 3. All 102 decision words are offered from the start. Pair 0's beats go at the full rate, pair 1's beats are held for 550 cycles after pair 0's last beat is taken (the first is taken 558 to 561 cycles after it in the runs below), and the rest follow at the full rate. ``ref_ready`` is high in 30% of cycles. The restart is written once STATUS shows ``header_error`` and both streams are empty.
+     - Pair 0's 192 words and pair 1's 64 left half luma words, each once. None of pair 1's right half luma and chroma words (128) or of pair 2 (192). ERROR_POSITION reads 0x8000_0002.
+   * - 5
+     - One 3 x 1 picture with no error. The encoder sends pairs 0 and 1 in full, then the first 40 beats and the first 10 decision words of pair 2, and stops with both valids low after their last transfers. ``ref_ready`` is high in 30% of cycles. Once both streams are empty, STATUS and ERROR_POSITION are read and the restart is written.
+     - As case 4. STATUS shows no ``header_error`` before the restart.
+
+Cases 4 and 5 cut the picture at pair 2. The model deblocks pairs 0 and 1 and marks the samples that pair 2's left edge could change (three luma columns and one chroma column of pair 1). A word that holds a marked sample, and every word of pair 2, is taken out of the expectations and listed as never written. That leaves pair 0's 192 words and pair 1's 64 left half luma words, which must be written. The picture has one row, so no pair lies above the cut.
 
 In each case:
 
-- Every word of the earlier picture must be written once, at its address and with the model's data, through the bench's reference bookkeeping. The addresses of the failed picture are listed as well, and a write to one of them fails.
+- Every word that must be written is written once, at its address and with the model's data, through the bench's reference bookkeeping. The addresses that must never be written are listed as well (the failed picture in cases 1 and 2, pair 2 and the words that it would change in cases 4 and 5), and a write to one of them fails, both in the bookkeeping and in the case's verdict.
 - A monitor on the reference port runs from the start of the case to its verdict. It reports the first fall of ``ref_valid`` without a transfer and the first change of a waiting word, with the cycle counted from the restart write. The word on offer when the restart is written is sampled at a falling edge and must be the next word taken. The bench's own hold check stays active through a restart, since only a core reset pauses it.
-- STATUS is polled from the restart write until ``restart_pending`` and ``header_error`` both read 0, for at most 20,000 core cycles, and the cycles taken are printed. By that read the earlier picture must have no word left to write, because the restart takes effect only once nothing writable is left. A restart that has not taken effect by the bound fails, and a core reset then ends it so that the later cases still run.
-- ERROR_POSITION reads 0x8000_0000 before the restart in cases 1 and 2 and 0 after every restart, and the header model must fail at column 0, row 0, first header.
-- The case ends with one verdict line. It gives the words of the earlier picture written out of the total with the first addresses never written, the words of the failed picture written, the falls of ``ref_valid`` without a transfer, and what became of the word on offer at the restart write. The line is printed even past the bench's limit of 40 error lines.
+- STATUS is polled from the restart write until ``restart_pending`` and ``header_error`` both read 0, for at most 20,000 core cycles, and the cycles taken are printed. By that read no word that must be written may be left, because the restart takes effect only once nothing writable is left. A restart that has not taken effect by the bound fails, and a core reset then ends it so that the later cases still run.
+- ERROR_POSITION reads 0x8000_0000 before the restart in cases 1 and 2, 0x8000_0002 in case 4 and 0 in case 5, and 0 after every restart. The header model must fail at column 0, row 0, first header in cases 1 and 2, and at column 2 in case 4.
+- The case ends with one verdict line. It gives the words written out of those that must be, with the first addresses never written, the words written that must never be, with the first of them, the falls of ``ref_valid`` without a transfer, and what became of the word on offer at the restart write. In cases 4 and 5 it adds the words written in each group (pair 0, pair 1 kept, pair 1 dropped, pair 2). The line is printed even past the bench's limit of 40 error lines.
+
+Case 4 also reads STATUS through the 550 cycles without beats and prints the cycle at which ``header_error`` first reads 1. In every run below that was 327 to 345 cycles after pair 0's last beat, before the first beat of pair 1, so the failure is flagged while the pair ahead of it still waits for its beats. The run alone takes 16,493 core cycles at 7.407 ns, and 32,427 after ``restart``, against 10,656 and 26,566 with the first three cases only.
 
 Release 1.3's RTL fails it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We applied the four patches of release 1.3 and this patch to a scratch copy of the sources and ran the bench in the simulator at 7.407 ns and 8.333 ns, and in sign-off's Verilator build through a copy of signoff/kiowa_dbf_135-eco2.toml whose design file holds the two entries ``+test=restart_keep`` and ``+test=restart +restart_keep`` (``--only bench``). At 7.407 ns both entries end with ``BENCH FAIL: 13 errors`` in both simulators, and every case fails:
+We applied the four patches of release 1.3 and this patch to a scratch copy of the sources and ran both entries in the simulator at 7.407 ns and 8.333 ns, and in sign-off's Verilator build through a copy of signoff/kiowa_dbf_135.toml whose design file holds the two entries ``+test=restart_keep`` and ``+test=restart +restart_keep`` (``--only bench``). At 7.407 ns the run alone ends with ``BENCH FAIL: 17 errors`` and the run after ``restart`` with ``BENCH FAIL: 19 errors``, and every case fails:
 
 .. list-table::
    :header-rows: 1
    :widths: 10 30 30 30
 
    * - case
-     - words of the earlier picture written, run alone (after ``restart``)
+     - words that must be written, written, run alone (after ``restart``)
      - ``ref_valid`` without a transfer
      - STATUS after the restart write
    * - 1
@@ -566,8 +576,16 @@ We applied the four patches of release 1.3 and this patch to a scratch copy of t
      - 42 of 576 (36 of 576)
      - withdrawn 9 to 12 cycles after the write
      - 0 at 40 cycles (38)
+   * - 4
+     - 64 of 256 (64 of 256), all of them pair 0's left half luma words
+     - none
+     - 0 at 42 cycles (42), with 192 words left
+   * - 5
+     - 22 of 256 (20 of 256), all of pair 0
+     - withdrawn 9 or 10 cycles after the write, after ``restart`` only
+     - 0 at 38 cycles (38), with 234 (236) words left
 
-No word of a failed picture was written, and the picture after each restart passed. The first errors of the run alone are:
+No word that must never be written was written, and the picture after each restart passed. In case 4 the restart drops pair 1, whose beats came after the failure was flagged, and with it every word of pair 0 that waits for pair 1's left edge. The first errors of the run alone are:
 
 .. code-block:: text
 
@@ -579,21 +597,33 @@ No word of a failed picture was written, and the picture after each restart pass
    04001198 040011a0 040011a8 040011b8 040011c0), 0 words of the failed picture written, falls of ref_valid without
    a transfer: 1; word 04001290 on offer at the restart write (cycle 834) was taken at cycle 836
 
-The two simulators agree word for word. Cycle numbers from the bench's own counter differ by one in some lines, since the counter and the tasks that read it wake at the same edge. At 8.333 ns the run alone writes 16, 4 and 39 words (13 errors), and after ``restart`` 22, 4 and 37 words (11 errors, since no word waited at the restart of case 3).
+and the verdict of case 4:
 
-The check on words of the failed picture was seen to fail on a scratch copy of the bench that keeps B's marker at 0xD5. Case 1 then reports 192 words of the failed picture written.
+.. code-block:: text
+
+   ERROR 118160.000 ns [restart_keep] restart_keep case 4: 64 of 256 words of picture 27 written (192 never, first
+   24001040 24001048 24001070 24001078 240010a0), 0 words of pair 2 and the words that it would change written,
+   falls of ref_valid without a transfer: 0; no word was on offer at the restart write; written by group: pair 0
+   kept 64 of 192, pair 1 kept 0 of 64, pair 1 dropped 0 of 128, pair 2 dropped 0 of 192
+
+Both simulators give the same words and error counts. Cycle numbers from the bench's own counter differ by one in some lines, since the counter and the tasks that read it wake at the same edge, and two error lines of one time step can come in either order. At 8.333 ns in the simulator the run alone writes 16, 4, 39, 64 and 22 words (19 errors, with a word withdrawn in case 5), and after ``restart`` 22, 4, 37, 64 and 17 words (15 errors).
+
+Release 1.4's first RTL fails case 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of ``eco/restart/rtl.patch`` (commit 597ef0f) was run in the same way in the simulator, with this patch, at 7.407 ns and 8.333 ns. Cases 1, 2, 3 and 5 pass, and case 4 fails in all four runs with ``BENCH FAIL: 2 errors``: 64 of 256 words written, all of them pair 0's left half luma words, and none of pair 1. The restart took effect 39 to 42 cycles after the write with 192 words left, as on release 1.3's RTL. The restart dropped the late pair 1 together with the failed pair 2, and with it the words of pair 0 that wait for pair 1's left edge. The current patch (commit 0e7f29e) still writes a pair that comes before the failed one in discard (doc/specification.rst, Reconstruction).
 
 Release 1.4's RTL passes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``eco/restart/rtl.patch`` applied to a fresh copy before this patch, both entries end with ``BENCH PASS`` in the simulator at 7.407 ns and 8.333 ns, and sign-off's Verilator build passed its bench check at 7.407 ns (7 of 7 items, 525 s). The figures at 7.407 ns, which both simulators gave:
+With the current ``eco/restart/rtl.patch`` applied to a fresh copy before this patch, both entries end with ``BENCH PASS`` in the simulator at 7.407 ns and 8.333 ns, and sign-off's Verilator build passed its bench check at 7.407 ns (7 of 7 items, 776 s, with another sign-off run on the machine). The figures at 7.407 ns, which both simulators gave:
 
 .. list-table::
    :header-rows: 1
    :widths: 10 40 25 25
 
    * - case
-     - words of the earlier picture written, run alone (after ``restart``)
+     - words that must be written, written, run alone (after ``restart``)
      - reads of ``restart_pending`` 1
      - STATUS at 0 after the restart write
    * - 1
@@ -608,13 +638,41 @@ With ``eco/restart/rtl.patch`` applied to a fresh copy before this patch, both e
      - 576 of 576 (576 of 576)
      - 55 (58)
      - 1,101 cycles (1,158)
+   * - 4
+     - 256 of 256 (256 of 256), 168 of them still to write at the restart write (168)
+     - 28 (31)
+     - 582 cycles (635)
+   * - 5
+     - 256 of 256 (256 of 256), 232 of them still to write at the restart write (236)
+     - 42 (41)
+     - 847 cycles (828)
 
-``ref_valid`` never fell without a transfer, no word of a failed picture was written, no word was left when STATUS cleared, and each picture after a restart was written in full. At 8.333 ns STATUS cleared after 1,927, 1,493 and 1,262 cycles in the run alone (1,998, 1,475 and 1,154 after ``restart``). ``restart_pending`` is now read at 1, which the earlier runs never did (Known weaknesses). The other twelve entries also pass on release 1.4's RTL in the simulator at 7.407 ns, with ``cycles_per_pair`` 438.
+``ref_valid`` never fell without a transfer, no word that must never be written was written, no word was left when STATUS cleared, and each picture after a restart was written in full. At 8.333 ns STATUS cleared after 1,927, 1,493, 1,262, 615 and 792 cycles in the run alone (1,998, 1,475, 1,154, 635 and 883 after ``restart``). Cases 1 to 3 print the same lines as on the first release 1.4 RTL. ``restart_pending`` is now read at 1, which the earlier runs never did (Known weaknesses). The other twelve entries also pass on release 1.4's RTL in the simulator at 7.407 ns, with ``cycles_per_pair`` 438.
+
+Checks seen to fail on scratch benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each scratch bench was a copy of the patched bench, run alone at 7.407 ns on release 1.4's RTL, and none is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - wrong bench
+     - what failed
+   * - picture B of cases 1 and 2 keeps the marker 0xD5
+     - cases 1 and 2 each report 192 words of the failed picture written
+   * - case 4 without the wrong header, and case 5 with all of pair 2 sent
+     - both verdicts report 320 words of pair 2 and the words that it would change written (pair 1 dropped 128 of 128, pair 2 dropped 192 of 192), each write also fails as a word outside every expected copy, and case 4 fails its STATUS wait and planned place
+   * - case 5 with pair 2's top header wrong
+     - the STATUS read before the restart (0x0000_0001) and ERROR_POSITION (0x8000_0002)
 
 Weaknesses of the new run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The failure is always at the first pair of a picture, so no word of the earlier picture is among those that the failed pair's edges would change. Whether the block drops exactly the listed words of a left neighbour and of the pairs above, for a failure inside a picture as in ``restart`` and ``dropped_word``, is still not checked, because those runs take such words as optional. A restart with the encoder stopped inside a pair is not run.
-- The restart is seen only through STATUS reads, about 15 core cycles apart. A restart that took effect a few cycles before the last word of the earlier picture was taken would pass the check that nothing was left, and case 2 reads ``restart_pending`` once during its stall.
+- The failure inside a picture (case 4) is in row 0, so the words of the pairs above that a failed pair would change (luma rows 26 to 31, chroma rows 14 and 15) are still not checked to be dropped, nor is the left neighbour of a failure in a lower row. ``restart`` and ``dropped_word`` take such words as optional.
+- Case 4 relies on the block flagging the failure before pair 1's beats arrive. The bench prints when ``header_error`` is first read but does not require it, so a block that checked pair 2's header only after pair 1 would pass the case without a late pair ahead of a flagged failure.
+- Case 5 stops the encoder at one point, 40 beats and 10 decision words into pair 2, with no pair above. A stop with all beats of a pair but part of its decision words, or the other way round, is not run.
+- The restart is seen only through STATUS reads, about 15 core cycles apart. A restart that took effect a few cycles before the last word that must be written was taken would pass the check that nothing was left, and case 2 reads ``restart_pending`` once during its stall.
 - Each case runs once, with one picture shape and the bench's fixed seed. After ``restart`` the pictures differ from those of the run alone, because the random sequence goes on.
 - Three checks were not seen to fail on their own: that nothing was left when STATUS cleared (on release 1.3 the word count fails first and takes the verdict), that the next word taken is the one on offer at the write, and the monitor's check of a waiting word that changes.

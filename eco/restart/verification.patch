@@ -1,14 +1,14 @@
 diff -ru a/tb/kiowa_dbf_tb.sv b/tb/kiowa_dbf_tb.sv
---- a/tb/kiowa_dbf_tb.sv	2026-12-23 02:42:38.845170550 +0000
-+++ b/tb/kiowa_dbf_tb.sv	2026-12-23 02:53:21.893464938 +0000
-@@ -1918,6 +1918,350 @@
+--- a/tb/kiowa_dbf_tb.sv	2026-12-23 03:28:10.763004107 +0000
++++ b/tb/kiowa_dbf_tb.sv	2026-12-23 03:36:36.320215419 +0000
+@@ -1918,6 +1918,503 @@
      end
    endtask
  
 +  // RESTARTS THAT KEEP EARLIER WORK (release 1.4)
-+  // A restart drops the pair whose header failed, the pairs after it and the words that their edges would
-+  // change. It takes effect once both valids are low and nothing writable is left, and never withdraws
-+  // ref_valid, so every word of a picture finished ahead of the failure is written once.
++  // A restart drops the pair whose header failed, the pairs after it, a pair that the encoder has not
++  // finished and the words that the edges of these pairs would change. It takes effect once both valids are
++  // low and nothing writable is left, and never withdraws ref_valid, so every other word is written once.
 +  bit          keep_watch = 0;
 +  int          keep_case = 0;
 +  int          keep_earlier = 0;                 // tag of the picture that must be written in full
@@ -30,6 +30,12 @@ diff -ru a/tb/kiowa_dbf_tb.sv b/tb/kiowa_dbf_tb.sv
 +  bit          keep_waiting = 0;
 +  logic [31:0] keep_address_last = '0;
 +  logic [63:0] keep_data_last = '0;
++  string       keep_dropped_name = "the failed picture";
++  string       keep_dropped_first = "";
++  int          keep_group [logic [31:0]];        // word group of a picture cut at a pair
++  string       keep_group_name [$];
++  int          keep_group_size [$];
++  int          keep_group_taken [$];
 +
 +  function automatic string keep_when(int at);
 +    if (keep_write_cycle == 0) return $sformatf("at cycle %0d, before the restart write", at);
@@ -61,7 +67,11 @@ diff -ru a/tb/kiowa_dbf_tb.sv b/tb/kiowa_dbf_tb.sv
 +
 +      if (ref_valid && ref_ready) begin
 +        if (word_picture.exists(ref_addr) && word_picture[ref_addr] == keep_earlier) keep_earlier_taken++;
-+        if (keep_failed_address.exists(ref_addr)) keep_failed_taken++;
++        if (keep_failed_address.exists(ref_addr)) begin
++          keep_failed_taken++;
++          if (keep_failed_taken <= 5) keep_dropped_first = {keep_dropped_first, $sformatf(" %08h", ref_addr)};
++        end
++        if (keep_group.exists(ref_addr)) keep_group_taken[keep_group[ref_addr]]++;
 +        if (keep_offer_open) begin
 +          keep_offer_open = 0;
 +          keep_offer_taken = cycle - keep_write_cycle;
@@ -97,6 +107,12 @@ diff -ru a/tb/kiowa_dbf_tb.sv b/tb/kiowa_dbf_tb.sv
 +    keep_offer_taken = -1;
 +    keep_restart_cycles = -1;
 +    keep_left_at_restart = 0;
++    keep_dropped_name = "the failed picture";
++    keep_dropped_first = "";
++    keep_group.delete();
++    keep_group_name.delete();
++    keep_group_size.delete();
++    keep_group_taken.delete();
 +    ref_stall = 0;
 +    pred_gap_percent = 0;
 +    decision_gap_percent = 0;
@@ -119,6 +135,56 @@ diff -ru a/tb/kiowa_dbf_tb.sv b/tb/kiowa_dbf_tb.sv
 +          for (int copy = 0; copy < 2; copy++)
 +            keep_failed_address[picture.word_address(settings, copy, plane, x, y)] = 1;
 +    return picture;
++  endfunction
++
++  // A picture entered up to pair stop. The words of later pairs, and the words that their edges would change,
++  // leave the expectations and are listed as never written, so a write of one is an error at the port and
++  // in the verdict.
++  function automatic void keep_cut_picture(dbf_picture picture, settings_t settings, int tag, int stop);
++    for (int pair = 0; pair < settings.width * settings.height; pair++) begin
++      keep_group_name.push_back($sformatf("pair %0d kept", pair));
++      keep_group_name.push_back($sformatf("pair %0d dropped", pair));
++      repeat (2) begin
++        keep_group_size.push_back(0);
++        keep_group_taken.push_back(0);
++      end
++    end
++
++    picture.deblock(0, stop);
++    picture.mark_after(stop);
++    expect_picture(picture, settings, tag, stop);
++
++    for (int plane = 0; plane < 3; plane++)
++      for (int y = 0; y < settings.height * (plane == 0 ? 32 : 16); y++)
++        for (int x = 0; x < picture.plane_width(plane); x += 8) begin
++          int pair;
++          bit dropped;
++          pair = picture.pair_at(plane, x, y);
++          dropped = pair >= stop || picture.word_pending(plane, x, y);
++          for (int copy = 0; copy < 2; copy++) begin
++            logic [31:0] address;
++            address = picture.word_address(settings, copy, plane, x, y);
++            keep_group[address] = 2*pair + dropped;
++            keep_group_size[2*pair + dropped]++;
++            if (!dropped) continue;
++            keep_failed_address[address] = 1;
++            if (word_state.exists(address) && word_picture[address] == tag) begin
++              word_state.delete(address);
++              expected_word.delete(address);
++              word_picture.delete(address);
++            end
++          end
++        end
++  endfunction
++
++  function automatic string keep_groups();
++    string text;
++    text = "";
++    foreach (keep_group_name[group])
++      if (keep_group_size[group] > 0)
++        text = {text, text.len() > 0 ? ", " : "",
++                $sformatf("%s %0d of %0d", keep_group_name[group], keep_group_taken[group], keep_group_size[group])};
++    return text;
 +  endfunction
 +
 +  task automatic keep_wait_picture_count(logic [15:0] target);
@@ -187,6 +253,8 @@ diff -ru a/tb/kiowa_dbf_tb.sv b/tb/kiowa_dbf_tb.sv
 +    int written;
 +    string missing;
 +    string offer;
++    string dropped;
++    string groups;
 +    bit failed;
 +    total = keep_total(keep_earlier);
 +    written = keep_written(keep_earlier);
@@ -198,8 +266,11 @@ diff -ru a/tb/kiowa_dbf_tb.sv b/tb/kiowa_dbf_tb.sv
 +    else if (keep_offer_taken < 0) offer = $sformatf("word %08h on offer at the restart write was never taken", keep_offer_address);
 +    else offer = $sformatf("word %08h on offer at the restart write (cycle %0d) was taken at cycle %0d", keep_offer_address,
 +                           keep_write_cycle, keep_write_cycle + keep_offer_taken);
-+    $display("INFO restart_keep case %0d: %0d of %0d words of picture %0d written, %0d words of the failed picture written, falls of ref_valid without a transfer: %0d, %s",
-+             keep_case, written, total, keep_earlier, keep_failed_taken, keep_withdrawn, offer);
++    dropped = $sformatf("%0d words of %s written", keep_failed_taken, keep_dropped_name);
++    if (keep_failed_taken > 0) dropped = {dropped, " (first", keep_dropped_first, ")"};
++    groups = keep_group_name.size() > 0 ? {"; written by group: ", keep_groups()} : "";
++    $display("INFO restart_keep case %0d: %0d of %0d words of picture %0d written, %s, falls of ref_valid without a transfer: %0d, %s%s",
++             keep_case, written, total, keep_earlier, dropped, keep_withdrawn, offer, groups);
 +
 +    if (total != expected_total)
 +      report_error($sformatf("bench: restart_keep case %0d: picture %0d has %0d words, planned %0d", keep_case,
@@ -209,9 +280,9 @@ diff -ru a/tb/kiowa_dbf_tb.sv b/tb/kiowa_dbf_tb.sv
 +    // the verdict is printed even past the bench's limit of 40 error lines
 +    if (failed) begin
 +      string message;
-+      message = $sformatf("restart_keep case %0d: %0d of %0d words of picture %0d written (%0d never%s%s), %0d words of the failed picture written, falls of ref_valid without a transfer: %0d; %s",
++      message = $sformatf("restart_keep case %0d: %0d of %0d words of picture %0d written (%0d never%s%s), %s, falls of ref_valid without a transfer: %0d; %s%s",
 +                          keep_case, written, total, keep_earlier, total - written,
-+                          missing.len() > 0 ? ", first" : "", missing, keep_failed_taken, keep_withdrawn, offer);
++                          missing.len() > 0 ? ", first" : "", missing, dropped, keep_withdrawn, offer, groups);
 +      report_error(message);
 +      if (error_count > 40) $display("ERROR %0.3f ns [%s] %s", $realtime, test_name, message);
 +    end else if (keep_left_at_restart > 0)
@@ -272,6 +343,13 @@ diff -ru a/tb/kiowa_dbf_tb.sv b/tb/kiowa_dbf_tb.sv
 +    logic [31:0] count;
 +    logic [31:0] status;
 +    int start;
++    beat_t late [$];
++    int first_beat;
++    int first_word;
++    int beats_before;
++    int words_before;
++    int last_early_beat;
++    int error_seen;
 +    plan = default_plan();
 +
 +    // case 1: a good 2 x 1 picture ahead of a 1 x 1 picture whose first header fails
@@ -347,12 +425,87 @@ diff -ru a/tb/kiowa_dbf_tb.sv b/tb/kiowa_dbf_tb.sv
 +    keep_restart(20000);
 +    if (keep_watch) keep_summary(3*WORDS_PER_PAIR);
 +    keep_next_picture(plan, 26);
++
++    // case 4: pair 2's top header of a 3 x 1 picture fails, and pair 1's beats come late
++    keep_begin(4, 27);
++    keep_dropped_name = "pair 2 and the words that it would change";
++    ref_ready_percent = 30;
++    earlier = make_settings(3, 1, 0);
++    write_settings(earlier);
++    first_beat = pred_queue.size();
++    first_word = decision_queue.size();
++    beats_before = pred_taken + first_beat;
++    words_before = decisions_taken + first_word;
++    picture = build_picture(plan, earlier, software_release, FAULT_BAD_HEADER, 2);
++    keep_cut_picture(picture, earlier, 27, 2);
++
++    // every decision word is offered at once, and the beats after pair 0 are held back
++    for (int i = first_word; i < decision_queue.size(); i++) decision_queue[i].min_beats = 0;
++    late = pred_queue[first_beat + BEATS_PER_PAIR : $];
++    pred_queue = pred_queue[0 : first_beat + BEATS_PER_PAIR - 1];
++    register_write(CONTROL, 32'h1);
++    start = cycle;
++    while (pred_taken < beats_before + BEATS_PER_PAIR && cycle - start < 20000) @(posedge core_clk);
++    if (pred_taken < beats_before + BEATS_PER_PAIR)
++      report_error($sformatf("restart_keep case 4: %0d of pair 0's beats taken after 20000 cycles", pred_taken - beats_before));
++    last_early_beat = cycle;
++    error_seen = -1;
++    while (cycle - last_early_beat < 550) begin
++      register_read(STATUS, status);
++      if ((status & STATUS_HEADER_ERROR) && error_seen < 0) error_seen = cycle;
++    end
++    foreach (late[i]) pred_queue.push_back(late[i]);
++    start = cycle;
++    while (pred_taken == beats_before + BEATS_PER_PAIR && cycle - start < 20000) @(posedge core_clk);
++    $display("INFO restart_keep case 4: pair 0's last beat taken at cycle %0d, pair 1's first at cycle %0d, %0d decision words taken by then, header_error first read 1 %s",
++             last_early_beat, cycle, decisions_taken - words_before,
++             error_seen < 0 ? "after pair 1's beats began" : $sformatf("at cycle %0d", error_seen));
++
++    wait_status(STATUS_HEADER_ERROR, STATUS_HEADER_ERROR, 200);
++    $display("INFO restart_keep case 4: wait for header_error ended at cycle %0d, %0d beats and %0d decision words taken, %0d words of picture %0d written",
++             cycle, pred_taken - beats_before, decisions_taken - words_before, keep_earlier_taken, keep_earlier);
++    expect_failure_at("restart_keep case 4", 2, 0, 0);
++    check_error_position("restart_keep case 4, failed header", 1);
++    wait_queues_empty(20000);
++    keep_restart_write();
++    $display("INFO restart_keep case 4: restart written at cycle %0d with %0d words of picture %0d to write",
++             keep_write_cycle, required_words[keep_earlier], keep_earlier);
++    keep_restart(20000);
++    if (keep_watch) keep_summary(256);
++    keep_next_picture(plan, 28);
++
++    // case 5: no error, with the encoder stopped 40 beats and 10 decision words into pair 2 of a 3 x 1 picture
++    keep_begin(5, 29);
++    keep_dropped_name = "pair 2 and the words that it would change";
++    ref_ready_percent = 30;
++    earlier = make_settings(3, 1, 0);
++    write_settings(earlier);
++    first_beat = pred_queue.size();
++    first_word = decision_queue.size();
++    picture = build_picture(plan, earlier, software_release, FAULT_NONE, 0);
++    keep_cut_picture(picture, earlier, 29, 2);
++    pred_queue = pred_queue[0 : first_beat + 2*BEATS_PER_PAIR + 40 - 1];
++    decision_queue = decision_queue[0 : first_word + 2*34 + 10 - 1];
++    beats_pushed -= BEATS_PER_PAIR - 40;
++    register_write(CONTROL, 32'h1);
++    wait_queues_empty(20000);
++    register_read(STATUS, status);
++    if (status & STATUS_HEADER_ERROR)
++      report_error($sformatf("restart_keep case 5: STATUS reads %08h with the encoder stopped inside pair 2 and no header wrong",
++                             status));
++    check_error_position("restart_keep case 5, before the restart", 0);
++    keep_restart_write();
++    $display("INFO restart_keep case 5: restart written at cycle %0d with %0d words of picture %0d to write",
++             keep_write_cycle, required_words[keep_earlier], keep_earlier);
++    keep_restart(20000);
++    if (keep_watch) keep_summary(256);
++    keep_next_picture(plan, 30);
 +  endtask
 +
    // MAIN
    initial begin
      int model_failures;
-@@ -1949,11 +2293,13 @@
+@@ -1949,11 +2446,13 @@
        "mixed_left":        run_mixed_left();
        "slice_edges":       run_slice_edges();
        "reset_read":        run_reset_read();
