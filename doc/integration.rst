@@ -80,6 +80,27 @@ Metal1 to Metal5, Via1 to Via4 (drawing)                   every base layer (Act
 
 Metal1 differs only where the router placed new via cells, since the kit's Via1 cells carry Metal1 pads. The timing views, netlist and parasitics of release 1.3 replace those of 1.2. The tester keeps release 1.2's chain file and scan description. The spare cell list of the hand-off drops the used mux. No cell was left without a load. ``make metal-handoff`` writes these views into ``build/metal/handoff``, and ``make handoff`` runs it after the other three releases. In the fresh clone of the release runs S32 to S35, ``make handoff`` at commit d8e0fde wrote and checked the views of all four releases with 0 checks failed, and release 1.3's tests caught all 23 of their planted faults (runs/release_1_3.rst, Release run from a fresh clone).
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with a restart that keeps every reference word that can still be written and never withdraws ``ref_valid`` (doc/interface.rst, Header check and restart; doc/specification.rst, Release 1.4 restart). The change adds logic between units, so release 1.4 is a new layout of the 135 MHz grade from synthesis, run 127, in the place of releases 1.2 and 1.3 (runs/release_1_4.rst). The chip takes it with these changes:
+
+============================ ======================================================================= ==========
+item                         release 1.4 against 1.3                                                 run
+============================ ======================================================================= ==========
+ports, pins, pin order       unchanged, 0 changes in the frozen check against 1.0's final DEF        S37
+outline, supply pins         unchanged                                                               S37
+registers                    those of release 1.3; a restart now waits until nothing writable is     eco/restart
+                             left, with ``restart_pending`` 1 meanwhile
+layout, masks                new from synthesis, every layer changes                                 run 127
+scan chains                  new, 16 chains of 806 and 807 flops, the 100 spare flops among them     run 127
+timing at the ports          core_clk port skew 0.182 ns at slow (limit 0.5)                         S37
+clock-pin slew, typical      79.7 ps                                                                 S37
+spare cells                  629 new ones, none used                                                 run 127
+============================ ======================================================================= ==========
+
+Software must let the encoder send the next picture only after STATUS reads ``restart_pending`` and ``header_error`` both 0, since the restart can now wait for the reference port and for the filter to finish the pairs ahead of a failure. The timing views, netlist, parasitics, chain file and scan description of release 1.4 replace those of release 1.3, and the tester must take the new chain file. A load takes 807 x 40 ns = 32.3 us. ``make grade-handoff`` writes the views into ``build/grade/handoff``, and ``make handoff`` writes them after release 1.0's. Releases 1.1 to 1.3 are built, signed off and handed off at commit d8e0fde.
+
 Outline
 -------
 

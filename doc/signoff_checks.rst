@@ -187,7 +187,7 @@ On run 33 (run S4 at commit eb0d11a) the hold-buffer check read only names of th
 Release 1.1 layout
 ~~~~~~~~~~~~~~~~~~
 
-``make eco-own-checks`` runs the same checks on the ECO's layout (run 81), with its chain file, the reset check on the patched RTL in ``build/eco/src``, and the floorplan and scan targets on its final DEF, since the ECO has no placement stage of its own. Each writes into ``build/eco/checks``. ``make signoff`` runs them after the ECO's sign-off. The figures below are from the run of 11:00 UTC on 21 December 2026, on the run 81 that S10 read. The run of 13:45 UTC on run 82 in the main build, after S11, gave the same figures to the last digit printed. The run inside ``make signoff`` from a fresh clone (runs/release_1_1.rst), on run 83, gave them again.
+At commit d8e0fde, ``make eco-own-checks`` runs the same checks on the ECO's layout (run 81), with its chain file, the reset check on the patched RTL in ``build/eco/src``, and the floorplan and scan targets on its final DEF, since the ECO has no placement stage of its own. Each writes into ``build/eco/checks``. ``make signoff`` runs them after the ECO's sign-off. The figures below are from the run of 11:00 UTC on 21 December 2026, on the run 81 that S10 read. The run of 13:45 UTC on run 82 in the main build, after S11, gave the same figures to the last digit printed. The run inside ``make signoff`` from a fresh clone (runs/release_1_1.rst), on run 83, gave them again.
 
 ============== ============================================================================= =======
 check          figures                                                                       result
@@ -209,7 +209,7 @@ Three hold buffers of run 72 fed only the old read multiplexer and were removed 
 Release 1.2 layout
 ~~~~~~~~~~~~~~~~~~
 
-``make grade-own-checks`` runs the same checks on the 135 MHz grade's layout, with its chain file, the reset check on the patched RTL (the grade has no RTL of its own), the grade's shift constraints for the skew and IR checks, and the floorplan and scan targets on its final DEF with the grade's flow settings. Each writes into ``build/grade/checks``, and ``make grade-signoff`` and ``make signoff`` run them after the grade's sign-off. The figures below are from run 103, inside ``make grade-signoff`` after S25 (runs/release_1_2.rst); run 97's are there too.
+``make grade-own-checks`` runs the same checks on the 135 MHz grade's layout, with its chain file, the reset check on the patched RTL (release 1.2 had no RTL of its own), the grade's shift constraints for the skew and IR checks, and the floorplan and scan targets on its final DEF with the grade's flow settings. Each writes into ``build/grade/checks``, and ``make grade-signoff`` and ``make signoff`` run them after the grade's sign-off. The figures below are from run 103, inside ``make grade-signoff`` after S25 (runs/release_1_2.rst); run 97's are there too.
 
 ============== ============================================================================= =======
 check          figures                                                                       result
@@ -228,6 +228,29 @@ and scan       its pin at worst, 16 chains of 805 and 806 flops
 ============== ============================================================================= =======
 
 The skew within a group is higher than in release 1.1 (0.449 against 0.358 ns at slow; 0.493 in run 97), because the capture flops and the pair counter have later clocks through two buffers, and still within 0.6 ns. The return register stands within its 60 um only because the grade's return ECO (flow/grade/scripts/eco_return.tcl) moved one flop back beside its pin after routing in run 103; without it the check failed on run 99 at 68.49 um. The checks are the scripts of release 1.0 with the grade's files named on the command line, and their tests on bad inputs are those of ``make test-checks``, which CI runs. The floorplan check at the floorplan itself, on run 103's ``2_floorplan.def`` (``make grade-check-floorplan``, which CI runs), reads 54.2%, as on run 97's, and the 629 spare cells placed after global placement add 0.011 mm2, 54.4% in all, which stands in signoff/pending as ``grade_utilization``.
+
+Release 1.4 layout
+~~~~~~~~~~~~~~~~~~
+
+``make grade-own-checks`` runs the same checks on release 1.4's layout of the grade, with the reset check on the copy's RTL in ``build/grade/src`` (``check-reset-grade``). The figures below are from run 127, inside ``make grade-signoff`` after S38 (runs/release_1_4.rst).
+
+============== ============================================================================= =======
+check          figures                                                                       result
+============== ============================================================================= =======
+reset          no control output unknown after reset, on the copy's RTL                      pass
+scan flush     16 chains of 806 and 807 flops, the 100 spare flops among them, 903 shifts    pass
+               each, every bit back
+clock edges    5 group and register clocks and 16 chain ends through shift, capture, shift,  pass
+               capture
+shift skew     slow 0.369 to 0.413 ns, fast 0.152 to 0.171 ns over the four groups           pass
+hold buffers   1,828 buffers, 19,786 um2, 1.31% of cell area                                 pass
+shift IR       43.20 mW; VDD 5.69 mV and VSS 4.67 mV at 1.25 times                           pass
+pin order      204 west, 65 notch, 98 south, 122 north, all on their sides                   pass
+floorplan      utilization 57.0% of the L in the final DEF, return register 43.71 um from    pass
+and scan       its pin at worst, 16 chains of 806 and 807 flops
+============== ============================================================================= =======
+
+At the floorplan itself, ``make grade-check-floorplan`` on run 127's ``2_floorplan.def`` reads 54.4%, and with the spare cells 54.6%, which stands in signoff/pending as ``grade_utilization``.
 
 SRAM paths, placed and routed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -650,7 +650,7 @@ doc/integration.rst says where they stand. The equivalence of the placed netlist
 Utilization
 ~~~~~~~~~~~
 
-The outline is fixed, so utilization at the floorplan follows from the netlist. The grade's floorplan holds 1.358 mm2 of cells with scan flops (54.2% of the 5.408 mm2 L core with 1.574 mm2 of macros), and the spares add 0.011 mm2, 54.4% in all (runs 96, 97 and 103). Release 1.0's floorplan held 54.0%. The 0.4 points above the 54% of the requirements stand in signoff/pending.
+The outline is fixed, so utilization at the floorplan follows from the netlist. Release 1.2's floorplan held 1.358 mm2 of cells with scan flops (54.2% of the 5.408 mm2 L core with 1.574 mm2 of macros), and the spares added 0.011 mm2, 54.4% in all (runs 96, 97 and 103). Release 1.4's holds 1.366 mm2 (54.4%), 54.6% with the spares (run 127), and release 1.0's held 54.0%. The 0.6 points above the 54% of the requirements stand in signoff/pending.
 
 Drop-in
 ~~~~~~~
@@ -741,7 +741,7 @@ The ``[frozen]`` table compares the ports, pin shapes, pin order and outline wit
 Sign-off
 --------
 
-The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S7 passed all 29 checks that apply on run 72, and S8 all 30 with the release bars (SIGNOFF PASS, runs/release_1_0.rst). Release 1.1's ECO has its own configuration, signoff/kiowa_dbf-eco1.toml, which includes the same limits and adds the frozen table and the ECO's goals. S11 passed all 30 of its checks that apply on run 82 with the record, and S13 all 31 with the release bars on run 83, in the same ``make signoff`` from a fresh clone as S12 for release 1.0 (runs/release_1_1.rst). In S13 the ECO added 199 cells, moved none and rerouted 598 nets, against the goals of 300, 0 and 600. The 135 MHz grade's configuration, signoff/kiowa_dbf_135.toml, includes its own locked limits and adds a frozen table against release 1.1's final DEF. S25 passed all 30 of its checks that apply on run 103 with the record, and S28 repeated it with the release bars from a fresh clone (runs/release_1_2.rst); S20 and S23 did the same on run 97, the grade's layout before its chains were stitched in rows. Release 1.3's metal ECO has its own configuration, signoff/kiowa_dbf_135-eco2.toml, which includes the grade's limits and adds a frozen table against release 1.2's final DEF and the goals of the Release 1.3 section. S31 passed all 30 of its checks that apply on run 122 with the record, and S35 repeated it with the release bars on run 124 from a fresh clone (runs/release_1_3.rst). Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges, pin sides and the return register's distance from its pins. The checks of doc/signoff_checks.rst pass on run 72 (Final layout), on the ECO's run 83, on the grade's run 103 and on the metal ECO's runs 122 and 124, the floorplan check's return rule among them (Reconstruction). Run 33 fails that rule, with every return flop over 1 mm from its pin. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
+The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S7 passed all 29 checks that apply on run 72, and S8 all 30 with the release bars (SIGNOFF PASS, runs/release_1_0.rst). Release 1.1's ECO has its own configuration, signoff/kiowa_dbf-eco1.toml, which includes the same limits and adds the frozen table and the ECO's goals. S11 passed all 30 of its checks that apply on run 82 with the record, and S13 all 31 with the release bars on run 83, in the same ``make signoff`` from a fresh clone as S12 for release 1.0 (runs/release_1_1.rst). In S13 the ECO added 199 cells, moved none and rerouted 598 nets, against the goals of 300, 0 and 600. The 135 MHz grade's configuration, signoff/kiowa_dbf_135.toml, includes its own locked limits and adds a frozen table against release 1.1's final DEF. S25 passed all 30 of its checks that apply on run 103 with the record, and S28 repeated it with the release bars from a fresh clone (runs/release_1_2.rst); S20 and S23 did the same on run 97, the grade's layout before its chains were stitched in rows. Release 1.3's metal ECO has its own configuration, signoff/kiowa_dbf_135-eco2.toml, which includes the grade's limits and adds a frozen table against release 1.2's final DEF and the goals of the Release 1.3 section. S31 passed all 30 of its checks that apply on run 122 with the record, and S35 repeated it with the release bars on run 124 from a fresh clone (runs/release_1_3.rst). Release 1.4 is the grade's configuration again, with the frozen table against release 1.0's final DEF: S38 passed all 30 of its checks that apply on run 127 with the record (runs/release_1_4.rst). Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges, pin sides and the return register's distance from its pins. The checks of doc/signoff_checks.rst pass on run 72 (Final layout), on the ECO's run 83, on the grade's runs 103 and 127 and on the metal ECO's runs 122 and 124, the floorplan check's return rule among them (Reconstruction). Run 33 fails that rule, with every return flop over 1 mm from its pin. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
 
 Open points
 -----------
@@ -749,4 +749,4 @@ Open points
 - The Makefile builds with ``LANES`` 2, as Units gives. No four-lane synthesis is recorded in runs/.
 - The strip arrangement routes with no detailed-routing violation, and the GDS of run 72 passes DRC and LVS (runs S7 and S8). Its global route overflowed by 1,344 tracks (run 32). The committed flow now opens the street north beside the notch, and after the flow's repairs its global route overflows by 17 tracks, 14 of them in the street (run 72), so DR-11 stays open. Holding the transpose's above rows at the street's north end made it far worse (runs 75 to 77). Runs 71 and 72 of this arrangement were detail-routed with no violation, and run 72 is signed off (S7, S8).
 - The worst setup path at sign-off is the schedule's ``slot_issue`` into the transpose's ``gather_p``, at +0.363 ns after the timing ECO (run S7).
-- In the 135 MHz grade the worst setup path at sign-off is ``ref_ready`` into the writer's pair counter, at +0.178 ns (S25), and the core_clk port skew is 0.287 ns against 0.5 ns, from the pair counter's later clock. In run 97, whose chains ended on SRAM capture flops, it was 0.462 ns. Its floorplan holds 54.4% with the spare cells, against 54% (signoff/pending).
+- In release 1.4 the worst setup path at sign-off is an SRAM read into its capture flop, at +0.236 ns (S38). In release 1.2 it was ``ref_ready`` into the writer's pair counter, at +0.178 ns (S25), and the core_clk port skew was 0.287 ns against 0.5 ns (0.182 ns in release 1.4), from the pair counter's later clock. In run 97, whose chains ended on SRAM capture flops, it was 0.462 ns. Release 1.4's floorplan holds 54.6% with the spare cells, against 54% (signoff/pending).

@@ -649,6 +649,8 @@ With the current ``eco/restart/rtl.patch`` applied to a fresh copy before this p
 
 ``ref_valid`` never fell without a transfer, no word that must never be written was written, no word was left when STATUS cleared, and each picture after a restart was written in full. At 8.333 ns STATUS cleared after 1,927, 1,493, 1,262, 615 and 792 cycles in the run alone (1,998, 1,475, 1,154, 635 and 883 after ``restart``). Cases 1 to 3 print the same lines as on the first release 1.4 RTL. ``restart_pending`` is now read at 1, which the earlier runs never did (Known weaknesses). The other twelve entries also pass on release 1.4's RTL in the simulator at 7.407 ns, with ``cycles_per_pair`` 438.
 
+In S38, the whole sign-off of run 127 with the record (runs/release_1_4.rst), the bench passed 17 of 17 items with ``restart_keep`` after ``restart``, the gate-level runs 24 of 24, the mutants 28 of 30 and 19 of 20, and coverage reached 99.84% of lines and 99.15% of branches. Three mutants fell in the lines that release 1.4 adds, all in the writer's settled flag, and all three were caught, two by ``dropped_word`` and one by ``restart`` with ``restart_keep``. The survivors are release 1.0's three (Survivors), the third numbered 93 here, since the patched sequencer puts ``left_count``'s reset one line lower.
+
 Checks seen to fail on scratch benches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

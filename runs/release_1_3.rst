@@ -202,7 +202,7 @@ The run alone is the one that stands against the requirements' 20 minutes; it en
 Picture
 -------
 
-``runs/layout.png`` is run 124, drawn from its GDS as release 1.2's picture is (``make metal-picture``), with the 629 spare cells of release 1.2 in red; ``spare_1_7_mux2_0``, the one now used, keeps its name and is among them. The five rerouted nets do not show at this scale, so the picture equals release 1.2's (``runs/layout_1_2.png``) to the eye.
+``runs/layout_1_3.png`` (``runs/layout.png`` until release 1.4) is run 124, drawn from its GDS as release 1.2's picture is (``make metal-picture``), with the 629 spare cells of release 1.2 in red; ``spare_1_7_mux2_0``, the one now used, keeps its name and is among them. The five rerouted nets do not show at this scale, so the picture equals release 1.2's (``runs/layout_1_2.png``) to the eye.
 
 Not done
 --------

@@ -28,19 +28,19 @@ kiowa_dbf-eco1,synth_cells,67131
 kiowa_dbf-eco1,timed_endpoints,80823
 kiowa_dbf-eco1,wire_length_um,6.75545e+06
 kiowa_dbf_135,bench_cycles_per_pair,438
-kiowa_dbf_135,cell_area_um2,1.49699e+06
+kiowa_dbf_135,cell_area_um2,1.50865e+06
 kiowa_dbf_135,core_area_um2,6.2746e+06
 kiowa_dbf_135,die_area_um2,6.386e+06
-kiowa_dbf_135,excepted_endpoints,516
+kiowa_dbf_135,excepted_endpoints,528
 kiowa_dbf_135,exceptions,12
-kiowa_dbf_135,hold_slack_ns,0.052218
+kiowa_dbf_135,hold_slack_ns,0.059789
 kiowa_dbf_135,max_delays_ns,11.4
 kiowa_dbf_135,period_ns,7.407
-kiowa_dbf_135,power_mw,103.393
-kiowa_dbf_135,setup_slack_ns,0.177932
-kiowa_dbf_135,synth_cells,67793
-kiowa_dbf_135,timed_endpoints,81423
-kiowa_dbf_135,wire_length_um,6.72516e+06
+kiowa_dbf_135,power_mw,107.538
+kiowa_dbf_135,setup_slack_ns,0.235829
+kiowa_dbf_135,synth_cells,67994
+kiowa_dbf_135,timed_endpoints,81513
+kiowa_dbf_135,wire_length_um,6.58811e+06
 kiowa_dbf_135-eco2,bench_cycles_per_pair,438
 kiowa_dbf_135-eco2,cell_area_um2,1.49699e+06
 kiowa_dbf_135-eco2,core_area_um2,6.2746e+06

@@ -1,10 +1,10 @@
 # Kiowa-DBF
 
-Kiowa-DBF is the MBAFF deblocking and reconstruction block of an interlaced H.264 broadcast encoder. It adds prediction and residual eight samples a cycle, returns the unfiltered samples to the intra predictor within four cycles, derives the boundary strength from the encoder's decisions, filters every edge of each macroblock pair in the hybrid order with two filter lanes, and writes each final sample twice to reference memory, as a frame copy and as a field-separated copy. It is one flat level, `kiowa_dbf`, on IHP SG13G2 at 120 MHz, with twelve SRAM macros and staggered-shift scan in four phase groups. Release 1.2 closes it at 135 MHz, and release 1.3 makes a read met by a core reset return its whole value, by a change to the metal layers of release 1.2.
+Kiowa-DBF is the MBAFF deblocking and reconstruction block of an interlaced H.264 broadcast encoder. It adds prediction and residual eight samples a cycle, returns the unfiltered samples to the intra predictor within four cycles, derives the boundary strength from the encoder's decisions, filters every edge of each macroblock pair in the hybrid order with two filter lanes, and writes each final sample twice to reference memory, as a frame copy and as a field-separated copy. It is one flat level, `kiowa_dbf`, on IHP SG13G2 at 120 MHz, with twelve SRAM macros and staggered-shift scan in four phase groups. Release 1.2 closes it at 135 MHz, release 1.3 makes a read met by a core reset return its whole value, and release 1.4 makes a restart keep every reference word that can still be written, as a new layout of the 135 MHz grade.
 
-![Routed layout of release 1.3, run 124, with its spare cells in red](runs/layout.png)
+![Routed layout of release 1.4, run 127, with its spare cells in red](runs/layout.png)
 
-The picture is release 1.3's routed layout, run 124, with the 629 spare cells of release 1.2 in red, one of which release 1.3 uses (runs/release_1_3.rst, Picture).
+The picture is release 1.4's routed layout, run 127, with its 629 spare cells in red (runs/release_1_4.rst, Picture).
 
 ## Releases
 
@@ -16,47 +16,50 @@ The picture is release 1.3's routed layout, run 124, with the 629 spare cells of
 
 **Release 1.3 is commit d8e0fde.** It fixes review row E2 as a metal-only ECO on release 1.2's routed database: the register file's clock gate no longer opens in a core reset while a read is acknowledged, made by one spare 2:1 mux and five rerouted nets, with no cell added, removed or moved and 9 metal and via layers changed (doc/specification.rst, Release 1.3 metal ECO). Its layout is run 122, signed off with the record in S31 (SIGNOFF PASS). `make signoff SIGNOFF_ARGS=--release` from a fresh clone at d8e0fde rebuilt all four layouts and gave SIGNOFF PASS for `kiowa_dbf` (S32), `kiowa_dbf-eco1` (S33), `kiowa_dbf_135` (S34) and `kiowa_dbf_135-eco2` (S35), and `make handoff` there wrote and checked the views of all four releases (runs/release_1_3.rst).
 
-Later commits still rebuild releases 1.0 to 1.2 with the figures of their records (S32 to S34). Two items of the project's own stay open in `signoff/pending` (Open).
+**Release 1.4.** A restart takes effect only once the block can write no more reference words, so it keeps every word of the pairs ahead of a failure (or of the pair at which the encoder stopped) that can still be written, and it never withdraws `ref_valid` (doc/interface.rst, Header check and restart). The change adds logic between units, so release 1.4 is a new layout of the grade from synthesis of the sources with the patches of releases 1.1, 1.3 and 1.4 (doc/specification.rst, Release 1.4 restart). Its layout is run 127, signed off with the record in S38 (SIGNOFF PASS).
+
+From release 1.4 on, `make` builds release 1.0 and the grade, which is release 1.4. The ECO stages of releases 1.1 and 1.3 are not needed by the new layout, so their scripts and configurations (flow/eco, flow/metal, scripts/eco_netlist.py, scripts/metal_design.py, scripts/gate_paths.sh, tools/eco.mk, signoff/kiowa_dbf-eco1.toml, signoff/kiowa_dbf_135-eco2.toml) stay in the tree, out of `make` and CI; they run at commit d8e0fde, where `make signoff` builds and signs off releases 1.0 to 1.3. Two items of the project's own stay open in `signoff/pending` (Open).
 
 ## Targets and results
 
-The 120 MHz figures are release 1.1's (run 83, S13, equal to S11, S27 and S33), and the 135 MHz figures release 1.3's (run 122, S31 with the record, repeated on run 124 by S35). Release 1.0's are in runs/release_1_0.rst and release 1.2's in runs/release_1_2.rst; release 1.3 changes none of 1.2's figures beyond the digits given in runs/release_1_3.rst (Before and after).
+The 120 MHz figures are release 1.1's (run 83, S13, equal to S11, S27 and S33, the last at commit d8e0fde), and the 135 MHz figures release 1.4's (run 127, S38 with the record). Release 1.0's are in runs/release_1_0.rst, release 1.2's in runs/release_1_2.rst and release 1.3's in runs/release_1_3.rst.
 
-| target | limit | 120 MHz (release 1.1) | 135 MHz (release 1.3) | runs |
+| target | limit | 120 MHz (release 1.1) | 135 MHz (release 1.4) | runs |
 |---|---|---|---|---|
-| setup, every mode and corner | slack >= 0 (8.333 and 7.407 ns) | +0.363 ns (func, slow) | +0.178 ns (func, slow) | S13; S31, S35 |
-| hold, func, shift and capture | slack >= 0 | func +0.058 ns, shift +0.076 ns, capture +0.066 ns (fast) | func +0.053 ns, shift +0.052 ns, capture +0.052 ns (fast) | S13; S31, S35 |
-| recovery and removal | slack >= 0 | removal +0.116 ns worst (shift, fast) | removal +0.169 ns worst (shift, fast) | S13; S31, S35 |
-| port budgets | configuration | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 | S13; S31, S35 |
-| slew, capacitance, fanout | Liberty, SDC | 28 of 28 | 28 of 28, worst data slew 0.756 ns (bar 1.0 ns) | S13; S31, S35 |
-| clock-pin slew (typical), port-register skew | 150 ps, 0.5 ns | 87.4 ps, 0.149 ns | 81.8 ps, 0.287 ns | S13; S31, S35 |
-| frozen ports, pins, pin order, outline | 0 changes | 0 beyond the 80 removed cells and 14 clock sinks listed | 0 against 1.2's final DEF, base layers and clock tree kept | S13; S31, S35 |
-| ECO: cells added, moved, nets rerouted | 1.1: 300, 0, 600; 1.3: 0, 0, 100 | 199, 0, 598 | 0, 0, 5 (one spare mux used) | S13; S31, S35 |
-| sustained rate, all-intra workload | 480 cycles per pair | 438 | 438 | S13; S31, S35; CI |
-| bench, gatesim, mutants, coverage | all pass, 85% and 70%, 90% | 17 of 17, 24 of 24, 28 of 30 (93.3%) and 19 of 20 (95%), 99.83% lines and 99.13% branches | the same | S13; S31, S35 |
-| equivalence | proved | layout 12,793 registers proved; rtl 7 of 7, 55 of 42,018 compare points on random runs | equiv 6 of 6; rtl 7 of 7, 58 of 42,018 compare points on random runs | S27, S33; S31, S35 |
-| power, workload, typical | reported | 93.84 mW | 103.39 mW | S13; S31, S35 |
-| static IR drop, func | 1.6% per rail | 0.90% VDD (10.8 mV), 0.70% VSS (8.41 mV) | 1.00% VDD (12.0 mV), 0.76% VSS (9.07 mV) | S13; S31, S35 |
-| static IR drop, shift | 24 mV at 1.25 times the shift power | 5.51 mV VDD, 4.53 mV VSS (42.60 mW) | 5.69 mV VDD, 4.75 mV VSS (42.60 mW) | own checks on runs 83 and 124 |
-| DRC main rules, LVS, antenna, router | clean | 0 markers of 590 rules, LVS 11 of 11, antenna pass, 0 violations, opens, shorts | the same | S13; S31, S35 |
-| DRC, kit's extra rules | clean | 0 markers of 862 rules | 0 markers of 862 rules | extra DRC on runs 82 and 124 |
-| skew within a shift group | 0.6 ns | 0.358 ns (group 1, slow) | 0.449 ns (group 0, slow) | own checks on runs 83 and 124 |
-| hold buffers | under 8% of cell area | 1.35% | 1.56% (2,267 buffers) | own checks |
-| scan flush, clock edges, reset, pins | all pass | 16 chains of 798 to 810 flops, 489 ports on their sides | 16 chains of 805 and 806 flops (100 spare flops), the same ports | own checks |
-| return register at the notch pins | within 60 um | 44.4 um worst | 44.0 um at placement, 56.1 um in the final layout | floorplan check on runs 103, 124 |
-| utilization at the floorplan | 54% | 54.0% (release 1.0's floorplan) | 54.2%, 54.4% with the spare cells (pending) | run 65; run 103 |
-| die | at most 6,386,000 um2 | 6,386,000 um2 | the same | S13; S31, S35 |
-| global-route overflow | none | 17 tracks (run 72's route) | 7 tracks (pending), 6 to 17 over five seeds | run 72; runs 103, 107, 119 to 121 |
-| spare cells | about 1% | none | 628 left of release 1.2's 629 (0.9%) in 48 clusters | runs 103, 124 |
-| size | about 30,000 instances | 67,131 cells synthesized, 1.473 mm2 of cells in the layout | 67,793 in release 1.2's netlist (67,225 in the new copy's synthesis), 1.497 mm2 | S13; S25, S31 |
+| setup, every mode and corner | slack >= 0 (8.333 and 7.407 ns) | +0.363 ns (func, slow) | +0.236 ns (func, slow) | S13; S38 |
+| hold, func, shift and capture | slack >= 0 | func +0.058 ns, shift +0.076 ns, capture +0.066 ns (fast) | func +0.065 ns, shift +0.060 ns, capture +0.060 ns (fast) | S13; S38 |
+| recovery and removal | slack >= 0 | removal +0.116 ns worst (shift, fast) | removal +0.111 ns worst (shift, fast) | S13; S38 |
+| port budgets | configuration | sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 | sdc 34 of 34, constrained 26 of 26, exceptions 3 of 3 | S13; S38 |
+| slew, capacitance, fanout | Liberty, SDC | 28 of 28 | 28 of 28, worst data slew 0.807 ns (bar 1.0 ns) | S13; S38 |
+| clock-pin slew (typical), port-register skew | 150 ps, 0.5 ns | 87.4 ps, 0.149 ns | 79.7 ps, 0.182 ns | S13; S38 |
+| frozen ports, pins, pin order, outline | 0 changes | 0 beyond the 80 removed cells and 14 clock sinks listed | 0 against release 1.0's final DEF | S13; S38 |
+| ECO: cells added, moved, nets rerouted | 300, 0, 600 | 199, 0, 598 | none, a new layout | S13 |
+| sustained rate, all-intra workload | 480 cycles per pair | 438 | 438 | S13; S38; CI |
+| bench, gatesim, mutants, coverage | all pass, 85% and 70%, 90% | 17 of 17, 24 of 24, 28 of 30 (93.3%) and 19 of 20 (95%), 99.83% lines and 99.13% branches | 17 of 17, 24 of 24, 28 of 30 (93.3%) and 19 of 20 (95%), 99.84% lines and 99.15% branches | S13; S38 |
+| equivalence | proved | layout 12,793 registers proved; rtl 7 of 7, 55 of 42,018 compare points on random runs | equiv 6 of 6; rtl 7 of 7, 50 of 42,048 compare points on random runs | S27, S33; S38 |
+| power, workload, typical | reported | 93.84 mW | 107.54 mW | S13; S38 |
+| static IR drop, func | 1.6% per rail | 0.90% VDD (10.8 mV), 0.70% VSS (8.41 mV) | 1.13% VDD (13.6 mV), 0.81% VSS (9.69 mV) | S13; S38 |
+| static IR drop, shift | 24 mV at 1.25 times the shift power | 5.51 mV VDD, 4.53 mV VSS (42.60 mW) | 5.69 mV VDD, 4.67 mV VSS (43.20 mW) | own checks on runs 83 and 127 |
+| DRC main rules, LVS, antenna, router | clean | 0 markers of 590 rules, LVS 11 of 11, antenna pass, 0 violations, opens, shorts | the same | S13; S38 |
+| DRC, kit's extra rules | clean | 0 markers of 862 rules | not run yet | extra DRC on runs 82 and 127 |
+| skew within a shift group | 0.6 ns | 0.358 ns (group 1, slow) | 0.413 ns (group 2, slow) | own checks on runs 83 and 127 |
+| hold buffers | under 8% of cell area | 1.35% | 1.31% (1,828 buffers) | own checks |
+| scan flush, clock edges, reset, pins | all pass | 16 chains of 798 to 810 flops, 489 ports on their sides | 16 chains of 806 and 807 flops (100 spare flops), the same ports | own checks |
+| return register at the notch pins | within 60 um | 44.4 um worst | 43.7 um at placement and in the final layout | floorplan check on run 127 |
+| utilization at the floorplan | 54% | 54.0% (release 1.0's floorplan) | 54.4%, 54.6% with the spare cells (pending) | run 65; run 127 |
+| die | at most 6,386,000 um2 | 6,386,000 um2 | the same | S13; S38 |
+| global-route overflow | none | 17 tracks (run 72's route) | 2 tracks (pending) | run 72; run 127 |
+| spare cells | about 1% | none | 629 (0.9%) in 48 clusters, none used | run 127 |
+| size | about 30,000 instances | 67,131 cells synthesized, 1.473 mm2 of cells in the layout | 67,994 cells synthesized, 1.509 mm2 of cells in the layout | S13; S38 |
 
 ## Open
 
-- DR-11 (`channel_overflow`): the global route overflows by 7 tracks in run 103 and 17 in run 72 after the flow's repairs, although detailed routing ends with no violation and the layouts are signed off. After more than twenty trials it stands as listed, and a new trial needs a new cause read from the congestion map (runs/release_1_2.rst, Global route).
-- `grade_utilization`: the grade's floorplan holds 54.4% with its spare cells against 54%, on a fixed outline (doc/specification.rst, Utilization).
-- Mutants 20, 31 and 92 survive in every release, and neither a test nor the equivalence checker has settled them (doc/test_plan.rst, Survivors).
-- Sign-off's rtl check passes, but 55 to 58 compare points in each release rest on random runs of 20,000 cycles, not on a proof (S26, S27, S25, S31).
-- CI time depends on the machine and what runs beside it: with release 1.3's three lanes it took 16 min 16 s alone at 8456924 and 24 min 43 s beside a whole sign-off, against the requirements' 20 minutes (runs/release_1_3.rst, Continuous integration).
+- DR-11 (`channel_overflow`): the global route overflows by 2 tracks in run 127 after the flow's repairs, and by 17 in release 1.0's run 72, although detailed routing ends with no violation and the layouts are signed off. After more than twenty trials it stands as listed, and a new trial needs a new cause read from the congestion map (runs/release_1_2.rst, Global route).
+- `grade_utilization`: the grade's floorplan holds 54.6% with its spare cells against 54%, on a fixed outline (doc/specification.rst, Utilization).
+- Mutants 20, 31 and 92 survive in release 1.0's RTL, and the same three in release 1.4's copy, where the third is number 93, and neither a test nor the equivalence checker has settled them (doc/test_plan.rst, Survivors).
+- Sign-off's rtl check passes, but 55 compare points of release 1.0 and 50 of 42,048 of release 1.4 rest on random runs of 20,000 cycles, not on a proof (S38).
+- A restart does not take effect while the encoder holds a word on offer that the block cannot take, for example when it stops inside a picture with one stream two pairs ahead; only a core reset ends that wait (doc/design_review.rst, row R2).
+- CI time depends on the machine and what runs beside it (runs/release_1_4.rst, Continuous integration).
 
 ## Building and testing
 
@@ -64,15 +67,15 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the bench, mutants and coverage of each RTL (releases 1.0, 1.1 and 1.3; 1.2's RTL is 1.1's) beside the flow checks of releases 1.0 and 1.2 up to global placement (runs/release_1_3.rst, CI). Other targets (runs/notes.rst):
+It runs the bench, mutants and coverage of release 1.0's RTL and of release 1.4's copy, beside the flow checks of both up to global placement (runs/release_1_4.rst, Continuous integration). Other targets (runs/notes.rst):
 
 | target | what it does |
 |---|---|
-| `make signoff` | builds every release's layout from the RTL and signs off each with the project's own checks |
-| `make final`, `make eco-layout`, `make grade-layout`, `make metal-layout` | one release's layout |
-| `make handoff` | the hand-off views of every release, checked (doc/integration.rst) |
-| `make drc-extra`, `eco-drc-extra`, `grade-drc-extra`, `metal-drc-extra` | the kit's extra DRC rules, one to three hours |
-| `make metal-gate-paths` | the paths into the register file's gate in releases 1.2 and 1.3 |
+| `make signoff` | builds the layouts of release 1.0 and of the grade (release 1.4) from the RTL and signs off each with the project's own checks |
+| `make final`, `make grade-layout` | one layout |
+| `make handoff` | the hand-off views of release 1.0 and the grade, checked (doc/integration.rst) |
+| `make drc-extra`, `make grade-drc-extra` | the kit's extra DRC rules, one to three hours |
+| `make grade-picture` | the picture of the grade's layout |
 
 `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars and compares with that record, never both in one run. A stage is redone when the content of its inputs changes, and a run repeats exactly at the same thread count (four by default).
 
