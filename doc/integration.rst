@@ -83,7 +83,7 @@ Metal1 differs only where the router placed new via cells, since the kit's Via1 
 Release 1.4
 -----------
 
-Release 1.4 is release 1.3 with a restart that keeps every reference word that can still be written and never withdraws ``ref_valid`` (doc/interface.rst, Header check and restart; doc/specification.rst, Release 1.4 restart). The change adds logic between units, so release 1.4 is a new layout of the 135 MHz grade from synthesis, run 127, in the place of releases 1.2 and 1.3 (runs/release_1_4.rst). The chip takes it with these changes:
+Release 1.4 is release 1.3 with a restart that keeps every reference word that can still be written and never withdraws ``ref_valid`` (doc/interface.rst, Header check and restart; doc/specification.rst, Release 1.4 restart). The change adds logic between units, so release 1.4 is a new layout of the 135 MHz grade from synthesis, run 127, in the place of releases 1.2 and 1.3. It is signed off with the record in S38 and with the release bars in S40 on run 128, its rebuild from a fresh clone at commit cef977c (runs/release_1_4.rst). The chip takes it with these changes:
 
 ============================ ======================================================================= ==========
 item                         release 1.4 against 1.3                                                 run

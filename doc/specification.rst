@@ -707,7 +707,7 @@ Release 1.4 restart
 
 Release 1.4 is the 135 MHz grade with a restart that keeps every reference word that can still be written (doc/interface.rst, Header check and restart). The RTL change is eco/restart/rtl.patch and the testbench change eco/restart/verification.patch, which ``make`` applies after the patches of releases 1.1 and 1.3 to a copy of the sources in build/grade/src. Release 1.4 is a new layout of that copy from synthesis with the grade's constraints and flow, in the place of release 1.2, since the change adds logic and ports between units and so cannot be made with spare cells alone. Its configuration is signoff/kiowa_dbf_135.toml.
 
-The ECOs of releases 1.1 and 1.3 are not needed by this layout, so their scripts, patches of the layout and configurations stay in the tree but out of ``make`` and CI: flow/eco, scripts/eco_netlist.py, tools/eco.mk and tools/eco_changed_registers.sh for release 1.1, flow/metal, scripts/metal_design.py and scripts/gate_paths.sh for release 1.3, and signoff/kiowa_dbf-eco1.toml and signoff/kiowa_dbf_135-eco2.toml. They run at commit d8e0fde, where ``make signoff`` builds and signs off releases 1.0 to 1.3. Their RTL and testbench patches (eco/ and eco/metal/) are part of release 1.4's sources.
+The ECOs of releases 1.1 and 1.3 are not needed by this layout, so their scripts and configurations stay in the tree but out of ``make`` and CI: flow/eco, scripts/eco_netlist.py, tools/eco.mk and tools/eco_changed_registers.sh for release 1.1, flow/metal, scripts/metal_design.py and scripts/gate_paths.sh for release 1.3, and signoff/kiowa_dbf-eco1.toml and signoff/kiowa_dbf_135-eco2.toml. They run at commit d8e0fde, where ``make signoff`` builds and signs off releases 1.0 to 1.3. Their RTL and testbench patches (eco/ and eco/metal/) are part of release 1.4's sources.
 
 Restart
 ~~~~~~~
@@ -729,7 +729,7 @@ flag                 unit       set when, in the cycle before
 
 The flags describe one cycle's state. With no transfer at either input port in that cycle and every unit waiting for another or for input, that state still holds when the restart takes effect, so the clear drops only the pairs and words that doc/interface.rst lists. A word on offer at the reference port keeps the writer from settling, so ``ref_valid`` is never withdrawn. The rate, the 4-cycle return, the ports and the register map do not change.
 
-A pair whose decisions were used before a header failed must still be filtered when its beats come after the failure. The decisions count the pairs whose decisions they have used, modulo 8 (``decision_pairs``), and no pair ends in discard, so in discard the count is the failed pair's place. The front counts the pairs it begins and in discard still writes a pair whose place is before the failed one. The failed header waited for the bank of the pair two before it, whose beats were then all in, so at most one such pair can begin after the failure. Once a pair at or after the failed one has begun, every later pair is dropped, which keeps the counts from wrapping into the failed pair's place.
+A pair whose decisions were used before a header failed must still be filtered when its beats come after the failure. The decisions count the pairs whose decisions they have used, modulo 8 (``decision_pairs``), and no pair ends in discard, so in discard the count is the failed pair's place. The front counts the pairs it begins and in discard still writes a pair whose place is before the failed one. The failed header waited for the bank of the pair two before it, which the filter had then handed to the writer, so at most one such pair can begin after the failure, and its pair buffer is free although the front in discard does not wait for one. Once a pair at or after the failed one has begun, every later pair is dropped, which keeps the counts from wrapping into the failed pair's place.
 
 Layout
 ~~~~~~
@@ -741,7 +741,7 @@ The ``[frozen]`` table compares the ports, pin shapes, pin order and outline wit
 Sign-off
 --------
 
-The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S7 passed all 29 checks that apply on run 72, and S8 all 30 with the release bars (SIGNOFF PASS, runs/release_1_0.rst). Release 1.1's ECO has its own configuration, signoff/kiowa_dbf-eco1.toml, which includes the same limits and adds the frozen table and the ECO's goals. S11 passed all 30 of its checks that apply on run 82 with the record, and S13 all 31 with the release bars on run 83, in the same ``make signoff`` from a fresh clone as S12 for release 1.0 (runs/release_1_1.rst). In S13 the ECO added 199 cells, moved none and rerouted 598 nets, against the goals of 300, 0 and 600. The 135 MHz grade's configuration, signoff/kiowa_dbf_135.toml, includes its own locked limits and adds a frozen table against release 1.1's final DEF. S25 passed all 30 of its checks that apply on run 103 with the record, and S28 repeated it with the release bars from a fresh clone (runs/release_1_2.rst); S20 and S23 did the same on run 97, the grade's layout before its chains were stitched in rows. Release 1.3's metal ECO has its own configuration, signoff/kiowa_dbf_135-eco2.toml, which includes the grade's limits and adds a frozen table against release 1.2's final DEF and the goals of the Release 1.3 section. S31 passed all 30 of its checks that apply on run 122 with the record, and S35 repeated it with the release bars on run 124 from a fresh clone (runs/release_1_3.rst). Release 1.4 is the grade's configuration again, with the frozen table against release 1.0's final DEF: S38 passed all 30 of its checks that apply on run 127 with the record (runs/release_1_4.rst). Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges, pin sides and the return register's distance from its pins. The checks of doc/signoff_checks.rst pass on run 72 (Final layout), on the ECO's run 83, on the grade's runs 103 and 127 and on the metal ECO's runs 122 and 124, the floorplan check's return rule among them (Reconstruction). Run 33 fails that rule, with every return flop over 1 mm from its pin. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
+The level ``kiowa_dbf`` is configured in signoff/kiowa_dbf.toml, which includes the locked limits. Modes func, shift and capture are timed at slow_1p08V_125C with maximum RC, typ_1p20V_25C with nominal RC and fast_1p32V_m40C with minimum RC, with 250 ps setup and 50 ps hold uncertainty and 5% OCV. Sign-off run S7 passed all 29 checks that apply on run 72, and S8 all 30 with the release bars (SIGNOFF PASS, runs/release_1_0.rst). Release 1.1's ECO has its own configuration, signoff/kiowa_dbf-eco1.toml, which includes the same limits and adds the frozen table and the ECO's goals. S11 passed all 30 of its checks that apply on run 82 with the record, and S13 all 31 with the release bars on run 83, in the same ``make signoff`` from a fresh clone as S12 for release 1.0 (runs/release_1_1.rst). In S13 the ECO added 199 cells, moved none and rerouted 598 nets, against the goals of 300, 0 and 600. The 135 MHz grade's configuration, signoff/kiowa_dbf_135.toml, includes its own locked limits and adds a frozen table against release 1.1's final DEF. S25 passed all 30 of its checks that apply on run 103 with the record, and S28 repeated it with the release bars from a fresh clone (runs/release_1_2.rst); S20 and S23 did the same on run 97, the grade's layout before its chains were stitched in rows. Release 1.3's metal ECO has its own configuration, signoff/kiowa_dbf_135-eco2.toml, which includes the grade's limits and adds a frozen table against release 1.2's final DEF and the goals of the Release 1.3 section. S31 passed all 30 of its checks that apply on run 122 with the record, and S35 repeated it with the release bars on run 124 from a fresh clone (runs/release_1_3.rst). Release 1.4 is the grade's configuration again, with the frozen table against release 1.0's final DEF: S38 passed all 30 of its checks that apply on run 127 with the record, and S40 repeated it with the release bars on run 128 from a fresh clone (runs/release_1_4.rst). Our own scripts measure what sign-off does not: utilization, skew within a shift group, hold-buffer area (under 8%), shift IR drop, scan chains, test clock edges, pin sides and the return register's distance from its pins. The checks of doc/signoff_checks.rst pass on run 72 (Final layout), on the ECO's run 83, on the grade's runs 103 and 127 and on the metal ECO's runs 122 and 124, the floorplan check's return rule among them (Reconstruction). Run 33 fails that rule, with every return flop over 1 mm from its pin. doc/test_plan.rst lists the testbench runs, and runs/ keeps the results of every flow run.
 
 Open points
 -----------

@@ -114,10 +114,36 @@ rtl, compare points on random runs          58 of 42,018                  50 of 
 
 Power is 4% higher, and where the difference lies was not analysed. The own checks on run 127 passed: four-state reset on the copy's RTL, scan flush through all 16 chains (806 and 807 flops, 903 shifts), clock edges through shift and capture, shift skew, hold buffers, shift IR (43.20 mW), pin order (489 ports on their sides), and the floorplan and scan check on the final DEF (57.0% of the L, return register 43.71 um at worst).
 
+Release run from a fresh clone
+------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran in a fresh clone of commit cef977c in the project's parent folder, with an empty build folder and an empty HOME, from 05:06 to 06:30 UTC on 23 December. It rebuilt both layouts by 05:19: release 1.0 (run 72) and the grade (run 128, the rebuild of run 127). It then signed off each with the release bars and its record, and ran the project's own checks after each. The kit's extra DRC rules on run 127 ran beside it throughout, and a CI run from another clone during its first 25 minutes. S39 ended at 05:40 and S40 at 06:27. The closing lines were::
+
+    SIGNOFF PASS kiowa_dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kiowa_dbf_135: 31 passed; not applicable: rebuilt, levels, faults
+
+These are S39 and S40, and each record check passed 16 of 16, so every figure that the record holds equals S7's and S38's. S40's report gave S38's setup (+0.23583 ns), hold (+0.059789 ns), power (107.54 mW), IR (1.1317% and 0.80742%), mutants, coverage and compare points to the last digit. The project's own checks passed on both layouts. The final DEF and netlist of both layouts are byte for byte those of the main build, and run 72's equal the sums recorded in runs/release_1_3.rst:
+
+.. code-block:: text
+
+   8cbcbf5df80cca3ae49ba3ec3fa41c1b3b1005fd69374a7b8986ed50806e9f6f  run 72   6_final.def
+   bbfd61aea190284ee541737b2b9377f6b8f5c7a5188b6d0264fdafd7209337b6  run 72   6_final.v
+   50c979ed2045aa78ca169f71fac679f6f9eb757f5df65e2a2bad9f5e57e40338  run 127  6_final.def (run 128 the same)
+   32c5776a54a4f597f04515ae943d0a5d43384a8248f407aff0d0fd526b2f5678  run 127  6_final.v (run 128 the same)
+
+``make handoff`` in the same clone then wrote and checked the hand-off views of release 1.0 and of the grade, the grade's from run 128 and S40, from 06:30 to 06:38 UTC: 0 checks failed for each, and the hand-off tests caught all 30 of their planted faults (14 and 16), with none missed. The grade's ``kiowa_dbf_spare_cells.txt`` lists its 629 spare cells, none used.
+
+Extra DRC rules
+---------------
+
+``make grade-drc-extra`` (sign-off's DRC with the kit's extra rules and doubled time-outs, at 6 cores) ran on run 127's GDS in the main build from 05:01 to 06:19 UTC, beside the fresh clone's release run: ``PASS drc 3 of 3``, 862 rules, no marker, in 4,683 s. It read the GDS that S38 read (the same SHA-256, e18dcb6e... in both reports). Run 128's GDS has another sum, since a GDS carries the time of writing, and the extra rules were not run on it.
+
 Continuous integration
 ----------------------
 
 CI now has the bench runs, coverage and mutants of release 1.0's RTL and of release 1.4's copy (``grade-bench-runs``, ``grade-bench-coverage`` and ``grade-bench-mutants``, sign-off runs of ``kiowa_dbf_135`` with ``--only``), and the flow checks of release 1.0 and of the grade up to global placement, eight lanes against eleven before. Lane 0 makes the grade's copy before the lanes start. ``.ci/run`` from a clean clone of commit 1ba3f49 with an empty HOME passed 20 of 20 steps in 1,072 s (17 min 52 s), from 03:17 UTC, with a partial sign-off and a layout run beside it for most of that time (load average 9.3 at the start, 2.3 at the end).
+
+The same from a clean clone of commit cef977c passed 20 of 20 steps in 1,499 s (24 min 59 s), from 05:06 UTC, beside the fresh clone's layouts and its first sign-off and the extra DRC rules (load average 1.2 at the start, 16.7 at the end). Its lanes ended after 483, 1,046 and 519 s (release 1.0's mutants, the grade's mutants and release 1.0's coverage), 1,498 s (the grade's coverage), 314 and 828 s (the bench runs of release 1.0 and of the grade), 309 s (release 1.0's flow checks) and 331 s (the grade's). The grade's coverage lane is the longest, and ``restart_keep`` adds about 16,500 core cycles to the ``restart`` entry in each of the grade's three bench lanes (32,427 cycles for the entry).
 
 Picture
 -------
@@ -134,6 +160,5 @@ What failed on the way
 Not done
 --------
 
-- The extra DRC rules had not run on run 127 at this record's commit.
 - The words that a failed pair would change in the pairs above it (luma rows 26 to 31, chroma rows 14 and 15) are not checked by ``restart_keep``, whose cut pictures are one pair row high (doc/test_plan.rst, Release 1.4).
 - No timing simulation was run.
