@@ -145,6 +145,8 @@ CI now has the bench runs, coverage and mutants of release 1.0's RTL and of rele
 
 The same from a clean clone of commit cef977c passed 20 of 20 steps in 1,499 s (24 min 59 s), from 05:06 UTC, beside the fresh clone's layouts and its first sign-off and the extra DRC rules (load average 1.2 at the start, 16.7 at the end). Its lanes ended after 483, 1,046 and 519 s (release 1.0's mutants, the grade's mutants and release 1.0's coverage), 1,498 s (the grade's coverage), 314 and 828 s (the bench runs of release 1.0 and of the grade), 309 s (release 1.0's flow checks) and 331 s (the grade's). The grade's coverage lane is the longest, and ``restart_keep`` adds about 16,500 core cycles to the ``restart`` entry in each of the grade's three bench lanes (32,427 cycles for the entry).
 
+From a clean clone of cb515bf with an empty HOME and nothing else running, ``.ci/run`` passed 20 of 20 steps in 1,463 s (24 min 23 s), from 06:38 UTC (load average 0.5 at the start, 1.1 at the end). The lanes ended after 486, 991 and 505 s (release 1.0's mutants, the grade's mutants and release 1.0's coverage), 1,461 s (the grade's coverage), 310 and 805 s (the bench runs of release 1.0 and of the grade), 308 s and 332 s (the flow checks). The grade's coverage lane was one C++ compile of the coverage build on one core for about 22 minutes of its 24, against 1,071 s for the whole lane at 1ba3f49, whose bench had the first three cases of ``restart_keep`` only. This is over the requirements' 20 minutes, and it stays open.
+
 Picture
 -------
 

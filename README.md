@@ -59,7 +59,7 @@ The 120 MHz figures are release 1.1's (run 83, S13, equal to S11, S27 and S33, t
 - Mutants 20, 31 and 92 survive in release 1.0's RTL, and the same three in release 1.4's copy, where the third is number 93, and neither a test nor the equivalence checker has settled them (doc/test_plan.rst, Survivors).
 - Sign-off's rtl check passes, but 55 of 41,976 compare points of release 1.0 and 50 of 42,048 of release 1.4 rest on random runs of 20,000 cycles, not on a proof (S39, S40).
 - A restart does not take effect while the encoder holds a word on offer that the block cannot take, for example when it stops inside a picture with one stream two pairs ahead; only a core reset ends that wait (doc/design_review.rst, row R2).
-- CI time depends on the machine and what runs beside it: at release 1.4 it took 17 min 52 s and 24 min 59 s, each with other runs beside it, against the requirements' 20 minutes (runs/release_1_4.rst, Continuous integration).
+- CI takes 24 min 23 s alone at cb515bf, against the requirements' 20 minutes. The grade's coverage lane sets it, most of it one compile of the coverage build of the bench, which the longer ``restart_keep`` run has made slower (runs/release_1_4.rst, Continuous integration).
 
 ## Building and testing
 
