@@ -146,7 +146,7 @@ An access is a four-phase handshake on reg_clk:
 #. The master drops ``reg_req``. It raises it again only after ``reg_ack`` has fallen.
 #. The block drops ``reg_ack``.
 
-Every access is done in the core domain, exactly once. At the rated clocks ``reg_ack`` rises at the fourth or fifth reg_clk edge after ``reg_req`` rises, for reads and writes alike. If ``reg_req`` is low at only one reg_clk edge between two accesses, the second can take one edge more, because the acknowledge of the first has not yet cleared. Addresses are byte addresses of 32-bit registers. An address that is not listed reads 0 and ignores writes, and so do the low two address bits.
+Every access is done in the core domain, exactly once. At the rated clocks ``reg_ack`` rises at the fourth or fifth reg_clk edge after ``reg_req`` rises, for reads and writes alike. If ``reg_req`` is low at only one reg_clk edge between two accesses, the second can take one edge more, because the acknowledge of the first has not yet cleared. A request that rises before the second reg_clk edge after ``reg_rst_n`` rises can also take one edge more, because the register reset ends through its synchronizer. Addresses are byte addresses of 32-bit registers. An address that is not listed reads 0 and ignores writes, and so do the low two address bits.
 
 ========= ==================== ===== ============== ======= ============================================================
 address   register             type  reset          release fields
