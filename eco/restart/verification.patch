@@ -505,18 +505,21 @@ diff -ru a/tb/kiowa_dbf_tb.sv b/tb/kiowa_dbf_tb.sv
    // MAIN
    initial begin
      int model_failures;
-@@ -1949,11 +2446,13 @@
+@@ -1949,11 +2446,14 @@
        "mixed_left":        run_mixed_left();
        "slice_edges":       run_slice_edges();
-       "reset_read":        run_reset_read();
-+      "restart_keep":      run_restart_keep();
+-      "reset_read":        run_reset_read();
++      "reset_read":        ;
++      "restart_keep":      ;
        default:             report_error($sformatf("unknown test %s", test_name));
      endcase
  
 -    // The sign-off takes twelve runs at most, so the directed read run also follows another run.
-+    // The sign-off takes twelve runs at most, so the directed runs of releases 1.3 and 1.4 also follow other runs.
-     if (test_name != "reset_read" && $test$plusargs("reset_read")) run_reset_read();
-+    if (test_name != "restart_keep" && $test$plusargs("restart_keep")) run_restart_keep();
+-    if (test_name != "reset_read" && $test$plusargs("reset_read")) run_reset_read();
++    // The sign-off takes twelve runs at most, so the directed runs of releases 1.3 and 1.4 also follow other
++    // runs. Each is called from one place, because the simulator inlines a task at every call.
++    if (test_name == "reset_read" || $test$plusargs("reset_read")) run_reset_read();
++    if (test_name == "restart_keep" || $test$plusargs("restart_keep")) run_restart_keep();
  
      repeat (20) @(posedge core_clk);
      void'(missing_words());
