@@ -509,7 +509,7 @@ Weaknesses of the new run
 Release 1.4
 -----------
 
-Release 1.4 changes the restart so that it drops only the work that can never be completed, and never withdraws ``ref_valid`` (doc/interface.rst, Header check and restart). The bench change is the patch ``eco/restart/verification.patch``, applied after ``eco/rtl.patch``, ``eco/verification.patch``, ``eco/metal/rtl.patch``, ``eco/metal/verification.patch`` and ``eco/restart/rtl.patch``. It changes only the testbench and adds the directed run ``restart_keep`` (``+test=restart_keep``). The model stays that of release 1.1. The sign-off's twelve runs are all taken, so the run follows ``restart`` in one entry, ``+test=restart +restart_keep``, as ``reset_read`` follows ``core_reset``. The bench runs ``restart_keep`` after any other run that is given ``+restart_keep``. The run was written from doc/interface.rst (Valid and ready, Decisions, Reference write, Header check and restart), not from the RTL or its patch. On release 1.3's RTL the other twelve entries print the same log with the patched bench as with release 1.3's, line for line, in the simulator at 7.407 ns.
+Release 1.4 changes the restart so that it drops only the work that can never be completed, and never withdraws ``ref_valid`` (doc/interface.rst, Header check and restart). The bench change is the patch ``eco/restart/verification.patch``, applied after ``eco/rtl.patch``, ``eco/verification.patch``, ``eco/metal/rtl.patch``, ``eco/metal/verification.patch`` and ``eco/restart/rtl.patch``. It changes only the testbench and adds the directed run ``restart_keep`` (``+test=restart_keep``). The model stays that of release 1.1. The sign-off's twelve runs are all taken, so the run follows ``restart`` in one entry, ``+test=restart +restart_keep``, as ``reset_read`` follows ``core_reset``. The bench runs ``restart_keep`` after any other run that is given ``+restart_keep``. The main block calls ``reset_read`` and ``restart_keep`` from one place each, since the simulator inlines a task at every call, and the second call of ``restart_keep`` made the coverage build's compile 2.5 times as long (runs/release_1_4.rst, Bench build). The run was written from doc/interface.rst (Valid and ready, Decisions, Reference write, Header check and restart), not from the RTL or its patch. On release 1.3's RTL the other twelve entries print the same log with the patched bench as with release 1.3's, line for line, in the simulator at 7.407 ns.
 
 The run ``restart_keep``
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -111,6 +111,7 @@ S38   r14 synth     sign-off     +0.236 ns   0.000 ns   0.060 ns  2            0
 S39   cef977c       release      +0.363 ns   0.000 ns   0.058 ns  17           0 (deck)    1.471 mm2
 128   r14 synth     timing ECO   see S40     see S40    see S40   2            0 (router)  1.509 mm2
 S40   cef977c       release      +0.236 ns   0.000 ns   0.060 ns  2            0 (deck)    1.509 mm2
+S41   6c23962       sign-off     +0.236 ns   0.000 ns   0.060 ns  2            0 (deck)    1.509 mm2
 ===== ============= ============ =========== ========== ========= ============ =========== ==================
 
 The netlists are the synthesis of the RTL at the time given (UTC, on the day of the runs) or of the commit given. Runs 40, 47 and 65 are trial placements that are not in the committed flow (channel_overflow.rst lists all of runs 34 to 78). Run 32's overflow was first given as 1,344 tracks, the router's figure before its repairs; the column now holds the figure after them for every run from 32 on. Run 33 is run 32 after the timing ECO, and its overflow is run 32's, since the ECO routes only the nets it changes. "not read" marks a figure that the run's record does not give. Run S1 is ``make signoff`` on the main build at commit 57b0846, with the settings of run 29. Run S4 is ``make signoff`` at commit eb0d11a on run 33, whose GDS passed the kit's main DRC rules and LVS.
@@ -121,6 +122,6 @@ Runs 99 to 103 stitch the grade's chains again in rows, so that no link goes rou
 
 Run 122 is release 1.3's metal ECO (runs/release_1_3.rst): ``make metal-layout`` on run 103's routed database with the synthesis of release 1.3's copy ("metal synth"), which rewires one spare cell and routes five nets again, so its overflow is run 103's. S29 read the logic, timing, layout and project groups of run 122 and failed only its frozen check, on a start database that the sign-off could not open; S30 is the frozen check alone on the final DEF as start, and S31 the whole sign-off with the record (SIGNOFF PASS, 30 checks). S32 (release 1.0 on run 72), S33 (release 1.1 on run 83), S34 (the grade on run 123) and S35 (the metal ECO on run 124) are the four release runs of one ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone at d8e0fde, each SIGNOFF PASS and equal to its record. Runs 123 and 124 rebuild runs 103 and 122 on a machine that no longer held their files, so they are compared with them by the records' figures, the rewiring log and a net-by-net comparison of the final DEFs, not byte for byte.
 
-Runs 125 to 127 are release 1.4 (runs/release_1_4.rst), new layouts of the grade from the synthesis of the copy with the patches of releases 1.1, 1.3 and 1.4 ("r14 synth"). Run 125 is the first copy with release 1.2's grade flow, whose setup column is its last timing round's; runs 126 and 127 have the capture step that follows every single-load gate from a DOUT pin, and run 127 the copy with review row R1's fix. S36 and S37 read the layout, timing, power, DRC, LVS, equivalence and RTL checks of runs 126 and 127 before the bench patch was final (22 and 23 checks, all passed), and S38 is run 127's whole sign-off with the record. S39 (release 1.0 on run 72) and S40 (the grade on run 128) are the two release runs of one ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone at cef977c, each SIGNOFF PASS and equal to its record; run 128's final DEF and netlist are run 127's byte for byte, and run 72's equal its recorded sums.
+Runs 125 to 127 are release 1.4 (runs/release_1_4.rst), new layouts of the grade from the synthesis of the copy with the patches of releases 1.1, 1.3 and 1.4 ("r14 synth"). Run 125 is the first copy with release 1.2's grade flow, whose setup column is its last timing round's; runs 126 and 127 have the capture step that follows every single-load gate from a DOUT pin, and run 127 the copy with review row R1's fix. S36 and S37 read the layout, timing, power, DRC, LVS, equivalence and RTL checks of runs 126 and 127 before the bench patch was final (22 and 23 checks, all passed), and S38 is run 127's whole sign-off with the record. S39 (release 1.0 on run 72) and S40 (the grade on run 128) are the two release runs of one ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone at cef977c, each SIGNOFF PASS and equal to its record; run 128's final DEF and netlist are run 127's byte for byte, and run 72's equal its recorded sums. S41 is run 127's whole sign-off with the record again, at 6c23962, whose grade bench calls each directed run from one place (runs/release_1_4.rst, Bench build); its 14 figures equal S38's.
 
 The ECO runs read the synthesis of the patched RTL (eco/rtl.patch on the RTL of f6b9ea1) and start from run 72's routed database, whose global route they keep, so their overflow column is run 72's. Run S9 read only the frozen check of run 79, and S10 the frozen, equivalence, parasitics, electrical, slack, corners and clocks checks of run 81. S11 is the ECO's whole sign-off with the record on run 82. S12 (release 1.0 on run 72) and S13 (release 1.1 on run 83) are the two release runs of one ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone. Run 82 is ``make eco-layout`` in the main build at commit 3a7eb71, and run 83 the same from a fresh clone at commit 2d08639: both rebuilt run 72 and the ECO, and their final DEF and netlist of both layouts are byte for byte equal to each other. Runs 79 to 81 were made on a machine that was later replaced, so their files are gone.

@@ -145,7 +145,26 @@ CI now has the bench runs, coverage and mutants of release 1.0's RTL and of rele
 
 The same from a clean clone of commit cef977c passed 20 of 20 steps in 1,499 s (24 min 59 s), from 05:06 UTC, beside the fresh clone's layouts and its first sign-off and the extra DRC rules (load average 1.2 at the start, 16.7 at the end). Its lanes ended after 483, 1,046 and 519 s (release 1.0's mutants, the grade's mutants and release 1.0's coverage), 1,498 s (the grade's coverage), 314 and 828 s (the bench runs of release 1.0 and of the grade), 309 s (release 1.0's flow checks) and 331 s (the grade's). The grade's coverage lane is the longest, and ``restart_keep`` adds about 16,500 core cycles to the ``restart`` entry in each of the grade's three bench lanes (32,427 cycles for the entry).
 
-From a clean clone of cb515bf with an empty HOME and nothing else running, ``.ci/run`` passed 20 of 20 steps in 1,463 s (24 min 23 s), from 06:38 UTC (load average 0.5 at the start, 1.1 at the end). The lanes ended after 486, 991 and 505 s (release 1.0's mutants, the grade's mutants and release 1.0's coverage), 1,461 s (the grade's coverage), 310 and 805 s (the bench runs of release 1.0 and of the grade), 308 s and 332 s (the flow checks). The grade's coverage lane was one C++ compile of the coverage build on one core for about 22 minutes of its 24, against 1,071 s for the whole lane at 1ba3f49, whose bench had the first three cases of ``restart_keep`` only. This is over the requirements' 20 minutes, and it stays open.
+From a clean clone of cb515bf with an empty HOME and nothing else running, ``.ci/run`` passed 20 of 20 steps in 1,463 s (24 min 23 s), from 06:38 UTC (load average 0.5 at the start, 1.1 at the end). The lanes ended after 486, 991 and 505 s (release 1.0's mutants, the grade's mutants and release 1.0's coverage), 1,461 s (the grade's coverage), 310 and 805 s (the bench runs of release 1.0 and of the grade), 308 s and 332 s (the flow checks). The grade's coverage lane was one C++ compile of the coverage build on one core for about 22 minutes of its 24, against 1,071 s for the whole lane at 1ba3f49, whose bench had the first three cases of ``restart_keep`` only. This is over the requirements' 20 minutes, which the bench build below mends.
+
+Bench build
+-----------
+
+The grade's coverage lane was one compile of the coverage build, most of it spent on one function, the coroutine of the bench's main block. It ran to 861,800 lines of C++ against 567,016 in release 1.0's build, because the main block called ``run_restart_keep`` both as a test and after another run, and the simulator inlines a task's body at every call. From commit 6c23962 the main block calls ``reset_read`` and ``restart_keep`` from one place each (``eco/restart/verification.patch``). We rebuilt both copies with the sign-off's command line for coverage at 2 cores, side by side from 08:03 UTC, the first also beside the first 11 minutes of S41:
+
+=============================== ============ ============
+coverage build of the grade     before       6c23962
+=============================== ============ ============
+main block's coroutine, lines   861,800      605,291
+largest C++ file                69.7 MB      49.3 MB
+compile and link                1,248 s      506 s
+=============================== ============ ============
+
+The twelve runs of S41's bench check print the same lines as those of the CI run at cb515bf, apart from the line number of ``$finish``. S41, ``make grade-signoff SIGNOFF_ARGS=--record`` on run 127 at 6c23962, ended::
+
+    SIGNOFF PASS kiowa_dbf_135: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its 14 figures are S38's, so ``runs/signoff.csv`` is unchanged, and the project's own checks passed. Mutants are 28 of 30 and 19 of 20, as before. From a clean clone of 6c23962 with an empty HOME and nothing else running, ``.ci/run`` passed 20 of 20 steps in 556 s (9 min 16 s), from 08:40 UTC (load average 0.7 at the start, 2.6 at the end). The lanes ended after 400, 473 and 427 s (release 1.0's mutants, the grade's mutants and release 1.0's coverage), 555 s (the grade's coverage), 250 and 313 s (the bench runs of release 1.0 and of the grade), 239 s and 259 s (the flow checks).
 
 Picture
 -------

@@ -16,13 +16,13 @@ The picture is release 1.4's routed layout, run 127, with its 629 spare cells in
 
 **Release 1.3 is commit d8e0fde.** It fixes review row E2 as a metal-only ECO on release 1.2's routed database: the register file's clock gate no longer opens in a core reset while a read is acknowledged, made by one spare 2:1 mux and five rerouted nets, with no cell added, removed or moved and 9 metal and via layers changed (doc/specification.rst, Release 1.3 metal ECO). Its layout is run 122, signed off with the record in S31 (SIGNOFF PASS). `make signoff SIGNOFF_ARGS=--release` from a fresh clone at d8e0fde rebuilt all four layouts and gave SIGNOFF PASS for `kiowa_dbf` (S32), `kiowa_dbf-eco1` (S33), `kiowa_dbf_135` (S34) and `kiowa_dbf_135-eco2` (S35), and `make handoff` there wrote and checked the views of all four releases (runs/release_1_3.rst).
 
-**Release 1.4 is commit cef977c.** A restart takes effect only once the block can write no more reference words, so it keeps every word of the pairs ahead of a failure (or of the pair at which the encoder stopped) that can still be written, and it never withdraws `ref_valid` (doc/interface.rst, Header check and restart). The change adds logic between units, so release 1.4 is a new layout of the grade from synthesis of the sources with the patches of releases 1.1, 1.3 and 1.4 (doc/specification.rst, Release 1.4 restart). Its layout is run 127, signed off with the record in S38 (SIGNOFF PASS). `make signoff SIGNOFF_ARGS=--release` from a fresh clone at cef977c rebuilt both layouts byte for byte and gave SIGNOFF PASS for `kiowa_dbf` (S39) and `kiowa_dbf_135` (S40), and `make handoff` there wrote and checked the views of both (runs/release_1_4.rst).
+**Release 1.4 is commit cef977c.** A restart takes effect only once the block can write no more reference words, so it keeps every word of the pairs ahead of a failure (or of the pair at which the encoder stopped) that can still be written, and it never withdraws `ref_valid` (doc/interface.rst, Header check and restart). The change adds logic between units, so release 1.4 is a new layout of the grade from synthesis of the sources with the patches of releases 1.1, 1.3 and 1.4 (doc/specification.rst, Release 1.4 restart). Its layout is run 127, signed off with the record in S38 (SIGNOFF PASS). `make signoff SIGNOFF_ARGS=--release` from a fresh clone at cef977c rebuilt both layouts byte for byte and gave SIGNOFF PASS for `kiowa_dbf` (S39) and `kiowa_dbf_135` (S40), and `make handoff` there wrote and checked the views of both (runs/release_1_4.rst). From commit 6c23962 the grade's bench calls each directed run from one place, which shortens its build to less than half and leaves the output of every sign-off run as it was; S41, the whole sign-off of run 127 with the record at that commit, gave SIGNOFF PASS with the same figures (runs/release_1_4.rst, Bench build).
 
 From release 1.4 on, `make` builds release 1.0 and the grade, which is release 1.4. The ECO stages of releases 1.1 and 1.3 are not needed by the new layout, so their scripts and configurations (flow/eco, flow/metal, scripts/eco_netlist.py, scripts/metal_design.py, scripts/gate_paths.sh, tools/eco.mk, signoff/kiowa_dbf-eco1.toml, signoff/kiowa_dbf_135-eco2.toml) stay in the tree, out of `make` and CI; they run at commit d8e0fde, where `make signoff` builds and signs off releases 1.0 to 1.3. Two items of the project's own stay open in `signoff/pending` (Open).
 
 ## Targets and results
 
-The 120 MHz figures are release 1.1's (run 83, S13, equal to S11, S27 and S33, the last at commit d8e0fde), and the 135 MHz figures release 1.4's (run 127, S38 with the record, repeated on run 128 by S40). Release 1.0's are in runs/release_1_0.rst, release 1.2's in runs/release_1_2.rst and release 1.3's in runs/release_1_3.rst.
+The 120 MHz figures are release 1.1's (run 83, S13, equal to S11, S27 and S33, the last at commit d8e0fde), and the 135 MHz figures release 1.4's (run 127, S38 with the record, repeated on run 128 by S40 and on run 127 by S41). Release 1.0's are in runs/release_1_0.rst, release 1.2's in runs/release_1_2.rst and release 1.3's in runs/release_1_3.rst.
 
 | target | limit | 120 MHz (release 1.1) | 135 MHz (release 1.4) | runs |
 |---|---|---|---|---|
@@ -59,7 +59,6 @@ The 120 MHz figures are release 1.1's (run 83, S13, equal to S11, S27 and S33, t
 - Mutants 20, 31 and 92 survive in release 1.0's RTL, and the same three in release 1.4's copy, where the third is number 93, and neither a test nor the equivalence checker has settled them (doc/test_plan.rst, Survivors).
 - Sign-off's rtl check passes, but 55 of 41,976 compare points of release 1.0 and 50 of 42,048 of release 1.4 rest on random runs of 20,000 cycles, not on a proof (S39, S40).
 - A restart does not take effect while the encoder holds a word on offer that the block cannot take, for example when it stops inside a picture with one stream two pairs ahead; only a core reset ends that wait (doc/design_review.rst, row R2).
-- CI takes 24 min 23 s alone at cb515bf, against the requirements' 20 minutes. The grade's coverage lane sets it, most of it one compile of the coverage build of the bench, which the longer ``restart_keep`` run has made slower (runs/release_1_4.rst, Continuous integration).
 
 ## Building and testing
 
@@ -67,7 +66,7 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the bench, mutants and coverage of release 1.0's RTL and of release 1.4's copy, beside the flow checks of both up to global placement (runs/release_1_4.rst, Continuous integration). Other targets (runs/notes.rst):
+It runs the bench, mutants and coverage of release 1.0's RTL and of release 1.4's copy, beside the flow checks of both up to global placement (runs/release_1_4.rst, Continuous integration). From a clean clone of 6c23962 with nothing else running it passed 20 of 20 steps in 9 min 16 s, against the requirements' 20 minutes (runs/release_1_4.rst, Bench build). Other targets (runs/notes.rst):
 
 | target | what it does |
 |---|---|
